@@ -1,0 +1,26 @@
+# Buffer slice: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 38000                      # twice the planned 19,000
+
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 0.8888                 # 1.125 GHz
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = ["scan_clk"]
+modes = ["shift"]
+period_ns = 10.0                   # 100 MHz scan shift
+uncertainty_ns = [0.008, 0.027]
+
+[limits]
+ir_drop_pct = 1.0                  # partition share of the 2.5% per rail
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x128 = 4.0 }
