@@ -1,0 +1,223 @@
+Tangram-XBAR design review
+==========================
+
+Each finding against the Tangram-XBAR plan is listed here with the case that
+failed, its fix and the test or run that shows the fix. All findings so far
+are serious, which means that the design would miss a requirement without the
+fix. A finding is covered once all tests and runs named for it have passed on
+the current design. It stays open while one of them has not run or has
+failed, and it is pending the drop revision when only that revision can show
+it.
+
+Tests and runs
+--------------
+
+The testbench runs are named by their plusargs. A run checks each egress
+beat against the reference model and ends by reading ``FREE_COUNT``, which
+must be 1,024.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Test or run
+     - What it shows
+   * - ``+test=workload``
+     - Sustained traffic at one cell per 8 cycles on all ports without
+       oversubscribing an output, and the port rate (at least 99%)
+   * - ``+test=latency``
+     - Idle latency of unicast, multicast and broadcast cells on each output
+   * - ``+test=one_bank``
+     - All outputs reading cells that were placed in bank 0
+   * - ``+test=multicast``
+     - Sustained fanout-2 and sustained broadcast traffic, each at a rate of
+       at least 99%
+   * - ``+test=stalls``
+     - Random ``egr_ready`` stalls, in mid-cell too
+   * - ``+test=full``
+     - A full buffer and a full queue, with ``ing_ready`` falling and nothing
+       lost or reordered once the outputs resume
+   * - ``+test=discard``
+     - Empty bitmaps on ports 1 to 7 among traffic
+   * - ``+test=config``
+     - Configuration cells and replies among data traffic on port 0
+   * - ``+test=reset``
+     - Reset in mid-traffic, then a transfer offered in the first cycle after
+       reset ends
+   * - ``+test=random``
+     - Everything mixed, with random gaps and stalls
+   * - Cycle-level model
+     - Throughput, idle latency and the peak occupancy of the release merge
+       buffers
+   * - Trial synthesis record
+     - The bank count and the cell count of each level
+   * - Placement runs
+     - Utilization and slack of each level after placement
+   * - Floorplan check
+     - Channel widths, M7 corridors, pin sides, macro orientation and scan
+       chains
+   * - Top global route
+     - Overflow in the channels
+   * - IR drop
+     - ``signoff ir`` at each level with the stated sources
+   * - Scan shift simulation
+     - A flush through all chains of both revisions
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 29 25 23 10
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - Serious
+     - With all five partitions in one row, all west-east wires ran in
+       bands of 20 um, over the 12 um channel limit. At the west end the 528
+       ingress wires needed 97% of a band's M4 and M6 tracks after the 0.25
+       capacity cut.
+     - Three rows, with four 12 um channels spanning the die and 128 crossing
+       lanes in each.
+     - Top global route without overflow. Floorplan check of each channel
+       at 12 um or less.
+     - Open
+   * - R2
+     - Serious
+     - At 46 x 245 um (11,270 um2) and 55%, ``u_queue`` had 2,921 um2 for
+       standard cells after its macros. The drop revision's 26,000 cells take
+       2,912 um2 at 0.112 um2 a cell before scan, clock tree and repair.
+     - ``u_queue`` at 260 x 49 um (12,740 um2). At 55% this leaves 3,730 um2
+       for cells, 28% over the drop revision's estimate.
+     - Utilization of the routed database of both revisions.
+     - Open
+   * - R3
+     - Serious
+     - M7 corridors 65 um wide over the slices left the middle of a slice
+       34 um from the nearest M7 strap. The drop along M6 there, about 0.64%,
+       was counted at neither level.
+     - Corridors of 16 um every 48 um. Each partition is judged with its
+       sources on its M6 straps at the x positions of the top's M7 straps.
+     - IR drop at each level with those sources. Floorplan check of the
+       corridors against the sources.
+     - Open
+   * - R4
+     - Serious
+     - ``NUM_BANKS`` = 3 holds 768 cells, short of 1,024. At 5 or 6 banks six
+       11-bit pointers need 66 bits of a 64-bit row, and the slice outline no
+       longer holds the banks.
+     - ``NUM_BANKS`` limited to 4, 5 or 6. Pointer width, pointers a row, free
+       map size and slice outline follow it and are derived again before the
+       floorplan is fixed.
+     - Trial synthesis record with the chosen value. Elaboration check in the
+       RTL that rejects other values.
+     - Open
+   * - R5
+     - Serious
+     - A broadcast cell on an idle switch needed eight reads of one
+       single-port bank, so its eighth output started 7 cycles late, past
+       24 cycles.
+     - Read combining.
+     - ``latency`` with a broadcast cell on each output.
+     - Open
+   * - R6
+     - Serious
+     - Writes to the lowest idle bank put all cells in banks 0 and 1, whose
+       counts shared one macro. Fanout-2 traffic then needed 1.5 count
+       operations a cycle from a macro that does one (about 67% of line
+       rate), and a broadcast's 8 decrements in consecutive cycles broke a
+       plain read-modify-write pipeline.
+     - Count macros interleaved by the bank's low bit, releases of one cell
+       merged, multicast writes steered to the less loaded macro, and a
+       bypass in the read-modify-write pipeline.
+     - ``multicast`` at a port rate of 99% or more for fanout 2 and for
+       broadcast. Assertions that no count goes below zero or is decremented
+       before it is written.
+     - Open
+   * - R7
+     - Serious
+     - The latency table left out the head staging row, the ``head_``
+       register and the slice's command register. Counted register by
+       register, a unicast cell's first beat left in cycle 24 or 25.
+     - A register-by-register latency table, with 22 cycles as the
+       specification's limit.
+     - ``latency`` at 22 cycles or less.
+     - Open
+   * - R8
+     - Serious
+     - In the drop revision a copy could reach output 0's queue and be read
+       before leaf 3 had pruned the cell's other copy, so the number of
+       survivors was unknown when the decrement came.
+     - Leaves publish registered over-threshold flags. The root marks the
+       copies to prune, writes the count with the survivors and frees a cell
+       with none at once. The specification bounds the overshoot of a
+       threshold.
+     - Drop revision runs.
+     - Pending the drop revision
+   * - R9
+     - Serious
+     - When ``egr_ready`` fell in mid-cell, the stall reached the slice's
+       shifter 3 cycles later with 5 beats behind the pin register, and a
+       two-entry skid buffer lost 3 of them.
+     - A store of 6 beats at each egress pin, and a shift only when the store
+       has room for it and for every beat in flight.
+     - ``stalls`` with ``egr_ready`` dropped at random, in mid-cell too.
+     - Open
+   * - R10
+     - Serious
+     - The drop revision adds 400 to 650 flops to ``xbar_queue``. Chains of at
+       most 600 flops sized for the base would need another chain and a new
+       scan port.
+     - 12 chains in ``xbar_queue`` and 54 scan bits at the top, sized for the
+       drop revision with margin.
+     - Scan shift simulation through all chains of both revisions. The drop
+       revision's frozen check of ports and pins.
+     - Open, the drop part pending the drop revision
+   * - R11
+     - Serious
+     - A cell with an empty bitmap on port 3 was written and never freed.
+       After 1,024 such cells the base revision held all ports.
+     - Such cells are discarded at the port, not allocated, and counted in
+       ``DISCARD_COUNT``.
+     - ``discard`` with such cells among traffic and ``FREE_COUNT`` back at
+       1,024.
+     - Open
+   * - R12
+     - Serious
+     - A reset in mid-cell left the sender holding beat 4, which the port then
+       took as beat 0.
+     - The reset is shared with the neighbouring port logic and a cell cut by
+       reset is lost on both sides. The testbench resets its drivers and
+       monitors with ``rst_n``.
+     - ``reset`` in mid-traffic, with a transfer offered in the first cycle
+       after reset ends.
+     - Open
+   * - R13
+     - Serious
+     - Round-robin among the descriptors held at a tree node could send a
+       younger descriptor's copy to a queue before an older one's, which
+       breaks the order of that queue.
+     - Each child's two copy slots of a cycle go to the oldest descriptors
+       that need them.
+     - ``multicast`` and ``random``, which check the order for each ingress
+       port, egress port and class.
+     - Open
+   * - R14
+     - Serious
+     - Releases have no flow control. A count macro can receive two releases
+       a cycle but retires one, so a burst of releases can overflow its
+       buffer.
+     - A merge buffer of 16 releases at each count macro, sized by the
+       cycle-level model's peak occupancy, and an assertion on overflow.
+     - Cycle-level model with a peak occupancy under 16. The overflow
+       assertion in ``multicast``, ``one_bank`` and ``random``.
+     - Open
+
+A failed test or run keeps its finding open, and the failure is recorded with
+the run. When you change a finding's status, change this table together with
+the run record that shows it.

@@ -1,0 +1,802 @@
+Tangram-XBAR plan
+=================
+
+Tangram-XBAR is an eight-port switch core for 64-byte cells with multicast.
+A cell is written once into a shared buffer of 1,024 cells held in four
+single-port data banks. It is read once for each output in its fanout, or
+once for all outputs that ask for it in the same cycle. The core is built
+in ASAP7 for a clock of 888.8 ps (1.125 GHz) as a top level, ``xbar_top``,
+with five hardened partitions. Two revisions are signed off from one
+floorplan. The base revision holds cells when the buffer or a queue is full.
+The drop revision adds a depth threshold to each queue and drops the copies
+above it.
+
+Ports, cycle behaviour and registers are those of the Tangram-XBAR interface.
+The sizes and budgets below are derived from the requirements. If you change
+one of them, derive the tables that follow from it again before the floorplan
+changes.
+
+Requirements
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Item
+     - Requirement
+   * - Core clock ``clk``
+     - 888.8 ps (1.125 GHz)
+   * - Scan clock ``scan_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+   * - Modes
+     - ``func`` (``scan_mode`` = 0, ``scan_en`` = 0) and ``shift``
+       (``scan_mode`` = 1, ``scan_en`` = 1)
+   * - Setup
+     - SS, 0.63 V, 100 C, with 5% OCV on cells and nets and 27 ps of
+       uncertainty
+   * - Hold
+     - SS and FF, with 8 ps of uncertainty
+   * - Top port budgets
+     - Given in the Tangram-XBAR integration notes, section Port timing
+   * - Threshold voltage
+     - SLVT at most 35% of the cells
+   * - Utilization
+     - Slice 53%, queueing partition 55% in the drop revision and about 47
+       to 51% in the base revision
+   * - Channels
+     - At most 12 um wide
+   * - Routing layers
+     - Partitions up to M6, top up to M7, with one third of the M7 tracks left
+       to the chip for other cores' buses
+   * - Static IR drop
+     - 2.5% per rail, split into 1.5% for the top and 1.0% inside each
+       partition
+   * - Outline
+     - About 1.3:1, with ingress on the west edge, egress on the east edge and
+       clock, reset and scan on the south edge
+   * - Idle latency
+     - At most 24 cycles from the first ingress beat to the first egress beat
+   * - Test
+     - Full scan with clock gating, at most 600 flops a chain
+
+Structure
+---------
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 20 14 46 20
+
+   * - Instance
+     - Module
+     - Contents
+     - Cells (estimate)
+   * - ``u_slice0`` to ``u_slice3``
+     - ``xbar_slice``
+     - Lane k (bits 16k+15 to 16k) of each beat, four data banks, two
+       ingress and two egress row buffers for each port
+     - 19,000 each
+   * - ``u_queue``
+     - ``xbar_queue``
+     - Free maps, replication tree, 16 pointer queues, reference counts,
+       configuration registers
+     - 22,000 (26,000 in the drop revision)
+   * - Top logic
+     - ``xbar_top``
+     - Clock root mux, reset pipeline, ingress ports, bank scheduler,
+       configuration decoder, egress arbiters, egress ports with their stores
+     - 9,000, plus about 4,000 for the egress stores
+
+The core therefore holds about 111,000 placed cells (115,000 in the drop
+revision) and 22 memory macros.
+
+A cell's beats are registered at the ingress pins, and each slice writes its
+lane of each beat straight into one of the port's two row buffers. When beat
+7 has arrived, the ingress port asks the bank scheduler for a write. The
+scheduler picks a bank and one of the free rows that the queueing partition
+has handed over ahead of time, registers one command word for all four slices
+and sends a descriptor to the queueing partition. The replication tree turns
+the descriptor into one pointer in the queue of each output in its fanout.
+Each output's egress arbiter takes the head of its unicast or its multicast
+queue, pops it and asks the scheduler for a read. The scheduler grants one read
+a bank a cycle, and all outputs that want the same row in that cycle are
+served by that read. The slices load the row into the egress row buffers of
+those outputs and shift it out lane by lane, and the egress port gathers the
+four lanes into beats in its store behind the pin register.
+
+Registered partition boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Partition inputs are sampled by registers near their pins and partition
+outputs come from registers. A path between levels therefore runs from
+register to register. The only exception is the slice's ingress lanes, which
+are written straight into the row assembly flops. Each beat slot of a row
+buffer is loaded through a separate clock gate there, which removes the data
+mux. A path
+between levels is split as follows.
+
+.. list-table:: Budget of a path between levels
+   :header-rows: 1
+
+   * - Part
+     - Share
+     - Time (ps)
+   * - Inside the source partition
+     - 30%
+     - 266.6
+   * - Top wires and repeaters
+     - 40%
+     - 355.5
+   * - Inside the destination partition
+     - 30%
+     - 266.6
+
+A partition's port constraints therefore put 70% of the period (622.2 ps)
+outside the partition, on inputs and outputs alike.
+
+Command register
+~~~~~~~~~~~~~~~~
+
+The scheduler decides a cycle's grants in one cycle. The grant logic and up to
+250 um of wire to the farthest slice do not fit in one period. The grant is
+therefore registered in a command register in the top. That register drives the
+``cmd_`` pins of all four slices and the ``desc_``, ``rel_`` and
+``alloc_take`` pins of the queueing partition. It costs one cycle on the idle
+path (see Latency).
+
+Read combining
+~~~~~~~~~~~~~~
+
+One read of a row serves all egress ports that ask for that row in the same
+cycle, and it gives one release of that many copies. Without it, a broadcast
+cell on an idle switch needs eight reads of one single-port bank and its
+eighth output starts 7 cycles after its first (finding R5 of the Tangram-XBAR
+design review).
+
+Bank choice and count macros
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reference counts of cells in even banks are kept by count macro 0 and
+those of odd banks by count macro 1. A multicast write prefers the banks of
+the macro with fewer pending operations, which the queueing partition
+publishes on ``alloc_prefer``. Releases of one cell that wait together are
+merged into one decrement, and each macro's read-modify-write pipeline has a
+bypass for a count written in the previous cycles, which keeps decrements of
+one cell in consecutive cycles correct (R6).
+
+Replication tree order
+~~~~~~~~~~~~~~~~~~~~~~
+
+The root and the nodes of the replication tree give each child's two copy
+slots of a cycle to the oldest descriptors that need them. Round-robin among
+the held descriptors was rejected because it can let a younger descriptor's
+copy reach a queue before an older one's and so break the order of that queue
+(R13).
+
+Release merge buffer
+~~~~~~~~~~~~~~~~~~~~
+
+Releases on ``rel_`` have no flow control. A count macro can receive two
+releases a cycle, one from each of its banks, but retires one decrement a
+cycle. Each macro therefore keeps a merge buffer of 16 releases. The depth is
+sized by the peak occupancy of the cycle-level model, and an assertion in the
+RTL flags an overflow (R14).
+
+Free row prefetch
+~~~~~~~~~~~~~~~~~
+
+Each bank's free map is a 256-bit register in the queueing partition (1 marks a
+free row). The partition hands the top up to 4 free rows of each bank ahead of
+use, and a write therefore does not wait for a search of the map. The hand-over
+loop takes about four cycles, and a bank takes at most one write a cycle, so 4
+rows are enough.
+
+Egress flow control
+~~~~~~~~~~~~~~~~~~~
+
+Each egress port has a store of 6 beats behind its pin register. The port
+gives the slices a shift only when the store has room for that beat and for
+every beat still in flight (a beat shifted in cycle m is in the store in
+cycle m+3). All skid capacity therefore sits at the pin, and the hops between
+the slices and the store are plain pipeline registers. When ``egr_ready``
+falls in mid-cell, up to 5 beats are already on their way behind the pin
+register, and the store holds one more than that (R9).
+
+Empty bitmaps
+~~~~~~~~~~~~~
+
+A cell with an empty bitmap on ports 1 to 7 is discarded by its ingress port
+and counted. Because it is not given a row, it cannot leak buffer space
+(R11).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 10 36 20
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Use
+     - Wrapper
+   * - ``fakeram_256x128``
+     - 16.72 x 84
+     - 16
+     - Data banks, four in each slice
+     - ``xbar_sram_256x128``
+   * - ``fakeram_256x64``
+     - 16.72 x 42
+     - 4
+     - Pointer banks, one for each output pair
+     - ``xbar_sram_256x64``
+   * - ``fakeregfile_64x64``
+     - 8.36 x 28
+     - 2
+     - Reference counts
+     - ``xbar_regfile_64x64``
+
+Macros are used only through their wrappers. The shipped Verilog models are
+not used. The two-port register file's model has the wrong ports and the RAM
+models OR a write into the old word, so the project writes new models from
+the LEF. The macros' Liberty has a typical view only, and the macros are
+derated by 10% at all corners. Clock to output is 218 ps and setup
+and hold are 50 ps in the Liberty (240 ps and 55 ps with the derate). All
+pins of a macro are on its left edge on M4, so macros are placed upright (R0
+or MY) and not rotated.
+
+A cell takes the same row of the same bank in all four slices, 128 bits in
+each, and is named ``{bank, row}`` in 10 bits. Each pointer bank holds the
+four queues of one output pair in 64 rows each. A row of 64 bits holds six
+10-bit pointers, so a queue holds 64 x 6 = 384 pointers. Counts are 4 bits
+(1 to 8 copies), 16 to a 64-bit word. Count macro m keeps the counts of the
+banks whose low bit is m, indexed by ``{bank >> 1, row}``, and it uses
+2 x 256 / 16 = 32 of its 64 words.
+
+Bank count
+~~~~~~~~~~
+
+``NUM_BANKS`` is 4. The RTL must also accept 5 and 6 and must reject any
+other value at elaboration. Three banks would hold only 768 cells. At 5 or 6
+banks a cell name needs 11 bits, six pointers would need 66 bits of a 64-bit
+row, and the slice outline no longer holds the banks with their logic. Before
+you change the value, derive the pointer layout, the slice outline and the
+floorplan again from the table below. The trial synthesis run records the
+choice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``NUM_BANKS``
+     - Cells
+     - Cell name (bits)
+     - Pointers a row
+     - Queue capacity
+     - Free map bits
+     - Count words used a macro
+     - Bank macros along a slice (um)
+   * - 4
+     - 1,024
+     - 10
+     - 6
+     - 384
+     - 4 x 256
+     - 32
+     - 66.9
+   * - 5
+     - 1,280
+     - 11
+     - 5
+     - 320
+     - 5 x 256
+     - 48
+     - 83.6
+   * - 6
+     - 1,536
+     - 11
+     - 5
+     - 320
+     - 6 x 256
+     - 48
+     - 100.3
+
+Outlines and utilization
+------------------------
+
+Utilization counts standard cells and taps (no fill or decap) and macros over
+the core area. The cell areas below use a typical ASAP7 average of 0.112 um2 a
+cell. For scale, a DFFHQNx1 is 0.29 um2 and a NAND2xp5 0.058 um2.
+
+.. list-table:: Macro share of each partition
+   :header-rows: 1
+
+   * - Partition
+     - Outline (um)
+     - Area (um2)
+     - Macros
+     - Macro area (um2)
+     - Macro share
+   * - Slice
+     - 170 x 98
+     - 16,660
+     - 4 x 1,404.5
+     - 5,617.9
+     - 33.7%
+   * - Queueing partition
+     - 260 x 49
+     - 12,740
+     - 4 x 702.2 + 2 x 234.1
+     - 3,277.1
+     - 25.7%
+
+The target utilization leaves an area for standard cells, which is compared
+with the estimate at synthesis. The difference is what scan replacement, the
+clock tree, hold buffers at the macro pins, timing repair and taps may add.
+
+.. list-table:: Cells against the targets
+   :header-rows: 1
+
+   * - Partition
+     - Target
+     - Cell area at target (um2)
+     - Cells that fit
+     - Estimate
+     - Estimate area (um2)
+     - Utilization at synthesis
+     - Room for growth
+   * - Slice
+     - 53%
+     - 0.53 x 16,660 - 5,617.9 = 3,211.9
+     - 28,700
+     - 19,000
+     - 2,128
+     - 46.5%
+     - 51%
+   * - Queue, drop revision
+     - 55%
+     - 0.55 x 12,740 - 3,277.1 = 3,729.9
+     - 33,300
+     - 26,000
+     - 2,912
+     - 48.6%
+     - 28%
+   * - Queue, base revision
+     - 51%
+     - 0.51 x 12,740 - 3,277.1 = 3,220.3
+     - 28,750
+     - 22,000
+     - 2,464
+     - 45.1%
+     - 31%
+
+The queueing partition is sized for the drop revision, since both revisions
+share one floorplan. The base revision then lands at about 47 to 51% once it
+has grown by 10 to 30% from synthesis.
+
+The top's cells (13,000 x 0.112 = 1,456 um2) would fill 32% of the two top
+logic areas of 46 x 49 um (4,508 um2). The channels add 26,280 um2 for
+repeaters and pipeline registers. The die is 376 x 293 um (110,168 um2, aspect
+1.28:1).
+
+Floorplan
+---------
+
+.. list-table:: Rows, from north to south
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Row
+     - y (um)
+     - Contents
+   * - North strip
+     - 281 to 293
+     - Ingress lanes of ``u_slice1``
+   * - North row
+     - 183 to 281
+     - ``u_slice0`` (west), ``u_slice1`` (east)
+   * - Upper channel
+     - 171 to 183
+     - Egress lanes of ``u_slice0``, command words of the north row
+   * - Middle row
+     - 122 to 171
+     - West top logic (x 12 to 58: scheduler, configuration decoder,
+       ingress port control), ``u_queue`` (x 58 to 318), east top logic
+       (x 318 to 364: egress arbiters, egress ports and stores)
+   * - Lower channel
+     - 110 to 122
+     - Egress lanes of ``u_slice2``, command words of the south row
+   * - South row
+     - 12 to 110
+     - ``u_slice2`` (west), ``u_slice3`` (east), both placed MX
+   * - South strip
+     - 0 to 12
+     - Ingress lanes of ``u_slice3``
+
+In x the die is 12 + 170 + 12 + 170 + 12 = 376 um (west strip, slice, channel
+between the slices, slice, east strip), and in y it is 12 + 98 + 12 + 49 + 12
++ 98 + 12 = 293 um. Partition origins are (12, 183) and (194, 183) for
+``u_slice0`` and ``u_slice1``, (12, 12) and (194, 12) for ``u_slice2`` and
+``u_slice3``, and (58, 122) for ``u_queue``. The flow moves each origin by
+less than 0.05 um onto the 0.048 um pitch of the M4 and M5 tracks, so that
+the partition pins land on the top's tracks.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - Partition
+     - Edge
+     - Pins
+   * - Slice
+     - West
+     - ``ing_lane``, ``ing_valid``, ``ing_beat``, ``ing_buf``
+   * - Slice
+     - East
+     - ``egr_lane``
+   * - Slice
+     - Facing the middle row
+     - ``cmd_`` pins, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+   * - Queue
+     - West
+     - ``desc_``, ``alloc_``, ``rel_``, ``cfg_``
+   * - Queue
+     - East
+     - ``head_``, ``pop_``
+   * - Queue
+     - South
+     - ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+
+The ingress control pins sit on the west edge with the lanes that they
+enable, which keeps 40 wires a slice out of the channels beside the middle
+row. The south slices are mirrored about the x axis so that their command
+edge faces the middle row as well. Each slice has its four banks in a row,
+with room for logic beside their pin edges. Pointer macros lie along the
+queue, each near the logic of its output pair, and the count macros near the
+root.
+
+The partitions use M1 to M6 (signals on M2 to M6). The top routes M2 to M7,
+and M7 runs vertically, so no top wire crosses a partition from west to east.
+All west-east traffic therefore uses the four channels that span the die,
+which are the north strip, the upper and lower channels beside the middle row
+and the south strip. One third of the M7 tracks is left to the chip as
+corridors of 16 um every 48 um, placed symmetrically about the vertical centre
+line of the die and written into the top floorplan as M7 routing
+obstructions.
+
+Channel loads
+~~~~~~~~~~~~~
+
+A 12 um channel running west to east has 12 / 0.048 = 250 tracks on M4 and
+12 / 0.064 = 187.5 on M6 (the pitches of the platform's track setup). After
+the 25% capacity cut of the platform's global route setting, 0.75 x 437.5 =
+328 tracks remain. M2 is not counted and stays as reserve.
+
+.. list-table:: West-east loads at the busiest section of each channel
+   :header-rows: 1
+   :widths: 22 48 10 20
+
+   * - Channel
+     - Crossing wires
+     - Wires
+     - Share of 328
+   * - North strip
+     - Ingress lanes (128) and ingress control (40) of ``u_slice1``
+     - 168
+     - 51%
+   * - Upper channel
+     - Egress lanes of ``u_slice0`` (128), scheduler command fields (96),
+       shift command fields (40)
+     - 264
+     - 80%
+   * - Lower channel
+     - The same for ``u_slice2`` and the south row
+     - 264
+     - 80%
+   * - South strip
+     - Ingress lanes and ingress control of ``u_slice3``
+     - 168
+     - 51%
+
+The 128 data lanes alone take 39% of a channel. The scheduler's command
+fields (``cmd_valid`` to ``cmd_load_buf``) start in the west and the shift
+fields (``cmd_shift``, ``cmd_shift_buf``, ``cmd_shift_beat``) start at the
+egress ports in the east. Both pass the egress lanes of the west slice near
+x = 188 um, between the two slices, where the load is highest.
+
+The two top logic areas also exchange about 155 wires: read requests (8 x 12),
+read grants (8) and configuration replies (51). In the channels beside the
+middle row they would raise the load to 342 (104%), and they must take the
+north and south strips, which then carry 168 + 78 = 246 wires (75%). These
+paths are register to register inside the top with a full cycle for the wire.
+
+Vertical channels have 12 / 0.036 = 333 tracks on M3 and 250 on M5, 437
+after the cut, and the top can also use M7 over the partitions outside the
+corridors. The ingress and egress pins lie in a band beside the middle row,
+so the busiest vertical section is the west strip at the south corner of
+``u_slice0``. There the lanes and ingress control of both north slices go up,
+2 x 168 = 336 wires or 77% before any M7. The same holds at the north corner
+of ``u_slice2``. The east strip carries only the 128 egress lanes of
+``u_slice1`` or ``u_slice3`` (29%).
+
+Throughput
+----------
+
+Each port carries one cell in 8 cycles. In 8 cycles the buffer therefore
+takes at most 8 writes and 8 reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 24 16
+
+   * - Resource
+     - Capacity in 8 cycles
+     - Demand in 8 cycles
+     - Speedup
+   * - Data banks
+     - 4 banks x 8 = 32 accesses
+     - 8 writes + 8 reads = 16
+     - 2
+   * - Write grants
+     - 2 a cycle, 16
+     - 8
+     - 2
+   * - Root of the tree
+     - 2 descriptors a cycle, 16
+     - 8
+     - 2
+   * - Copies to a middle node
+     - 2 a cycle, 16
+     - 4 outputs x 1 = 4
+     - 4
+   * - Pointers into a leaf's queues
+     - 2 a cycle, 16
+     - 2 outputs x 1 = 2
+     - 8
+
+A single bank gives 8 accesses in 8 cycles, which is exactly what eight
+outputs reading different rows of that bank need. That case has no slack at
+all, and the ``one_bank`` run measures the rate that it reaches.
+
+The descriptor credits follow from the latency list. A credit spent by a grant
+in cycle n returns for a grant in cycle n+4 when the descriptor leaves the
+root at once, so 4 credits sustain one descriptor a cycle, which is the full
+ingress rate.
+
+The count macros carry the most load under fanout-2 traffic. At the highest
+load that oversubscribes no output, each output takes one copy every 8 cycles.
+The eight together then take one copy a cycle, and 0.5 multicast cells arrive a
+cycle. Each cell needs one initialisation and up to two releases, one for each
+copy when its reads are not combined.
+
+.. list-table:: Count operations a cycle
+   :header-rows: 1
+
+   * - Traffic
+     - Initialisations
+     - Releases (at most)
+     - Total
+     - Each macro, balanced
+   * - Fanout 2, full load
+     - 0.5
+     - 1.0
+     - 1.5
+     - 0.75 of 1
+   * - Broadcast, full load
+     - 0.125
+     - 1.0
+     - 1.125
+     - 0.56 of 1
+   * - Unicast
+     - 0
+     - 0
+     - 0
+     - 0
+
+Unicast releases free the cell without a count. If the counts of banks 0 and
+1 were on one macro, lowest-bank steering would put all fanout-2 cells there.
+That macro would see 1.5 operations a cycle against the one it retires, which
+limits the ports to about 67% of line rate (R6).
+
+Latency
+-------
+
+Cycle 0 is the cycle in which the first beat of a cell is at the ingress pins.
+The table lists each register on the idle path of a unicast cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Register
+   * - 1
+     - Ingress register (beat 0)
+   * - 2 to 9
+     - Slice row assembly, beats 0 to 7
+   * - 8
+     - Beat 7 in the ingress register with the write request, write grant
+   * - 9
+     - Command register at the slice pins, descriptor at the queue pins
+   * - 10
+     - Slice command register (the bank is written), root
+   * - 11
+     - Middle node
+   * - 12
+     - Leaf
+   * - 13
+     - Head staging row on ``head_``, egress arbiter decision
+   * - 14
+     - Pop and read request registers
+   * - 15
+     - Read request at the scheduler, read grant
+   * - 16
+     - Command register at the slice pins
+   * - 17
+     - Slice command register (the bank is read), shift of beat 0 at the
+       slice pins
+   * - 18
+     - Read data
+   * - 19
+     - Slice lane register
+   * - 20
+     - Egress pin register, first beat at ``egr_data``
+
+The idle latency is 20 cycles, which leaves 2 cycles to the testbench limit of
+22 and 4 to the requirement of 24. A multicast or broadcast cell follows the
+same path, since one read serves all its outputs. Without the command register
+the path would be 19 cycles, but its grant paths would not meet the period.
+
+A row is written at the end of cycle 10 and read at the end of cycle 17 at the
+earliest, 7 cycles later. A read therefore cannot meet the write of the same
+row, and the banks need no write-through.
+
+Clock, reset and scan
+---------------------
+
+A root mux in the top (``xbar_clock_mux``, built from kit cells because the
+kit has no clock mux cell) selects ``scan_clk`` when ``scan_mode`` is 1. One
+top-level tree feeds the top's registers and the ``clk`` pins of all
+partitions.
+It is balanced against each partition's insertion delay as given by that
+partition's Liberty view.
+
+``rst_n`` is sampled by one register at the top pin (stage 1), which resets
+the logic of the top level. Two more registers carry it to each partition,
+the second being the register at the partition pin. The partitions therefore
+leave reset two cycles after the top. The reset is synchronous, and all flops
+are clocked on the rising edge of ``clk``. Only control state is reset.
+
+Clock gates are ``xbar_clock_gate`` wrappers around the ICG cell, with
+``scan_en`` as their test enable. The scan chains are sized for the drop
+revision.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+
+   * - Level
+     - Chains
+     - ``scan_in`` and ``scan_out`` bits
+     - Flops (estimate)
+     - Flops a chain
+   * - ``u_slice<k>``
+     - 8
+     - 8k to 8k+7
+     - 4,440
+     - 555
+   * - ``u_queue``
+     - 12
+     - 32 to 43
+     - 4,400 base, 4,800 to 5,050 drop
+     - 367 base, up to 421 drop
+   * - Top
+     - 10
+     - 44 to 53
+     - About 5,000
+     - About 500
+
+No chain may hold more than 600 flops. The slice estimate counts the row
+buffers (4 x 1,024 bits), the lane registers (128), the command register
+(136) and the read pipeline (80). The top estimate is mostly the egress
+stores (3,072 bits) and the ingress and egress pin registers (1,048 bits).
+
+Power
+-----
+
+.. list-table:: Power grid
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Level
+     - Grid
+     - Supply
+   * - Partitions
+     - M1 followpins, M5 and M6 straps
+     - Supply pins on the M6 straps
+   * - Top
+     - M7 straps outside the corridors, joined to the partitions' M6
+     - Fed by the chip's M8 straps where they cross the top's M7 straps
+
+Static drop is judged at the typical corner (0.70 V) with each macro's power
+added as in the table.
+
+.. list-table:: IR drop budget
+   :header-rows: 1
+
+   * - Level
+     - Share of the supply
+     - At 0.70 V
+     - Macro power
+   * - Top grid and cells
+     - 1.5%
+     - 10.5 mV
+     - None
+   * - Each slice
+     - 1.0%
+     - 7.0 mV
+     - 4 x 4.0 = 16.0 mW
+   * - Queueing partition
+     - 1.0%
+     - 7.0 mV
+     - 4 x 2.5 + 2 x 1.5 = 13.0 mW
+   * - Core
+     - 2.5%
+     - 17.5 mV
+     - 77.0 mW
+
+A partition is judged alone with its sources at points on its M6 straps at the
+x positions of the top's M7 straps, which is where the top feeds it. With
+corridors of 16 um every 48 um, the top places two strap pairs in each 32 um
+gap, 6 and 22 um into it. The pairs are then 16 and 32 um apart in turn, and
+no point of a partition lies more than 16 um from an M7 strap. Corridors of
+65 um left the middle of a slice 34 um from the nearest strap, with a drop
+along M6 of about 0.64% that neither level counted (R3). The top's sources
+are given in the Tangram-XBAR integration notes, section Power.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Item
+     - Base revision
+     - Drop revision
+   * - Queue depth
+     - Limited only by the 384 pointers of a queue
+     - Copies to a queue at its threshold are dropped and counted
+   * - ``ID`` bits 7:0
+     - 0
+     - 1
+   * - ``DROP_THRESHOLD[q]``, ``DROP_COUNT[q]``
+     - Reserved, read 0
+     - Threshold and drop counter of each queue
+   * - ``xbar_queue`` cells
+     - 22,000
+     - 26,000
+   * - ``xbar_queue`` flops
+     - About 4,400
+     - 400 to 650 more
+
+In the drop revision each leaf publishes a registered over-threshold flag for
+each of its queues. The root marks the copies to prune from those flags, and
+the leaves drop the marked copies instead of pushing them. The root writes the
+count with the number of surviving copies and frees a cell with no survivor at
+once. A count is therefore not written with copies that a leaf
+drops later (R8). A queue can still pass its threshold by the copies that
+were already below the root when its flag rose. That is at most the copies
+that the middle node and the leaf hold (4 each), plus 2 a cycle for the
+flag's one cycle of delay, 10 pointers in all. The drop revision must confirm
+this bound against its node depths.
+
+Both revisions keep the same ports, pins and floorplan, which the drop
+revision's frozen check compares. The queueing partition's outline, its 12
+scan chains and the top's 54 scan bits are all sized for the drop revision.
+
+Verification
+------------
+
+The findings against this plan are listed with their fixes, tests, runs and
+status in the Tangram-XBAR design review. The limits that the testbench
+holds are those of the Tangram-XBAR interface.

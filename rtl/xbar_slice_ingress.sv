@@ -1,0 +1,39 @@
+// Ingress row assembly
+module xbar_slice_ingress
+  import xbar_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     scan_en,
+  input  logic                                     valid,
+  input  logic [BEAT_INDEX_BITS-1:0]               beat,
+  input  logic                                     buffer,
+  input  logic [LANE_BITS-1:0]                     lane,
+  output logic [1:0][NUM_BEATS-1:0][LANE_BITS-1:0] row
+);
+
+  // capture the lane in its slot
+  // Every slot has its own clock gate, so the lane pins reach the flops without a data mux.
+  for (genvar index = 0; index < 2; index++) begin : row_buffer
+    for (genvar slot = 0; slot < NUM_BEATS; slot++) begin : beat_slot
+      logic                 enable;
+      logic                 slot_clk;
+      logic [LANE_BITS-1:0] word;
+
+      assign enable = valid & (beat == BEAT_INDEX_BITS'(slot)) & (buffer == 1'(index));
+
+      xbar_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (enable),
+        .test_enable (scan_en),
+        .gated_clk   (slot_clk)
+      );
+
+      always_ff @(posedge slot_clk) begin
+        word <= lane;
+      end
+
+      assign row[index][slot] = word;
+    end
+  end
+
+endmodule
