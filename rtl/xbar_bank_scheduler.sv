@@ -1,0 +1,256 @@
+// Data bank scheduler
+module xbar_bank_scheduler
+  import xbar_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    core_rst_n,
+
+  input  logic [NUM_PORTS-1:0]                    write_request,
+  input  logic [NUM_PORTS-1:0]                    write_request_buf,
+  input  logic [NUM_PORTS-1:0]                    write_request_multi,
+  input  logic [NUM_PORTS-1:0][FANOUT_BITS-1:0]   write_request_fanout,
+  output logic [NUM_PORTS-1:0]                    write_grant,
+  output logic [NUM_PORTS-1:0]                    write_grant_buf,
+
+  input  logic [NUM_PORTS-1:0]                    read_request,
+  input  logic [NUM_PORTS-1:0][CELL_BITS-1:0]     read_request_cell,
+  input  logic [NUM_PORTS-1:0]                    read_request_multi,
+  output logic [NUM_PORTS-1:0]                    read_grant,
+
+  output logic [NUM_BANKS-1:0]                    cmd_valid,
+  output logic [NUM_BANKS-1:0]                    cmd_write,
+  output logic [NUM_BANKS-1:0][ROW_ADDR_BITS-1:0] cmd_row,
+  output logic [NUM_BANKS-1:0][PORT_BITS-1:0]     cmd_port,
+  output logic [NUM_BANKS-1:0]                    cmd_buf,
+  output logic [NUM_BANKS-1:0][NUM_PORTS-1:0]     cmd_mask,
+  output logic [NUM_PORTS-1:0]                    cmd_load_buf,
+
+  output logic [DESC_LANES-1:0]                   desc_valid,
+  output logic [DESC_LANES-1:0][CELL_BITS-1:0]    desc_cell,
+  output logic [DESC_LANES-1:0][FANOUT_BITS-1:0]  desc_fanout,
+  input  logic [DESC_LANES-1:0]                   desc_credit,
+
+  input  logic [NUM_BANKS-1:0]                    alloc_valid,
+  input  logic [NUM_BANKS-1:0][ROW_ADDR_BITS-1:0] alloc_row,
+  output logic [NUM_BANKS-1:0]                    alloc_take,
+  input  logic                                    alloc_prefer,
+
+  output logic [NUM_BANKS-1:0]                    rel_valid,
+  output logic [NUM_BANKS-1:0]                    rel_multi,
+  output logic [NUM_BANKS-1:0][COPY_BITS-1:0]     rel_copies
+);
+
+  function automatic logic [BANK_BITS-1:0] bank_index(input logic [NUM_BANKS-1:0] onehot);
+    bank_index = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      if (onehot[bank]) begin
+        bank_index = BANK_BITS'(bank);
+      end
+    end
+  endfunction
+
+  // hold read requests until served
+  logic [NUM_PORTS-1:0]                pending_read;
+  logic [NUM_PORTS-1:0][CELL_BITS-1:0] pending_cell;
+  logic [NUM_PORTS-1:0]                pending_multi;
+  logic [NUM_PORTS-1:0]                read_served;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      pending_read <= '0;
+    end else begin
+      pending_read <= (pending_read & ~read_served) | read_request;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      if (read_request[port]) begin
+        pending_cell[port] <= read_request_cell[port];
+        pending_multi[port] <= read_request_multi[port];
+      end
+    end
+  end
+
+  // arbitrate reads per bank
+  logic [NUM_BANKS-1:0]                    read_valid;
+  logic [NUM_BANKS-1:0][ROW_ADDR_BITS-1:0] read_row;
+  logic [NUM_BANKS-1:0]                    read_multi;
+  logic [NUM_BANKS-1:0][NUM_PORTS-1:0]     read_mask;
+  logic [NUM_BANKS-1:0][COPY_BITS-1:0]     read_copies;
+
+  xbar_sched_read u_read (
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .request_valid (pending_read),
+    .request_cell  (pending_cell),
+    .request_multi (pending_multi),
+    .read_valid    (read_valid),
+    .read_row      (read_row),
+    .read_multi    (read_multi),
+    .read_mask     (read_mask),
+    .read_copies   (read_copies),
+    .read_served   (read_served)
+  );
+
+  // keep free rows per bank
+  logic [NUM_BANKS-1:0]                    row_valid;
+  logic [NUM_BANKS-1:0][ROW_ADDR_BITS-1:0] free_row;
+  logic [NUM_BANKS-1:0]                    write_bank;
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_free
+    xbar_sched_free_rows u_free_rows (
+      .clk         (clk),
+      .core_rst_n  (core_rst_n),
+      .alloc_valid (alloc_valid[bank]),
+      .alloc_row   (alloc_row[bank]),
+      .take        (write_bank[bank]),
+      .row_valid   (row_valid[bank]),
+      .row         (free_row[bank])
+    );
+  end
+
+  // count descriptor credits
+  localparam int CREDIT_BITS = $clog2(DESC_CREDITS + 1);
+
+  logic [CREDIT_BITS-1:0] credits;
+  logic [1:0]             credit_limit;
+  logic                   first_valid;
+  logic                   second_valid;
+
+  assign credit_limit = (credits >= CREDIT_BITS'(2)) ? 2'd2 : 2'(credits);
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      credits <= CREDIT_BITS'(DESC_CREDITS);
+    end else begin
+      credits <= credits - CREDIT_BITS'(first_valid) - CREDIT_BITS'(second_valid)
+                 + CREDIT_BITS'(desc_credit[0]) + CREDIT_BITS'(desc_credit[1]);
+    end
+  end
+
+  // steer writes to idle banks
+  logic [PORT_BITS-1:0] first_port;
+  logic [PORT_BITS-1:0] second_port;
+  logic [NUM_BANKS-1:0] first_bank;
+  logic [NUM_BANKS-1:0] second_bank;
+  logic [NUM_BANKS-1:0] write_first;
+
+  xbar_sched_write u_write (
+    .clk           (clk),
+    .core_rst_n    (core_rst_n),
+    .request_valid (write_request),
+    .request_multi (write_request_multi),
+    .bank_open     (~read_valid & row_valid),
+    .prefer_odd    (alloc_prefer),
+    .credit_limit  (credit_limit),
+    .first_valid   (first_valid),
+    .first_port    (first_port),
+    .first_bank    (first_bank),
+    .second_valid  (second_valid),
+    .second_port   (second_port),
+    .second_bank   (second_bank)
+  );
+
+  assign write_first = {NUM_BANKS{first_valid}} & first_bank;
+  assign write_bank = write_first | ({NUM_BANKS{second_valid}} & second_bank);
+
+  // register the commands
+  logic [NUM_PORTS-1:0] load_buf;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      cmd_valid <= '0;
+      rel_valid <= '0;
+      alloc_take <= '0;
+      desc_valid <= '0;
+      read_grant <= '0;
+      write_grant <= '0;
+      load_buf <= '0;
+    end else begin
+      cmd_valid <= read_valid | write_bank;
+      rel_valid <= read_valid;
+      alloc_take <= write_bank;
+      desc_valid <= {second_valid, first_valid};
+      read_grant <= read_served;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        write_grant[port] <= (first_valid && first_port == PORT_BITS'(port))
+                             || (second_valid && second_port == PORT_BITS'(port));
+      end
+      load_buf <= load_buf ^ read_served;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    cmd_write <= write_bank;
+    cmd_load_buf <= load_buf;
+    write_grant_buf <= write_request_buf;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      cmd_row[bank] <= read_valid[bank] ? read_row[bank] : free_row[bank];
+      cmd_port[bank] <= write_first[bank] ? first_port : second_port;
+      cmd_buf[bank] <= write_first[bank] ? write_request_buf[first_port] : write_request_buf[second_port];
+      cmd_mask[bank] <= read_mask[bank];
+    end
+    rel_multi <= read_multi;
+    rel_copies <= read_copies;
+    desc_cell[0] <= {bank_index(first_bank), free_row[bank_index(first_bank)]};
+    desc_cell[1] <= {bank_index(second_bank), free_row[bank_index(second_bank)]};
+    desc_fanout[0] <= write_request_fanout[first_port];
+    desc_fanout[1] <= write_request_fanout[second_port];
+  end
+
+  // check bank use and credits
+  a_read_or_write: assert property (@(posedge clk) disable iff (!core_rst_n)
+    (read_valid & write_bank) == '0);
+
+  a_write_row_held: assert property (@(posedge clk) disable iff (!core_rst_n)
+    (write_bank & ~row_valid) == '0);
+
+  a_credits: assert property (@(posedge clk) disable iff (!core_rst_n)
+    credits <= CREDIT_BITS'(DESC_CREDITS)
+    && CREDIT_BITS'(first_valid) + CREDIT_BITS'(second_valid) <= credits);
+
+  a_one_request: assert property (@(posedge clk) disable iff (!core_rst_n)
+    (read_request & pending_read & ~read_served) == '0);
+
+  // Keep a copy count per cell for the checks only. A read must follow the
+  // write command and never serve more copies than the fanout holds.
+  logic [NUM_CELLS-1:0][COPY_BITS-1:0] shadow_copies;
+
+  function automatic logic [COPY_BITS-1:0] fanout_copies(input logic [FANOUT_BITS-1:0] fanout);
+    fanout_copies = '0;
+    for (int port = 0; port < FANOUT_BITS; port++) begin
+      fanout_copies += COPY_BITS'(fanout[port]);
+    end
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      shadow_copies <= '0;
+    end else begin
+      for (int bank = 0; bank < NUM_BANKS; bank++) begin
+        if (read_valid[bank]) begin
+          shadow_copies[bank * BANK_ROWS + int'(read_row[bank])] <=
+            shadow_copies[bank * BANK_ROWS + int'(read_row[bank])] - read_copies[bank];
+        end
+      end
+      if (first_valid) begin
+        shadow_copies[int'(bank_index(first_bank)) * BANK_ROWS + int'(free_row[bank_index(first_bank)])] <=
+          fanout_copies(write_request_fanout[first_port]);
+      end
+      if (second_valid) begin
+        shadow_copies[int'(bank_index(second_bank)) * BANK_ROWS + int'(free_row[bank_index(second_bank)])] <=
+          fanout_copies(write_request_fanout[second_port]);
+      end
+    end
+  end
+
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_shadow_check
+    a_read_after_write: assert property (@(posedge clk) disable iff (!core_rst_n)
+      read_valid[bank] |-> shadow_copies[bank * BANK_ROWS + int'(read_row[bank])] >= read_copies[bank]);
+
+    a_write_free_cell: assert property (@(posedge clk) disable iff (!core_rst_n)
+      write_bank[bank] |-> shadow_copies[bank * BANK_ROWS + int'(free_row[bank])] == '0);
+  end
+
+endmodule

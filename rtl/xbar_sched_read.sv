@@ -1,0 +1,107 @@
+// Read arbitration per bank
+module xbar_sched_read
+  import xbar_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     core_rst_n,
+
+  input  logic [NUM_PORTS-1:0]                     request_valid,
+  input  logic [NUM_PORTS-1:0][CELL_BITS-1:0]      request_cell,
+  input  logic [NUM_PORTS-1:0]                     request_multi,
+
+  output logic [NUM_BANKS-1:0]                     read_valid,
+  output logic [NUM_BANKS-1:0][ROW_ADDR_BITS-1:0]  read_row,
+  output logic [NUM_BANKS-1:0]                     read_multi,
+  output logic [NUM_BANKS-1:0][NUM_PORTS-1:0]      read_mask,
+  output logic [NUM_BANKS-1:0][COPY_BITS-1:0]      read_copies,
+  output logic [NUM_PORTS-1:0]                     read_served
+);
+
+  // Compare the rows of every pair of requests beside the round-robin.
+  // Combining then costs only an AND-OR after the winner. Synthesis merges
+  // the mirrored comparators.
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] same_row;
+
+  for (genvar first = 0; first < NUM_PORTS; first++) begin : g_compare
+    for (genvar second = 0; second < NUM_PORTS; second++) begin : g_pair
+      assign same_row[first][second] =
+        (request_cell[first][ROW_ADDR_BITS-1:0] == request_cell[second][ROW_ADDR_BITS-1:0]);
+    end
+  end
+
+  // pick one read per bank
+  for (genvar bank = 0; bank < NUM_BANKS; bank++) begin : g_bank
+    logic [NUM_PORTS-1:0] hit;
+    logic [NUM_PORTS-1:0] winner;
+    logic [PORT_BITS-1:0] winner_index;
+    logic [PORT_BITS-1:0] start;
+
+    for (genvar port = 0; port < NUM_PORTS; port++) begin : g_hit
+      assign hit[port] = request_valid[port] & (request_cell[port][CELL_BITS-1:ROW_ADDR_BITS] == BANK_BITS'(bank));
+    end
+
+    xbar_sched_rr #(
+      .WIDTH (NUM_PORTS)
+    ) u_rr (
+      .request     (hit),
+      .start       (start),
+      .grant       (winner),
+      .grant_index (winner_index)
+    );
+
+    always_ff @(posedge clk) begin
+      if (!core_rst_n) begin
+        start <= '0;
+      end else if (read_valid[bank]) begin
+        start <= winner_index + 1'b1;
+      end
+    end
+
+    // serve every port asking for the winner's cell
+    always_comb begin
+      read_mask[bank] = '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        read_mask[bank] |= {NUM_PORTS{winner[port]}} & same_row[port];
+      end
+      read_mask[bank] &= hit;
+    end
+
+    always_comb begin
+      read_copies[bank] = '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        read_copies[bank] += COPY_BITS'(read_mask[bank][port]);
+      end
+    end
+
+    always_comb begin
+      read_row[bank] = '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        read_row[bank] |= {ROW_ADDR_BITS{winner[port]}} & request_cell[port][ROW_ADDR_BITS-1:0];
+      end
+    end
+
+    assign read_valid[bank] = |hit;
+    assign read_multi[bank] = |(winner & request_multi);
+
+    a_one_winner: assert property (@(posedge clk) disable iff (!core_rst_n)
+      $onehot0(winner) && (read_valid[bank] == |winner));
+
+    a_same_class: assert property (@(posedge clk) disable iff (!core_rst_n)
+      read_valid[bank] && $countones(read_mask[bank]) > 1 |-> read_multi[bank]);
+  end
+
+  // collect the ports served
+  always_comb begin
+    read_served = '0;
+    for (int bank = 0; bank < NUM_BANKS; bank++) begin
+      read_served |= read_mask[bank];
+    end
+  end
+
+  a_one_read_per_port: assert property (@(posedge clk) disable iff (!core_rst_n)
+    ($countones(read_mask) == $countones(read_served)));
+
+  a_serve_requests: assert property (@(posedge clk) disable iff (!core_rst_n)
+    ((read_served & ~request_valid) == '0));
+
+endmodule
