@@ -25,3 +25,26 @@ sdc = ["constraints/xbar_top.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/xbar_top.shift.sdc"]
+
+[[macro]]
+name = "xbar_slice"
+lef = "build/xbar_slice/abstract/xbar_slice.lef"
+lib = { slow = "build/xbar_slice/abstract/xbar_slice_ss.lib", fast = "build/xbar_slice/abstract/xbar_slice_ff.lib" }
+
+[[macro]]
+name = "xbar_queue"
+lef = "build/xbar_queue/abstract/xbar_queue.lef"
+lib = { slow = "build/xbar_queue/abstract/xbar_queue_ss.lib", fast = "build/xbar_queue/abstract/xbar_queue_ff.lib" }
+
+# Scan ports in functional mode: half the period outside
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["func"]
+input_ns = [0.0, 0.4444]
+output_ns = [0.0, 0.4444]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after synthesis"
