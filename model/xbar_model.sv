@@ -35,6 +35,10 @@ package xbar_model_pkg;
     return ($countones(bitmap) > 1) ? 1 : 0;
   endfunction
 
+  function automatic string class_name(int class_index);
+    return (class_index != 0) ? "multicast" : "unicast";
+  endfunction
+
   function automatic cell_t data_cell(int source, int unsigned serial, logic [7:0] bitmap, cell_t fill);
     cell_t cell_data;
     cell_data = fill;
@@ -104,17 +108,14 @@ package xbar_model_pkg;
     // statistics
     int cells_in;
     int copies_out;
-    int requests;
     int replies_seen;
     int discards_total;
     logic [31:0] last_reply_value;
-    logic [7:0] last_reply_address;
 
     function new();
       errors = 0;
       cells_in = 0;
       copies_out = 0;
-      requests = 0;
       replies_seen = 0;
       discards_total = 0;
       reset();
@@ -216,10 +217,11 @@ package xbar_model_pkg;
       classify(reply);
       reply.value = fixed_value(reply.write, reply.address, cell_data[63:32]);
       reply.peak = tracked_level(reply.kind, reply.index);
+
+      // Allow one discard that is still on its way into the counter when the request samples it.
       if (reply.kind == VALUE_DISCARD_COUNT && discard_count[reply.index] > 0)
         reply.floor = discard_count[reply.index] - 1;
       replies.push_back(reply);
-      requests++;
     endfunction
 
     // Beat 7 of an ingress cell transferred.
@@ -246,7 +248,7 @@ package xbar_model_pkg;
       if (source_of(cell_data) != port)
         error($sformatf("bench fault: cell on ingress port %0d names source %0d", port, source_of(cell_data)));
       if (copies_left.exists(key_of(port, serial)))
-        error($sformatf("bench fault: sequence %0d of port %0d used twice", serial, port));
+        error($sformatf("bench fault: serial %0d of port %0d used twice", serial, port));
       copies_left[key_of(port, serial)] = $countones(bitmap);
       for (int egress = 0; egress < NUM_PORTS; egress++)
         if (bitmap[egress]) begin
@@ -292,8 +294,8 @@ package xbar_model_pkg;
         return;
       end
       if (found > 0)
-        error($sformatf("order: cell %0d of port %0d left egress port %0d ahead of cell %0d (%s)", serial, source, port,
-                        expected[queue_index][0].serial, class_index ? "multicast" : "unicast"));
+        error($sformatf("order: %s cell %0d of port %0d left egress port %0d before cell %0d, which is late or lost",
+                        class_name(class_index), serial, source, port, expected[queue_index][0].serial));
       compare_cell(port, expected[queue_index][found].data, cell_data);
       expected[queue_index].delete(found);
       queue_copies[2 * port + class_index]--;
@@ -315,6 +317,7 @@ package xbar_model_pkg;
         end
     endfunction
 
+    // Check a reply cell against the oldest request
     function void check_reply(int port, cell_t cell_data);
       expected_reply_t reply;
       logic [31:0] value;
@@ -332,7 +335,6 @@ package xbar_model_pkg;
       replies_seen++;
       value = cell_data[63:32];
       last_reply_value = value;
-      last_reply_address = reply.address;
       if (cell_data[31:0] != reply_header(reply.write, reply.address, reply.tag)) begin
         error($sformatf("reply header %08h, expected %08h (address %02h, tag %02h)", cell_data[31:0],
                         reply_header(reply.write, reply.address, reply.tag), reply.address, reply.tag));
@@ -386,9 +388,9 @@ package xbar_model_pkg;
     function void report_missing();
       foreach (expected[index])
         if (expected[index].size() > 0) begin
-          error($sformatf("missing: %0d cells of port %0d for egress port %0d (%s), first %0d", expected[index].size(),
-                          (index / NUM_CLASSES) % NUM_PORTS, index / (NUM_PORTS * NUM_CLASSES),
-                          (index % NUM_CLASSES) ? "multicast" : "unicast", expected[index][0].serial));
+          error($sformatf("missing: %0d %s cells of port %0d for egress port %0d, first %0d", expected[index].size(),
+                          class_name(index % NUM_CLASSES), (index / NUM_CLASSES) % NUM_PORTS,
+                          index / (NUM_PORTS * NUM_CLASSES), expected[index][0].serial));
         end
       if (replies.size() > 0)
         error($sformatf("missing: %0d configuration replies, first to address %02h tag %02h", replies.size(),

@@ -1,6 +1,9 @@
 include = "signoff/xbar_top.limits.toml"
 design = "design.json"
 
+[vars]
+views = "build"
+
 [files]
 synth = "build/xbar_top/synth.v"
 odb = "build/xbar_top/final.odb"
@@ -28,13 +31,13 @@ sdc = ["constraints/xbar_top.shift.sdc"]
 
 [[macro]]
 name = "xbar_slice"
-lef = "build/xbar_slice/abstract/xbar_slice.lef"
-lib = { slow = "build/xbar_slice/abstract/xbar_slice_ss.lib", fast = "build/xbar_slice/abstract/xbar_slice_ff.lib" }
+lef = "$views/xbar_slice/abstract/xbar_slice.lef"
+lib = { slow = "$views/xbar_slice/abstract/xbar_slice_ss.lib", typical = "$views/xbar_slice/abstract/xbar_slice_tt.lib", fast = "$views/xbar_slice/abstract/xbar_slice_ff.lib" }
 
 [[macro]]
 name = "xbar_queue"
-lef = "build/xbar_queue/abstract/xbar_queue.lef"
-lib = { slow = "build/xbar_queue/abstract/xbar_queue_ss.lib", fast = "build/xbar_queue/abstract/xbar_queue_ff.lib" }
+lef = "$views/xbar_queue/abstract/xbar_queue.lef"
+lib = { slow = "$views/xbar_queue/abstract/xbar_queue_ss.lib", typical = "$views/xbar_queue/abstract/xbar_queue_tt.lib", fast = "$views/xbar_queue/abstract/xbar_queue_ff.lib" }
 
 # Scan ports in functional mode: half the period outside
 [[timing.port]]

@@ -1,0 +1,1106 @@
+// Tangram-XBAR top-level testbench
+module xbar_tb;
+
+  import xbar_pkg::*;
+  import xbar_model_pkg::*;
+
+  localparam int LATENCY_LIMIT = 22;
+  localparam real RATE_LIMIT = 99.0;
+  localparam int STALL_TIMEOUT = 1500;
+
+  typedef struct {
+    cell_t data;
+    longint release_cycle;
+  } source_cell_t;
+
+  typedef enum int {
+    READY_ALWAYS,
+    READY_NEVER,
+    READY_RANDOM
+  } ready_mode_t;
+
+  typedef enum int {
+    PATTERN_MIXED,
+    PATTERN_FANOUT2,
+    PATTERN_BROADCAST
+  } pattern_t;
+
+  // design under test
+  logic clk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  logic [SCAN_CHAINS-1:0] scan_out;
+  logic [NUM_PORTS-1:0] ing_valid = '0;
+  logic [NUM_PORTS-1:0] ing_ready;
+  logic [NUM_PORTS*BEAT_BITS-1:0] ing_data = '0;
+  logic [NUM_PORTS-1:0] egr_valid;
+  logic [NUM_PORTS-1:0] egr_ready = '0;
+  logic [NUM_PORTS*BEAT_BITS-1:0] egr_data;
+
+  xbar_top dut (
+    .clk(clk),
+    .scan_clk(scan_clk),
+    .rst_n(rst_n),
+    .scan_mode(scan_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ing_valid(ing_valid),
+    .ing_ready(ing_ready),
+    .ing_data(ing_data),
+    .egr_valid(egr_valid),
+    .egr_ready(egr_ready),
+    .egr_data(egr_data)
+  );
+
+  // clock
+  initial begin
+    real period_ns;
+    period_ns = 0.8888;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk = 1'b1;
+      #(period_ns / 2.0) clk = 1'b0;
+    end
+  end
+
+  // Draw from a private xorshift stream, so that a seed gives the same run on RTL and on netlists.
+  int unsigned random_state = 32'h2545_f491;
+
+  function automatic int unsigned random_word();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    if (limit <= 1)
+      return 0;
+    return int'(random_word() % limit);
+  endfunction
+
+  function automatic bit chance(int percent);
+    return random_below(100) < percent;
+  endfunction
+
+  function automatic cell_t random_fill();
+    cell_t fill;
+    for (int i = 0; i < NUM_BEATS * BEAT_BITS / 32; i++)
+      fill[i*32 +: 32] = random_word();
+    return fill;
+  endfunction
+
+  xbar_model model = new();
+  longint cycle = 0;
+  longint cycle_limit = 120000;
+  string test_name = "";
+  bit finished = 0;
+
+  // sources
+  source_cell_t source_queue[NUM_PORTS][$];
+  int source_beat[NUM_PORTS];
+  bit source_holding[NUM_PORTS];
+  int gap_percent[NUM_PORTS];
+  int unsigned next_serial[NUM_PORTS];
+  logic [7:0] next_tag = 8'h00;
+  bit scramble_idle_data = 0;
+
+  // egress side
+  cell_t egress_cell[NUM_PORTS];
+  int egress_beat[NUM_PORTS];
+  bit hold_pending[NUM_PORTS];
+  logic [BEAT_BITS-1:0] held_beat[NUM_PORTS];
+  ready_mode_t ready_mode[NUM_PORTS];
+  int ready_percent[NUM_PORTS];
+  bit shake_stalls = 0;
+  int long_stall_percent = 10;
+  int shake_left[NUM_PORTS];
+
+  // reset control
+  int reset_request = 0;
+  int reset_left = 10;
+  bit offer_after_reset = 0;
+  bit offer_due = 0;
+  bit reset_seen = 0;
+  logic rst_last = 1'b1;
+  logic rst_before_last = 1'b1;
+  int resets_applied = 0;
+  longint last_activity = 0;
+  longint reset_end_cycle = -1;
+  bit report_first_transfer = 0;
+
+  // statistics
+  int held_ingress = 0;
+  int held_egress = 0;
+  int egress0_cells = 0;
+  int reply_position = -1;
+
+  // latency
+  bit measure_latency = 0;
+  longint start_cycle[longint];
+  int latency_max = 0;
+  int latency_min = 1 << 30;
+  int latency_count = 0;
+
+  // rate window
+  longint window_start = -1;
+  longint window_end = -1;
+  longint offered_in[NUM_PORTS];
+  longint carried_in[NUM_PORTS];
+  longint offered_out[NUM_PORTS];
+  longint carried_out[NUM_PORTS];
+
+  initial begin
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      source_beat[p] = 0;
+      source_holding[p] = 0;
+      gap_percent[p] = 0;
+      next_serial[p] = 0;
+      egress_cell[p] = '0;
+      egress_beat[p] = 0;
+      hold_pending[p] = 0;
+      held_beat[p] = '0;
+      ready_mode[p] = READY_ALWAYS;
+      ready_percent[p] = 100;
+      shake_left[p] = 0;
+      offered_in[p] = 0;
+      carried_in[p] = 0;
+      offered_out[p] = 0;
+      carried_out[p] = 0;
+    end
+  end
+
+  function automatic void note(string text);
+    $display("[%0d] %s", cycle, text);
+  endfunction
+
+  function automatic void finish_run();
+    if (finished)
+      return;
+    finished = 1;
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors in test %s", model.errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endfunction
+
+  function automatic bit in_window();
+    return cycle >= window_start && cycle < window_end;
+  endfunction
+
+  // Queue cells at the sources
+  function automatic void send_data(int port, logic [7:0] bitmap, longint release_cycle);
+    source_cell_t entry;
+    entry.data = data_cell(port, next_serial[port], bitmap, random_fill());
+    entry.release_cycle = release_cycle;
+    next_serial[port]++;
+    source_queue[port].push_back(entry);
+    if (release_cycle >= window_start && release_cycle < window_end)
+      for (int o = 0; o < NUM_PORTS; o++)
+        if (bitmap[o])
+          offered_out[o] += NUM_BEATS;
+  endfunction
+
+  function automatic void send_config(logic write, logic [7:0] address, logic [31:0] data, longint release_cycle);
+    source_cell_t entry;
+    entry.data = config_cell(write, address, next_tag, data, random_fill());
+    entry.release_cycle = release_cycle;
+    next_tag++;
+    source_queue[0].push_back(entry);
+  endfunction
+
+  function automatic int pending_configs();
+    int count;
+    count = model.replies.size();
+    for (int i = (source_beat[0] > 0) ? 1 : 0; i < source_queue[0].size(); i++)
+      if (bitmap_of(source_queue[0][i].data) == 0)
+        count++;
+    return count;
+  endfunction
+
+  // Offer a cell on every port in the first cycle after reset, port 0 a SCRATCH read.
+  function automatic void offer_first_cells();
+    report_first_transfer = 1;
+    send_config(1'b0, REG_SCRATCH, 32'h0, cycle);
+    send_config(1'b0, REG_FREE_COUNT, 32'h0, cycle);
+    for (int p = 1; p < NUM_PORTS; p++)
+      send_data(p, random_bitmap(), cycle);
+  endfunction
+
+  function automatic logic [7:0] random_bitmap();
+    logic [7:0] bitmap;
+    bitmap = 8'(random_word());
+    if (bitmap == 0)
+      bitmap = 8'h01 << random_below(NUM_PORTS);
+    return bitmap;
+  endfunction
+
+  function automatic void shuffle(ref int order[NUM_PORTS]);
+    int pick;
+    int swap;
+    for (int i = 0; i < NUM_PORTS; i++)
+      order[i] = i;
+    for (int i = NUM_PORTS - 1; i > 0; i--) begin
+      pick = random_below(i + 1);
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+  endfunction
+
+  // Drop everything the port logic loses at reset
+  function automatic void reset_bench();
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      source_queue[p].delete();
+      source_beat[p] = 0;
+      source_holding[p] = 0;
+      egress_beat[p] = 0;
+      hold_pending[p] = 0;
+    end
+    model.reset();
+    start_cycle.delete();
+  endfunction
+
+  // Sample both sides at the rising edge
+  always @(posedge clk) begin
+    cycle++;
+    model.now = cycle;
+
+    // check held egress beats
+    for (int o = 0; o < NUM_PORTS; o++)
+      if (hold_pending[o] && (!egr_valid[o] || egr_data[o*BEAT_BITS +: BEAT_BITS] != held_beat[o]))
+        model.error($sformatf("egress port %0d changed egr_valid/egr_data while egr_ready was 0", o));
+
+    // check ports after reset
+    if (reset_seen && !rst_last) begin
+      if (ing_ready != '0)
+        model.error($sformatf("ing_ready %08b in the cycle after rst_n was low", ing_ready));
+      if (egr_valid != '0)
+        model.error($sformatf("egr_valid %08b in the cycle after rst_n was low", egr_valid));
+    end else if (reset_seen && !rst_before_last && ing_ready != '0) begin
+      model.error($sformatf("ing_ready %08b one cycle after reset ended, two at the earliest", ing_ready));
+    end
+
+    if (!rst_n) begin
+      reset_seen = 1;
+      reset_bench();
+    end else if (reset_seen) begin
+      if (!rst_last && report_first_transfer) begin
+        reset_end_cycle = cycle;
+        report_first_transfer = 0;
+      end
+      sample_ingress();
+      sample_egress();
+    end
+
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      hold_pending[o] = reset_seen && rst_n && egr_valid[o] && !egr_ready[o];
+      held_beat[o] = egr_data[o*BEAT_BITS +: BEAT_BITS];
+    end
+    rst_before_last = rst_last;
+    rst_last = rst_n;
+
+    if (cycle >= cycle_limit) begin
+      model.error($sformatf("watchdog: test %s still running after %0d cycles", test_name, cycle_limit));
+      finish_run();
+    end
+    if (model.errors >= model.error_limit) begin
+      note("stopping at the error limit");
+      finish_run();
+    end
+  end
+
+  function automatic void sample_ingress();
+    cell_t cell_data;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      // Only port 0 may drop ing_ready in mid-cell, while a reply waits.
+      if (p != 0 && source_beat[p] != 0 && !ing_ready[p])
+        model.error($sformatf("ing_ready[%0d] fell in mid-cell, before beat %0d", p, source_beat[p]));
+      if (ing_valid[p] && in_window())
+        offered_in[p]++;
+      if (ing_valid[p] && !ing_ready[p])
+        held_ingress++;
+      if (ing_valid[p] && ing_ready[p]) begin
+        last_activity = cycle;
+        if (reset_end_cycle >= 0) begin
+          note($sformatf("first transfer after reset on ingress port %0d, %0d cycles after rst_n rose", p,
+                         cycle - reset_end_cycle));
+          reset_end_cycle = -1;
+        end
+        if (source_queue[p].size() == 0) begin
+          model.error($sformatf("bench fault: transfer on ingress port %0d with no cell queued", p));
+          continue;
+        end
+        cell_data = source_queue[p][0].data;
+        if (in_window())
+          carried_in[p]++;
+        if (source_beat[p] == 0) begin
+          model.ingress_start(p, cell_data);
+          if (measure_latency && bitmap_of(cell_data) != 0)
+            start_cycle[model.key_of(p, serial_of(cell_data))] = cycle;
+        end
+        source_beat[p]++;
+        if (source_beat[p] == NUM_BEATS) begin
+          model.ingress_cell(p, cell_data);
+          void'(source_queue[p].pop_front());
+          source_beat[p] = 0;
+        end
+      end
+      source_holding[p] = ing_valid[p] && !ing_ready[p];
+    end
+  endfunction
+
+  function automatic void sample_egress();
+    logic [BEAT_BITS-1:0] beat;
+    longint key;
+    int latency;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      if (egr_valid[o] && !egr_ready[o])
+        held_egress++;
+      if (egr_valid[o] && egr_ready[o]) begin
+        last_activity = cycle;
+        beat = egr_data[o*BEAT_BITS +: BEAT_BITS];
+        egress_cell[o][egress_beat[o]*BEAT_BITS +: BEAT_BITS] = beat;
+        if (in_window())
+          carried_out[o]++;
+        if (egress_beat[o] == 0 && measure_latency && beat[7:0] != 0) begin
+          key = model.key_of(int'(beat[10:8]), int'(beat[39:16]));
+          if (start_cycle.exists(key)) begin
+            latency = int'(cycle - start_cycle[key]);
+            latency_max = (latency > latency_max) ? latency : latency_max;
+            latency_min = (latency < latency_min) ? latency : latency_min;
+            latency_count++;
+          end
+        end
+        egress_beat[o]++;
+        if (egress_beat[o] == NUM_BEATS) begin
+          if (o == 0 && bitmap_of(egress_cell[o]) == 0)
+            reply_position = egress0_cells;
+          if (o == 0)
+            egress0_cells++;
+          model.egress_cell(o, egress_cell[o]);
+          egress_beat[o] = 0;
+        end
+      end
+    end
+  endfunction
+
+  // Drive the inputs half a cycle away from the sampling edge
+  always @(negedge clk) begin
+    if (reset_request > 0) begin
+      reset_left = reset_request;
+      reset_request = 0;
+    end
+    if (reset_left > 0) begin
+      rst_n = 1'b0;
+      reset_left--;
+      if (reset_left == 0)
+        offer_due = offer_after_reset;
+    end else begin
+      rst_n = 1'b1;
+      if (offer_due) begin
+        offer_due = 0;
+        offer_after_reset = 0;
+        offer_first_cells();
+      end
+    end
+    drive_ingress();
+    drive_egress();
+  end
+
+  function automatic void drive_ingress();
+    bit valid;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      if (source_holding[p])
+        continue;
+      valid = source_queue[p].size() > 0 && source_queue[p][0].release_cycle <= cycle && !chance(gap_percent[p]);
+      ing_valid[p] = valid;
+      if (valid)
+        ing_data[p*BEAT_BITS +: BEAT_BITS] = source_queue[p][0].data[source_beat[p]*BEAT_BITS +: BEAT_BITS];
+      else if (scramble_idle_data)
+        ing_data[p*BEAT_BITS +: BEAT_BITS] = {random_word(), random_word()};
+    end
+  endfunction
+
+  function automatic void drive_egress();
+    int pick;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      if (shake_stalls) begin
+        if (shake_left[o] > 0) begin
+          shake_left[o]--;
+        end else begin
+          pick = random_below(100);
+          if (pick < long_stall_percent) begin
+            ready_mode[o] = READY_NEVER;
+            shake_left[o] = 32 + random_below(128);
+          end else if (pick < 40) begin
+            ready_mode[o] = READY_ALWAYS;
+            shake_left[o] = 32 + random_below(224);
+          end else begin
+            ready_mode[o] = READY_RANDOM;
+            case (random_below(4))
+              0: ready_percent[o] = 20;
+              1: ready_percent[o] = 50;
+              2: ready_percent[o] = 80;
+              default: ready_percent[o] = 95;
+            endcase
+            shake_left[o] = 64 + random_below(192);
+          end
+        end
+      end
+      case (ready_mode[o])
+        READY_ALWAYS: egr_ready[o] = 1'b1;
+        READY_NEVER: egr_ready[o] = 1'b0;
+        default: egr_ready[o] = chance(ready_percent[o]);
+      endcase
+    end
+  endfunction
+
+  // Waiting
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit sources_empty();
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (source_queue[p].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic bit switch_idle();
+    for (int o = 0; o < NUM_PORTS; o++)
+      if (egress_beat[o] != 0)
+        return 0;
+    return sources_empty() && model.idle();
+  endfunction
+
+  function automatic void report_stuck(string what);
+    model.error($sformatf("time-out: %s, no transfer for %0d cycles", what, cycle - last_activity));
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (source_queue[p].size() > 0)
+        model.error($sformatf("ingress port %0d still holds %0d cells (ing_ready %b)", p, source_queue[p].size(), ing_ready[p]));
+    model.report_missing();
+    finish_run();
+  endfunction
+
+  task automatic wait_idle(string what);
+    last_activity = cycle;
+    while (!switch_idle()) begin
+      @(posedge clk);
+      if (cycle - last_activity > STALL_TIMEOUT)
+        report_stuck($sformatf("%s did not drain", what));
+    end
+  endtask
+
+  task automatic wait_sources_empty(string what);
+    last_activity = cycle;
+    while (!sources_empty()) begin
+      @(posedge clk);
+      if (cycle - last_activity > STALL_TIMEOUT)
+        report_stuck($sformatf("%s was not accepted", what));
+    end
+  endtask
+
+  // Wait until no port has transferred for a while, with cells still queued
+  task automatic wait_blocked(string what);
+    longint first;
+    first = cycle;
+    last_activity = cycle;
+    while (cycle - last_activity < 128) begin
+      @(posedge clk);
+      if (cycle - first > 20000) begin
+        model.error($sformatf("time-out: %s never blocked the ingress ports", what));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Check that stalled outputs still offer their cells
+  function automatic void check_offered(string what);
+    for (int o = 0; o < NUM_PORTS; o++)
+      if (model.copies_for(o) > 0 && !egr_ready[o] && !egr_valid[o])
+        model.error($sformatf("%s: egress port %0d holds %0d cells but egr_valid is 0 while egr_ready is 0", what, o,
+                              model.copies_for(o)));
+  endfunction
+
+  // Blocking register access, used while no other request is in flight
+  task automatic config_access(logic write, logic [7:0] address, logic [31:0] data, output logic [31:0] value);
+    int target;
+    target = model.replies_seen + pending_configs() + 1;
+    send_config(write, address, data, cycle);
+    last_activity = cycle;
+    while (model.replies_seen < target) begin
+      @(posedge clk);
+      if (cycle - last_activity > STALL_TIMEOUT)
+        report_stuck($sformatf("reply to register %02h", address));
+    end
+    value = model.last_reply_value;
+  endtask
+
+  task automatic expect_register(logic write, logic [7:0] address, logic [31:0] data, logic [31:0] expected);
+    logic [31:0] value;
+    config_access(write, address, data, value);
+    if (value != expected)
+      model.error($sformatf("%s of register %02h returned %08h, expected %08h", write ? "write" : "read", address, value, expected));
+  endtask
+
+  // Traffic patterns
+  function automatic void random_config(longint release_cycle);
+    int pick;
+    pick = random_below(8);
+    case (pick)
+      0: send_config(1'b0, REG_ID, random_word(), release_cycle);
+      1: send_config(1'b1, REG_SCRATCH, random_word(), release_cycle);
+      2: send_config(1'b0, REG_SCRATCH, random_word(), release_cycle);
+      3: send_config(1'b0, REG_FREE_COUNT, random_word(), release_cycle);
+      4: send_config(1'b0, 8'(REG_QUEUE_DEPTH + random_below(NUM_QUEUES)), 0, release_cycle);
+      5: send_config(1'b0, 8'(REG_DISCARD_COUNT + random_below(NUM_PORTS)), 0, release_cycle);
+      6: send_config(chance(50), 8'(REG_DROP_THRESHOLD + random_below(32)), random_word(), release_cycle);
+      default: send_config(1'b1, 8'(random_word()), random_word(), release_cycle);
+    endcase
+  endfunction
+
+  // Shares are in percent. Port 0 sends configuration cells in place of empty bitmaps and of the remainder.
+  function automatic void random_traffic(longint first_release, int cells_per_port, int max_gap, int unicast, int multicast,
+                                         int broadcast, int empty);
+    longint release_cycle;
+    int pick;
+    logic [7:0] bitmap;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      release_cycle = first_release + random_below(max_gap + 1);
+      for (int k = 0; k < cells_per_port; k++) begin
+        pick = random_below(100);
+        if (pick < unicast) begin
+          send_data(p, 8'h01 << random_below(NUM_PORTS), release_cycle);
+        end else if (pick < unicast + multicast) begin
+          do
+            bitmap = random_bitmap();
+          while ($countones(bitmap) < 2 || bitmap == 8'hff);
+          send_data(p, bitmap, release_cycle);
+        end else if (pick < unicast + multicast + broadcast) begin
+          send_data(p, 8'hff, release_cycle);
+        end else if (pick < unicast + multicast + broadcast + empty && p != 0) begin
+          send_data(p, 8'h00, release_cycle);
+        end else if (p == 0) begin
+          random_config(release_cycle);
+        end else begin
+          send_data(p, 8'h01 << random_below(NUM_PORTS), release_cycle);
+        end
+        release_cycle += NUM_BEATS + random_below(max_gap + 1);
+      end
+    end
+  endfunction
+
+  // One slot of 8 cycles in which no output gets more than one cell
+  function automatic void schedule_slot(pattern_t pattern, longint release_cycle);
+    int outputs[NUM_PORTS];
+    int inputs[NUM_PORTS];
+    int pick;
+    logic [7:0] bitmap;
+    shuffle(outputs);
+    shuffle(inputs);
+    case (pattern)
+      PATTERN_FANOUT2: begin
+        for (int j = 0; j < NUM_PORTS / 2; j++)
+          send_data(inputs[j], (8'h01 << outputs[2*j]) | (8'h01 << outputs[2*j+1]), release_cycle);
+      end
+      PATTERN_BROADCAST: begin
+        send_data(inputs[0], 8'hff, release_cycle);
+      end
+      default: begin
+        // inputs[0] carries the extra copies of inputs[1..idle], which stay idle
+        pick = random_below(10);
+        for (int j = 0; j < NUM_PORTS; j++) begin
+          if (pick >= 5 && j >= 1 && j <= ((pick >= 8) ? 3 : 1))
+            continue;
+          bitmap = 8'h01 << outputs[inputs[j]];
+          if (j == 0 && pick >= 5)
+            for (int k = 1; k <= ((pick >= 8) ? 3 : 1); k++)
+              bitmap |= 8'h01 << outputs[inputs[k]];
+          send_data(inputs[j], bitmap, release_cycle);
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic real lowest_rate(string label);
+    real rate;
+    real lowest;
+    string line_in;
+    string line_out;
+    lowest = 100.0;
+    line_in = "";
+    line_out = "";
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      rate = (offered_in[p] > 0) ? 100.0 * real'(carried_in[p]) / real'(offered_in[p]) : 100.0;
+      line_in = {line_in, $sformatf(" %5.1f", rate)};
+      lowest = (offered_in[p] > 0 && rate < lowest) ? rate : lowest;
+    end
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      rate = (offered_out[o] > 0) ? 100.0 * real'(carried_out[o]) / real'(offered_out[o]) : 100.0;
+      line_out = {line_out, $sformatf(" %5.1f", rate)};
+      lowest = (offered_out[o] > 0 && rate < lowest) ? rate : lowest;
+    end
+    note($sformatf("%s ingress rates %%:%s", label, line_in));
+    note($sformatf("%s egress rates %%:%s", label, line_out));
+    return lowest;
+  endfunction
+
+  // Measure carried against offered beats in a window after a warm-up
+  task automatic rate_phase(pattern_t pattern, string label, int window_slots, output real rate);
+    longint first;
+    int warm_slots;
+    int tail_slots;
+    warm_slots = 32;
+    tail_slots = 32;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      offered_in[p] = 0;
+      carried_in[p] = 0;
+      offered_out[p] = 0;
+      carried_out[p] = 0;
+    end
+    first = cycle + 16;
+    window_start = first + warm_slots * NUM_BEATS;
+    window_end = window_start + window_slots * NUM_BEATS;
+    for (int s = 0; s < warm_slots + window_slots + tail_slots; s++)
+      schedule_slot(pattern, first + s * NUM_BEATS);
+    note($sformatf("%s: %0d slots queued, window %0d to %0d", label, warm_slots + window_slots + tail_slots,
+                   window_start, window_end));
+    while (cycle < window_end + 64)
+      @(posedge clk);
+    rate = lowest_rate(label);
+    window_start = -1;
+    window_end = -1;
+    wait_idle(label);
+  endtask
+
+  // Tests
+  task automatic test_workload();
+    real rate;
+    note("workload: permutation traffic with unicast, fanout 2 and fanout 4 cells, every output at one cell per 8 cycles");
+    rate_phase(PATTERN_MIXED, "workload", 512, rate);
+    $display("FIGURE port_rate_pct %.1f", rate);
+    if (rate < RATE_LIMIT)
+      model.error($sformatf("port rate %.1f %% is below %.1f %%", rate, RATE_LIMIT));
+  endtask
+
+  task automatic latency_probe(int source, logic [7:0] bitmap);
+    wait_idle("latency probe");
+    wait_cycles(12);
+    send_data(source, bitmap, cycle);
+    wait_idle("latency probe");
+  endtask
+
+  task automatic test_latency();
+    int copies;
+    measure_latency = 1;
+    copies = 0;
+
+    // unicast, every pair
+    note("latency: unicast from every ingress port to every egress port");
+    for (int o = 0; o < NUM_PORTS; o++)
+      for (int p = 0; p < NUM_PORTS; p++)
+        latency_probe(p, 8'h01 << o);
+    copies += NUM_PORTS * NUM_PORTS;
+    note($sformatf("unicast latency %0d to %0d cycles", latency_min, latency_max));
+
+    // multicast
+    note("latency: multicast of fanout 2 to 6 on every egress port");
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      latency_probe((o + 5) % NUM_PORTS, (8'h01 << o) | (8'h01 << ((o + 3) % NUM_PORTS)));
+      copies += 2;
+    end
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      logic [7:0] bitmap;
+      do
+        bitmap = random_bitmap();
+      while ($countones(bitmap) < 3 || $countones(bitmap) > 6);
+      latency_probe(p, bitmap);
+      copies += $countones(bitmap);
+    end
+    note($sformatf("multicast and unicast latency up to %0d cycles", latency_max));
+
+    // broadcast
+    note("latency: broadcast from every ingress port");
+    for (int p = 0; p < NUM_PORTS; p++)
+      latency_probe(p, 8'hff);
+    copies += NUM_PORTS * NUM_PORTS;
+    measure_latency = 0;
+
+    note($sformatf("latency of %0d copies: %0d to %0d cycles", latency_count, latency_min, latency_max));
+    $display("FIGURE idle_latency_cycles %0d", latency_max);
+    if (latency_count != copies)
+      model.error($sformatf("latency measured on %0d copies, expected %0d", latency_count, copies));
+    if (latency_max > LATENCY_LIMIT)
+      model.error($sformatf("idle latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
+  endtask
+
+  task automatic test_one_bank();
+    longint started;
+    int cells;
+    cells = 96;
+    note("one_bank: every output stalled, cells written one at a time 40 cycles apart");
+    for (int o = 0; o < NUM_PORTS; o++)
+      ready_mode[o] = READY_NEVER;
+    for (int k = 0; k < cells; k++) begin
+      send_data(k % NUM_PORTS, 8'h01 << ((k + k / NUM_PORTS) % NUM_PORTS), cycle);
+      wait_sources_empty("one_bank cell");
+      wait_cycles(32);
+    end
+    wait_cycles(64);
+    check_offered("one_bank");
+    note($sformatf("one_bank: %0d cells held, releasing every output together", model.stored_cells()));
+    started = cycle;
+    for (int o = 0; o < NUM_PORTS; o++)
+      ready_mode[o] = READY_ALWAYS;
+    wait_idle("one_bank drain");
+    note($sformatf("one_bank: %0d cells drained from one bank in %0d cycles", cells, cycle - started));
+  endtask
+
+  task automatic test_multicast();
+    real rate;
+    note("multicast: fanout 2 from four ports per slot, every output loaded");
+    rate_phase(PATTERN_FANOUT2, "fanout-2", 384, rate);
+    note($sformatf("fanout-2 rate %.1f %%", rate));
+    if (rate < RATE_LIMIT)
+      model.error($sformatf("fanout-2 rate %.1f %% is below %.1f %%", rate, RATE_LIMIT));
+    note("multicast: one broadcast cell per slot, every output loaded");
+    rate_phase(PATTERN_BROADCAST, "broadcast", 384, rate);
+    note($sformatf("broadcast rate %.1f %%", rate));
+    if (rate < RATE_LIMIT)
+      model.error($sformatf("broadcast rate %.1f %% is below %.1f %%", rate, RATE_LIMIT));
+  endtask
+
+  task automatic test_stalls();
+    note("stalls: random traffic against random egr_ready stalls");
+    scramble_idle_data = 1;
+    for (int p = 0; p < NUM_PORTS; p++)
+      gap_percent[p] = 10;
+    shake_stalls = 1;
+    random_traffic(cycle + 8, 120, 24, 50, 35, 15, 0);
+    wait_sources_empty("stalls traffic");
+    shake_stalls = 0;
+    note($sformatf("stalls: %0d cells in, %0d copies out so far", model.cells_in, model.copies_out));
+  endtask
+
+  task automatic test_full();
+    logic [31:0] value;
+    int waiting;
+    logic [7:0] bitmap;
+
+    // fill one queue
+    note("full: egress ports 1 to 7 stalled, ports 1 to 7 send 448 cells to egress port 1");
+    for (int o = 1; o < NUM_PORTS; o++)
+      ready_mode[o] = READY_NEVER;
+    for (int p = 1; p < NUM_PORTS; p++)
+      for (int k = 0; k < 64; k++)
+        send_data(p, 8'h02, cycle);
+    wait_blocked("a full queue");
+    check_offered("full queue");
+    waiting = model.copies_for(1);
+    note($sformatf("full: %0d cells wait for egress port 1, ing_ready %08b", waiting, ing_ready));
+    if (sources_empty())
+      model.error("full: every cell was accepted, the switch never held the senders");
+    if (waiting <= QUEUE_CAPACITY)
+      model.error($sformatf("full: only %0d cells wait for egress port 1, more than %0d expected", waiting, QUEUE_CAPACITY));
+    if (ing_ready[NUM_PORTS-1:1] != '0)
+      model.error($sformatf("full: ing_ready %08b while the queue is full", ing_ready));
+    expect_register(1'b0, REG_QUEUE_DEPTH + 8'd2, 0, QUEUE_CAPACITY);
+    config_access(1'b0, REG_FREE_COUNT, 0, value);
+    note($sformatf("full: QUEUE_DEPTH[2] checked, FREE_COUNT %0d", value));
+    for (int o = 1; o < NUM_PORTS; o++)
+      ready_mode[o] = READY_ALWAYS;
+    wait_idle("full queue drain");
+    note("full: queue drained");
+
+    // fill the buffer
+    note("full: egress ports 1 to 7 stalled, ports 1 to 7 send 1190 cells spread over them");
+    for (int o = 1; o < NUM_PORTS; o++)
+      ready_mode[o] = READY_NEVER;
+    for (int p = 1; p < NUM_PORTS; p++)
+      for (int k = 0; k < 170; k++) begin
+        bitmap = 8'h01 << (1 + (p + k) % 7);
+        if (k % 4 == 3)
+          bitmap |= 8'h01 << (1 + (p + k + 3) % 7);
+        send_data(p, bitmap, cycle);
+      end
+    wait_blocked("a full buffer");
+    check_offered("full buffer");
+    note($sformatf("full: %0d cells held, ing_ready %08b", model.stored_cells(), ing_ready));
+    if (sources_empty())
+      model.error("full: every cell was accepted, the switch never held the senders");
+    if (model.stored_cells() < NUM_CELLS)
+      model.error($sformatf("full: senders held with only %0d cells accepted", model.stored_cells()));
+    expect_register(1'b0, REG_FREE_COUNT, 0, 0);
+    for (int o = 1; o < NUM_PORTS; o++)
+      ready_mode[o] = READY_ALWAYS;
+    wait_idle("full buffer drain");
+    note("full: buffer drained");
+  endtask
+
+  task automatic test_discard();
+    note("discard: empty bitmaps on ports 1 to 7 among traffic");
+    scramble_idle_data = 1;
+    shake_stalls = 1;
+    long_stall_percent = 5;
+    random_traffic(cycle + 8, 60, 16, 40, 20, 5, 30);
+    wait_sources_empty("discard traffic");
+    shake_stalls = 0;
+    for (int o = 0; o < NUM_PORTS; o++)
+      ready_mode[o] = READY_ALWAYS;
+    wait_idle("discard traffic");
+    wait_cycles(16);
+    for (int p = 0; p < NUM_PORTS; p++)
+      expect_register(1'b0, REG_DISCARD_COUNT + 8'(p), 0, model.discard_count[p]);
+    note($sformatf("discard: %0d cells discarded, counters checked", model.discards_total));
+    if (model.discards_total == 0)
+      model.error("discard: no cell was discarded");
+  endtask
+
+  task automatic test_config();
+    logic [31:0] value;
+    logic [31:0] pattern;
+    int depth[4];
+    int held;
+
+    // registers of an idle switch
+    note("config: register map on an idle switch");
+    expect_register(1'b0, REG_ID, 0, ID_VALUE);
+    expect_register(1'b0, REG_SCRATCH, 0, 0);
+    pattern = random_word();
+    expect_register(1'b1, REG_SCRATCH, pattern, pattern);
+    expect_register(1'b0, REG_SCRATCH, 0, pattern);
+    expect_register(1'b1, REG_SCRATCH, ~pattern, ~pattern);
+    expect_register(1'b0, REG_FREE_COUNT, 0, NUM_CELLS);
+    for (int q = 0; q < NUM_QUEUES; q++)
+      expect_register(1'b0, REG_QUEUE_DEPTH + 8'(q), 0, 0);
+    for (int p = 0; p < NUM_PORTS; p++)
+      expect_register(1'b0, REG_DISCARD_COUNT + 8'(p), 0, 0);
+    for (int q = 0; q < NUM_QUEUES; q++) begin
+      expect_register(1'b0, REG_DROP_THRESHOLD + 8'(q), 0, 0);
+      expect_register(1'b0, REG_DROP_COUNT + 8'(q), 0, 0);
+    end
+    for (int a = 3; a < 8; a++)
+      expect_register(1'b0, 8'(a), 0, 0);
+    expect_register(1'b0, 8'h40, 0, 0);
+    expect_register(1'b0, 8'h80, 0, 0);
+    expect_register(1'b0, 8'hff, 0, 0);
+
+    // writes to read-only and reserved addresses
+    note("config: writes to read-only and reserved addresses");
+    expect_register(1'b1, REG_ID, 32'hffff_ffff, ID_VALUE);
+    expect_register(1'b1, REG_FREE_COUNT, 32'h0000_0005, NUM_CELLS);
+    expect_register(1'b1, REG_QUEUE_DEPTH + 8'd3, 32'h0000_0077, 0);
+    expect_register(1'b1, REG_DISCARD_COUNT + 8'd2, 32'h0000_1234, 0);
+    expect_register(1'b1, REG_DROP_THRESHOLD, 32'h0000_0055, 0);
+    expect_register(1'b0, REG_DROP_THRESHOLD, 0, 0);
+    expect_register(1'b1, REG_DROP_COUNT + 8'd5, 32'h0000_0009, 0);
+    expect_register(1'b1, 8'h04, 32'hdead_beef, 0);
+    expect_register(1'b0, 8'h04, 0, 0);
+    expect_register(1'b0, REG_ID, 0, ID_VALUE);
+    expect_register(1'b0, REG_SCRATCH, 0, ~pattern);
+
+    // queue depths with two outputs stalled
+    note("config: QUEUE_DEPTH and FREE_COUNT with egress ports 3 and 4 stalled");
+    ready_mode[3] = READY_NEVER;
+    ready_mode[4] = READY_NEVER;
+    for (int k = 0; k < 10; k++)
+      send_data(1 + k % 5, 8'h08, cycle);
+    for (int k = 0; k < 6; k++)
+      send_data(6, 8'h18, cycle);
+    for (int k = 0; k < 4; k++)
+      send_data(7, 8'h10, cycle);
+    wait_sources_empty("cells for the stalled outputs");
+    wait_cycles(200);
+    check_offered("stalled outputs");
+    for (int q = 0; q < 4; q++) begin
+      config_access(1'b0, REG_QUEUE_DEPTH + 8'(6 + q), 0, value);
+      depth[q] = int'(value);
+    end
+    note($sformatf("config: QUEUE_DEPTH[6..9] %0d %0d %0d %0d", depth[0], depth[1], depth[2], depth[3]));
+    if (depth[0] > 10 || depth[1] > 6 || depth[0] + depth[1] < 16 - 4)
+      model.error($sformatf("QUEUE_DEPTH of egress port 3 reads %0d and %0d for 10 unicast and 6 multicast cells", depth[0], depth[1]));
+    if (depth[2] > 4 || depth[3] > 6 || depth[2] + depth[3] < 10 - 4)
+      model.error($sformatf("QUEUE_DEPTH of egress port 4 reads %0d and %0d for 4 unicast and 6 multicast cells", depth[2], depth[3]));
+    held = model.stored_cells();
+    config_access(1'b0, REG_FREE_COUNT, 0, value);
+    note($sformatf("config: FREE_COUNT %0d with %0d cells held", value, held));
+    if (int'(value) < NUM_CELLS - held || int'(value) > NUM_CELLS - held + 4)
+      model.error($sformatf("FREE_COUNT %0d with %0d cells held", value, held));
+    ready_mode[3] = READY_ALWAYS;
+    ready_mode[4] = READY_ALWAYS;
+    wait_idle("stalled outputs");
+
+    // requests among data traffic
+    note("config: requests among data traffic on port 0");
+    scramble_idle_data = 1;
+    shake_stalls = 1;
+    long_stall_percent = 5;
+    random_traffic(cycle + 8, 60, 12, 40, 20, 5, 10);
+    wait_sources_empty("configuration traffic");
+    shake_stalls = 0;
+    for (int o = 0; o < NUM_PORTS; o++)
+      ready_mode[o] = READY_ALWAYS;
+    wait_idle("configuration traffic");
+    note($sformatf("config: %0d replies checked", model.replies_seen));
+
+    // reply against waiting data cells
+    note("config: a reply against four data cells waiting on egress port 0");
+    ready_mode[0] = READY_NEVER;
+    for (int k = 0; k < 4; k++)
+      send_data(1 + k, 8'h01, cycle);
+    wait_sources_empty("cells for egress port 0");
+    wait_cycles(100);
+    send_config(1'b0, REG_ID, 0, cycle);
+    wait_cycles(60);
+    egress0_cells = 0;
+    reply_position = -1;
+    ready_mode[0] = READY_ALWAYS;
+    wait_idle("reply against data cells");
+    note($sformatf("config: the reply left egress port 0 after %0d of the waiting data cells", reply_position));
+    if (reply_position < 0 || reply_position > 2)
+      model.error($sformatf("reply left egress port 0 after %0d waiting data cells, at most 2 may go first", reply_position));
+
+    // two requests ahead of a stalled egress port 0
+    note("config: four requests with egress port 0 stalled");
+    ready_mode[0] = READY_NEVER;
+    wait_cycles(4);
+    send_config(1'b0, REG_ID, 0, cycle);
+    send_config(1'b1, REG_SCRATCH, 32'h0bad_cafe, cycle);
+    send_config(1'b0, REG_SCRATCH, 0, cycle);
+    send_config(1'b0, REG_FREE_COUNT, 0, cycle);
+    wait_cycles(150);
+    note($sformatf("config: %0d requests accepted, ing_ready[0] %b", 4 - source_queue[0].size(), ing_ready[0]));
+    if (source_queue[0].size() != 2)
+      model.error($sformatf("%0d requests accepted with egress port 0 stalled, two expected", 4 - source_queue[0].size()));
+    if (ing_ready[0])
+      model.error("ing_ready[0] high with two requests unanswered");
+    ready_mode[0] = READY_ALWAYS;
+    wait_idle("stalled replies");
+    expect_register(1'b0, REG_SCRATCH, 0, 32'h0bad_cafe);
+  endtask
+
+  task automatic reset_round(int length);
+    int pause;
+    pause = 200 + random_below(300);
+    random_traffic(cycle + 8, 80, 16, 40, 25, 10, 10);
+    wait_cycles(pause);
+    note($sformatf("reset: rst_n low for %0d cycles with %0d cells held and %0d copies owed", length, model.stored_cells(),
+                   model.outstanding_copies()));
+    offer_after_reset = 1;
+    reset_request = length;
+    while (reset_request > 0 || reset_left > 0 || offer_due || !rst_n)
+      @(posedge clk);
+    resets_applied++;
+    random_traffic(cycle + 8, 30, 16, 40, 25, 10, 10);
+    wait_sources_empty("traffic after reset");
+  endtask
+
+  task automatic test_reset();
+    int lengths[3];
+    lengths = '{1, 3, 9};
+    scramble_idle_data = 1;
+    for (int round = 0; round < 3; round++) begin
+      note($sformatf("reset: round %0d", round));
+      expect_register(1'b1, REG_SCRATCH, 32'h5c00_0000 + round + 1, 32'h5c00_0000 + round + 1);
+      shake_stalls = 1;
+      long_stall_percent = 5;
+      reset_round(lengths[round]);
+      shake_stalls = 0;
+      for (int o = 0; o < NUM_PORTS; o++)
+        ready_mode[o] = READY_ALWAYS;
+      wait_idle("traffic after reset");
+      wait_cycles(16);
+      expect_register(1'b0, REG_SCRATCH, 0, model.scratch);
+      for (int p = 1; p < NUM_PORTS; p++)
+        expect_register(1'b0, REG_DISCARD_COUNT + 8'(p), 0, model.discard_count[p]);
+    end
+  endtask
+
+  task automatic test_random(int seed);
+    note($sformatf("random: seed %0d, everything mixed with valid gaps and stalls", seed));
+    scramble_idle_data = 1;
+    for (int p = 0; p < NUM_PORTS; p++)
+      gap_percent[p] = random_below(30);
+    shake_stalls = 1;
+    long_stall_percent = 10;
+    random_traffic(cycle + 8, 160, 20, 40, 25, 8, 12);
+    wait_cycles(400 + random_below(1200));
+    note($sformatf("random: reset with %0d cells held", model.stored_cells()));
+    offer_after_reset = 1;
+    reset_request = 1 + random_below(6);
+    while (reset_request > 0 || reset_left > 0 || offer_due || !rst_n)
+      @(posedge clk);
+    resets_applied++;
+    random_traffic(cycle + 8, 100, 20, 40, 25, 8, 12);
+    wait_sources_empty("random traffic");
+    shake_stalls = 0;
+    for (int o = 0; o < NUM_PORTS; o++)
+      ready_mode[o] = READY_ALWAYS;
+    wait_idle("random traffic");
+    wait_cycles(16);
+    for (int p = 1; p < NUM_PORTS; p++)
+      expect_register(1'b0, REG_DISCARD_COUNT + 8'(p), 0, model.discard_count[p]);
+  endtask
+
+  // Every run ends with an idle switch and a full buffer
+  task automatic end_of_run();
+    logic [31:0] value;
+    shake_stalls = 0;
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      gap_percent[p] = 0;
+      ready_mode[p] = READY_ALWAYS;
+    end
+    wait_idle(test_name);
+    wait_cycles(16);
+    config_access(1'b0, REG_FREE_COUNT, 0, value);
+    if (value != NUM_CELLS)
+      model.error($sformatf("FREE_COUNT %0d at the end, expected %0d", value, NUM_CELLS));
+    wait_idle(test_name);
+    note($sformatf("end: FREE_COUNT %0d, %0d cells in, %0d copies out, %0d replies, %0d discards, %0d resets", value,
+                   model.cells_in, model.copies_out, model.replies_seen, model.discards_total, resets_applied));
+    note($sformatf("end: beats held %0d cycles at ingress and %0d at egress", held_ingress, held_egress));
+  endtask
+
+  initial begin
+    int seed;
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ (32'h9e37_79b9 * (seed + 1));
+    if (random_state == 0)
+      random_state = 1;
+
+    // leave reset
+    while (reset_left > 0 || !rst_n)
+      @(posedge clk);
+    wait_cycles(8);
+    note($sformatf("test %s", test_name));
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "one_bank": test_one_bank();
+      "multicast": test_multicast();
+      "stalls": test_stalls();
+      "full": test_full();
+      "discard": test_discard();
+      "config": test_config();
+      "reset": test_reset();
+      "random": test_random(seed);
+      default: model.error($sformatf("unknown test '%s'", test_name));
+    endcase
+    if (test_name != "")
+      end_of_run();
+    finish_run();
+  end
+
+endmodule
