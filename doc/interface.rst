@@ -115,10 +115,12 @@ Order
 ~~~~~
 
 Cells of one class (unicast or multicast) from one ingress port to one egress
-port leave in the order in which their beat 0 arrived. The order between the
-two classes, and between cells from different ingress ports, is free. Beats
-of one cell leave on an egress port in order and are never interleaved with
-beats of another cell.
+port leave in the order in which their beat 0 arrived. The order between
+cells from different ingress ports is free. Each egress port keeps a unicast
+and a multicast queue. When it can start a new cell and both queues hold one,
+it takes the queue that it did not take last, and after reset it takes the
+multicast queue first. Beats of one cell leave on an egress port in order and
+are never interleaved with beats of another cell.
 
 Throughput and latency
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -7,11 +7,12 @@ module xbar_count_engine
 ) (
   input  logic                                 clk,
   input  logic                                 reset_n,
+  input  logic                                 scan_en,
 
   input  logic [1:0]                           init_valid,
-  input  logic [1:0][CELL_BITS-2:0]            init_index,
-  input  logic [1:0][FANOUT_BITS-1:0]          init_fanout,
   input  logic [1:0][TAG_BITS-1:0]             init_tag,
+  input  logic [DESC_CREDITS-1:0][CELL_BITS-1:0]   slot_cell,
+  input  logic [DESC_CREDITS-1:0][FANOUT_BITS-1:0] slot_fanout,
   output logic                                 init_idle,
   output logic                                 written_valid,
   output logic [TAG_BITS-1:0]                  written_tag,
@@ -30,7 +31,11 @@ module xbar_count_engine
   // bank 2i + macro, so the upper index bits are the lane number.
   localparam int INDEX_BITS = CELL_BITS - 1;
   localparam int LANE_INDEX_BITS = INDEX_BITS - ROW_ADDR_BITS;
-  localparam int SLOTS = 8;
+  // The switch keeps at most three releases waiting at one macro, but
+  // back-to-back releases from both of its banks reach seven, so the ring
+  // holds eight
+  localparam int ENTRIES = 8;
+  localparam int ENTRY_BITS = $clog2(ENTRIES);
   localparam int INIT_SLOTS = 8;
 
   if (DESC_CREDITS + 1 > INIT_SLOTS) begin : init_size_check
@@ -49,15 +54,15 @@ module xbar_count_engine
     return {1'b0, half[0]} + {1'b0, half[1]};
   endfunction
 
-  // Queue the initialisations in a ring. It holds one for every descriptor
-  // credit and the one being written.
-  logic [INIT_SLOTS-1:0][INDEX_BITS-1:0] init_ring_index;
-  logic [INIT_SLOTS-1:0][COPY_BITS-1:0]  init_ring_count;
-  logic [INIT_SLOTS-1:0][TAG_BITS-1:0]   init_ring_tag;
-  logic [2:0]                            init_head;
-  logic [2:0]                            init_tail;
-  logic [3:0]                            init_count;
-  logic                                  init_write;
+  // Queue the initialisations in a ring, by the root slot that holds the
+  // descriptor. The slot keeps its cell and fanout until the count is
+  // written, so the ring stores only the slot number. It holds one entry
+  // for every descriptor credit and the one being written.
+  logic [INIT_SLOTS-1:0][TAG_BITS-1:0] init_ring;
+  logic [2:0]                          init_head;
+  logic [2:0]                          init_tail;
+  logic [3:0]                          init_count;
+  logic                                init_write;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -72,130 +77,152 @@ module xbar_count_engine
   end
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 2; l++) begin
-      if (init_valid[l]) begin
-        init_ring_index[init_tail + 3'(l == 1 && init_valid[0])] <= init_index[l];
-        init_ring_count[init_tail + 3'(l == 1 && init_valid[0])] <= ones(init_fanout[l]);
-        init_ring_tag[init_tail + 3'(l == 1 && init_valid[0])]   <= init_tag[l];
-      end
-    end
+    for (int l = 0; l < 2; l++)
+      if (init_valid[l])
+        init_ring[init_tail + 3'(l == 1 && init_valid[0])] <= init_tag[l];
   end
 
+  // Read the oldest initialisation from its slot
+  logic [TAG_BITS-1:0]   init_head_tag;
   logic [INDEX_BITS-1:0] init_head_index;
   logic [COPY_BITS-1:0]  init_head_count;
-  logic [TAG_BITS-1:0]   init_head_tag;
 
-  assign init_head_index = init_ring_index[init_head];
-  assign init_head_count = init_ring_count[init_head];
-  assign init_head_tag   = init_ring_tag[init_head];
+  // The bank's low bit names the macro and is not part of the index
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [CELL_BITS-1:0]  init_head_cell;
+  /* verilator lint_on UNUSEDSIGNAL */
 
-  // Merge buffer: one ring per lane in release order, since releases of
-  // different lanes never name one cell
-  logic [LANES-1:0][SLOTS-1:0]                    entry_valid;
-  logic [LANES-1:0][SLOTS-1:0][ROW_ADDR_BITS-1:0] entry_row;
-  logic [LANES-1:0][SLOTS-1:0][COPY_BITS-1:0]     entry_copies;
-  logic [LANES-1:0][2:0]                          head;
-  logic [LANES-1:0][2:0]                          tail;
-  logic [LANES-1:0][3:0]                          occupancy;
+  assign init_head_tag   = init_ring[init_head];
+  assign init_head_cell  = slot_cell[init_head_tag];
+  assign init_head_index = {init_head_cell[CELL_BITS-1:ROW_ADDR_BITS+1], init_head_cell[ROW_ADDR_BITS-1:0]};
+  assign init_head_count = ones(slot_fanout[init_head_tag]);
+
+  // Merge ring shared by the lanes, in release order. Releases of
+  // different lanes never name one cell.
+  logic [ENTRIES-1:0]                  entry_valid;
+  logic [ENTRIES-1:0][INDEX_BITS-1:0]  entry_index;
+  logic [ENTRIES-1:0][COPY_BITS-1:0]   entry_copies;
+  logic [ENTRY_BITS-1:0]               head;
+  logic [ENTRY_BITS-1:0]               tail;
+  logic [ENTRY_BITS:0]                 occupancy;
 
   // Decrement stage
   logic                  op_valid;
   logic [INDEX_BITS-1:0] op_index;
   logic [COPY_BITS-1:0]  op_copies;
 
-  // Take the lanes in turn. Start no decrement while an initialisation
+  // Issue the oldest entry. Start no decrement while an initialisation
   // waits, so that the write port is free for it in the next cycle. An
   // initialisation that arrives with a read is written a cycle later, and
   // the root is told so through init_idle.
-  logic [LANE_INDEX_BITS-1:0] turn;
-  logic                       init_waiting;
-  logic                       issue;
-  logic [LANES-1:0]           issue_lane;
-  logic [INDEX_BITS-1:0]      issue_index;
-  logic [COPY_BITS-1:0]       issue_copies;
+  logic                  init_waiting;
+  logic                  issue;
+  logic [INDEX_BITS-1:0] issue_index;
+  logic [COPY_BITS-1:0]  issue_copies;
 
   assign init_waiting = init_count > 4'd1 || (init_count == 4'd1 && op_valid);
-
-  always_comb begin
-    logic found;
-
-    issue_lane   = '0;
-    issue_index  = '0;
-    issue_copies = '0;
-    found        = 1'b0;
-    for (int k = 0; k < 2 * LANES; k++) begin
-      if (!found && k >= int'(turn) && k < int'(turn) + LANES && occupancy[k % LANES] != '0) begin
-        found                  = 1'b1;
-        issue_lane[k % LANES]  = 1'b1;
-        issue_index            = {LANE_INDEX_BITS'(k % LANES), entry_row[k % LANES][head[k % LANES]]};
-        issue_copies           = entry_copies[k % LANES][head[k % LANES]];
-      end
-    end
-    issue = found && !init_waiting;
-    if (!issue)
-      issue_lane = '0;
-  end
-
-  assign init_idle = init_count == '0 && !issue;
-
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      turn <= '0;
-    else if (issue)
-      turn <= (issue_index[INDEX_BITS-1:ROW_ADDR_BITS] == LANE_INDEX_BITS'(LANES - 1))
-              ? '0 : issue_index[INDEX_BITS-1:ROW_ADDR_BITS] + LANE_INDEX_BITS'(1);
-  end
+  assign issue        = occupancy != '0 && !init_waiting;
+  assign issue_index  = entry_index[head];
+  assign issue_copies = entry_copies[head];
+  assign init_idle    = init_count == '0 && !issue;
 
   // Merge each release into a waiting entry of its cell, or append it. The
   // head entry takes no merge, since it may leave in this cycle.
-  for (genvar l = 0; l < LANES; l++) begin : merge_lane
-    logic [SLOTS-1:0]                    next_valid;
-    logic [SLOTS-1:0][COPY_BITS-1:0]     next_copies;
-    logic [SLOTS-1:0]                    match;
-    logic                                allocate;
+  logic [LANES-1:0][INDEX_BITS-1:0]   release_index;
+  logic [LANES-1:0][ENTRIES-1:0]      match;
+  logic [LANES-1:0]                   allocate;
+  logic [LANES-1:0][ENTRY_BITS-1:0]   slot;
+  logic [ENTRY_BITS:0]                allocations;
+  logic [ENTRIES-1:0]                 next_valid;
+  logic [ENTRIES-1:0][COPY_BITS-1:0]  next_copies;
+
+  always_comb begin
+    logic [COPY_BITS-1:0] merged;
+
+    allocations = '0;
+    for (int l = 0; l < LANES; l++) begin
+      release_index[l] = {LANE_INDEX_BITS'(l), release_row[l]};
+      for (int e = 0; e < ENTRIES; e++)
+        match[l][e] = entry_valid[e] && head != ENTRY_BITS'(e) && entry_index[e] == release_index[l];
+      allocate[l]  = release_valid[l] && match[l] == '0;
+      slot[l]      = tail + ENTRY_BITS'(allocations);
+      allocations  = allocations + (ENTRY_BITS+1)'(allocate[l]);
+    end
+
+    // add the copies of the one lane that can match each entry
+    next_valid = entry_valid;
+    if (issue)
+      next_valid[head] = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      merged = '0;
+      for (int l = 0; l < LANES; l++)
+        if (release_valid[l] && match[l][e])
+          merged = merged | release_copies[l];
+      next_copies[e] = entry_copies[e] + merged;
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (allocate[l]) begin
+        next_valid[slot[l]]  = 1'b1;
+        next_copies[slot[l]] = release_copies[l];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      entry_valid <= '0;
+      head        <= '0;
+      tail        <= '0;
+      occupancy   <= '0;
+    end else begin
+      entry_valid <= next_valid;
+      head        <= head + ENTRY_BITS'(issue);
+      tail        <= tail + ENTRY_BITS'(allocations);
+      occupancy   <= occupancy + allocations - (ENTRY_BITS+1)'(issue);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_copies <= next_copies;
+  end
+
+  // Entry indices behind clock gates, written by the lane that appends
+  for (genvar e = 0; e < ENTRIES; e++) begin : index_entry
+    logic [LANES-1:0]      load;
+    logic                  gated_clk;
+    logic [INDEX_BITS-1:0] source;
+    logic [INDEX_BITS-1:0] value;
 
     always_comb begin
-      for (int e = 0; e < SLOTS; e++)
-        match[e] = entry_valid[l][e] && head[l] != 3'(e) && entry_row[l][e] == release_row[l];
-      allocate = release_valid[l] && match == '0;
-
-      next_valid  = entry_valid[l];
-      next_copies = entry_copies[l];
-      if (issue_lane[l])
-        next_valid[head[l]] = 1'b0;
-      for (int e = 0; e < SLOTS; e++)
-        if (release_valid[l] && match[e])
-          next_copies[e] = entry_copies[l][e] + release_copies[l];
-      if (allocate) begin
-        next_valid[tail[l]]  = 1'b1;
-        next_copies[tail[l]] = release_copies[l];
+      source = '0;
+      for (int l = 0; l < LANES; l++) begin
+        load[l] = allocate[l] && slot[l] == ENTRY_BITS'(e);
+        if (load[l])
+          source = release_index[l];
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!reset_n) begin
-        entry_valid[l] <= '0;
-        head[l]        <= '0;
-        tail[l]        <= '0;
-        occupancy[l]   <= '0;
-      end else begin
-        entry_valid[l] <= next_valid;
-        head[l]        <= head[l] + 3'(issue_lane[l]);
-        tail[l]        <= tail[l] + 3'(allocate);
-        occupancy[l]   <= occupancy[l] + 4'(allocate) - 4'(issue_lane[l]);
-      end
+    xbar_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load != '0),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= source;
     end
 
-    always_ff @(posedge clk) begin
-      entry_copies[l] <= next_copies;
-      if (allocate)
-        entry_row[l][tail[l]] <= release_row[l];
-    end
+    assign entry_index[e] = value;
+  end
 
-    assert property (@(posedge clk) disable iff (!reset_n)
-                     occupancy[l] + 4'(allocate) - 4'(issue_lane[l]) <= 4'(SLOTS))
-      else $error("merge buffer overflow");
-    assert property (@(posedge clk) disable iff (!reset_n) $countones(match) <= 1)
+  assert property (@(posedge clk) disable iff (!reset_n)
+                   (ENTRY_BITS+2)'(occupancy) + (ENTRY_BITS+2)'(allocations) - (ENTRY_BITS+2)'(issue)
+                   <= (ENTRY_BITS+2)'(ENTRIES))
+    else $error("merge ring overflow");
+
+  for (genvar l = 0; l < LANES; l++) begin : merge_check
+    assert property (@(posedge clk) disable iff (!reset_n) $countones(match[l]) <= 1)
       else $error("one cell waits twice for a merge");
   end
 
@@ -274,11 +301,7 @@ module xbar_count_engine
   end
 
   // Count the waiting operations
-  always_comb begin
-    pending = 5'(init_count);
-    for (int l = 0; l < LANES; l++)
-      pending = pending + 5'(occupancy[l]);
-  end
+  assign pending = 5'(init_count) + 5'(occupancy);
 
   // Checks, against a shadow copy of every count
   logic [COPY_BITS-1:0] shadow_count [2**INDEX_BITS];

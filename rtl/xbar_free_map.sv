@@ -14,108 +14,95 @@ module xbar_free_map
 );
 
   localparam int CREDIT_BITS = $clog2(ALLOC_DEPTH + 1);
+  localparam int GROUPS = 16;
+  localparam int GROUP_ROWS = BANK_ROWS / GROUPS;
 
-  // Keep the first set bit of four
-  function automatic logic [3:0] first_of_four(logic [3:0] bits);
-    return bits & ~{bits[2] | bits[1] | bits[0], bits[1] | bits[0], bits[0], 1'b0};
+  // Keep the lowest set bit of sixteen
+  function automatic logic [15:0] lowest_bit(logic [15:0] bits);
+    logic [15:0] below;
+
+    below[0] = 1'b0;
+    for (int i = 1; i < 16; i++)
+      below[i] = below[i-1] | bits[i-1];
+    return bits & ~below;
   endfunction
 
-  // Number the set bit of a one-hot four, from its upper three bits
-  function automatic logic [1:0] two_bits(logic [3:1] one_hot);
-    return {one_hot[3] | one_hot[2], one_hot[3] | one_hot[1]};
+  // Number the set bit of a one-hot sixteen
+  function automatic logic [3:0] encode(logic [15:0] one_hot);
+    logic [3:0] index;
+
+    index = '0;
+    for (int i = 0; i < 16; i++)
+      if (one_hot[i])
+        index = index | 4'(i);
+    return index;
   endfunction
 
-  // 1 marks a free row, row 64a + 16b + 4c + d at map[a][b][c][d]
-  logic [3:0][3:0][3:0][3:0] map;
-  logic [CREDIT_BITS-1:0]    credit;
+  // 1 marks a free row, row 16g + i at map[g][i]
+  logic [GROUPS-1:0][GROUP_ROWS-1:0] map;
+  logic [CREDIT_BITS-1:0]            credit;
 
-  // Find the lowest free row with a tree of four-way choices
-  logic [3:0][3:0][3:0]      free_nibble;
-  logic [3:0][3:0]           free_group;
-  logic [3:0]                free_quarter;
-  logic [3:0]                first_quarter;
-  logic [3:0][3:0]           first_group;
-  logic [3:0][3:0][3:0]      first_nibble;
-  logic [3:0][3:0][3:0][3:0] first_row;
-  logic [3:0][3:0][3:0][3:0] lowest;
+  // Find the lowest group with a free row, then the lowest row inside it
+  logic [GROUPS-1:0]     group_free;
+  logic [GROUPS-1:0]     first_group;
+  logic [GROUP_ROWS-1:0] group_rows;
+  logic [GROUP_ROWS-1:0] first_row;
 
   always_comb begin
-    for (int a = 0; a < 4; a++) begin
-      for (int b = 0; b < 4; b++) begin
-        for (int c = 0; c < 4; c++) begin
-          free_nibble[a][b][c] = map[a][b][c] != '0;
-          first_row[a][b][c]   = first_of_four(map[a][b][c]);
-        end
-        free_group[a][b]   = free_nibble[a][b] != '0;
-        first_nibble[a][b] = first_of_four(free_nibble[a][b]);
-      end
-      free_quarter[a] = free_group[a] != '0;
-      first_group[a]  = first_of_four(free_group[a]);
-    end
-    first_quarter = first_of_four(free_quarter);
-
-    for (int a = 0; a < 4; a++)
-      for (int b = 0; b < 4; b++)
-        for (int c = 0; c < 4; c++)
-          lowest[a][b][c] = first_row[a][b][c]
-                            & {4{first_quarter[a] && first_group[a][b] && first_nibble[a][b][c]}};
+    for (int g = 0; g < GROUPS; g++)
+      group_free[g] = map[g] != '0;
+    first_group = lowest_bit(group_free);
+    group_rows  = '0;
+    for (int g = 0; g < GROUPS; g++)
+      group_rows = group_rows | (map[g] & {GROUP_ROWS{first_group[g]}});
+    first_row = lowest_bit(group_rows);
   end
 
-  // Encode the row one level at a time, off the loop
-  logic [ROW_ADDR_BITS-1:0] lowest_row;
-
-  always_comb begin
-    logic [3:0] group;
-    logic [3:0] nibble;
-    logic [3:0] row;
-
-    group  = '0;
-    nibble = '0;
-    row    = '0;
-    for (int a = 0; a < 4; a++) begin
-      group = group | (first_group[a] & {4{first_quarter[a]}});
-      for (int b = 0; b < 4; b++) begin
-        nibble = nibble | (first_nibble[a][b] & {4{first_quarter[a] && first_group[a][b]}});
-        for (int c = 0; c < 4; c++)
-          row = row | lowest[a][b][c];
-      end
-    end
-    lowest_row = {two_bits(first_quarter[3:1]), two_bits(group[3:1]), two_bits(nibble[3:1]),
-                  two_bits(row[3:1])};
-  end
-
-  // Hand over a row while the top has room for it. The clear needs no test
-  // for an empty map, since lowest is then all zero.
+  // Hand over a row while the top has room for it
   logic room;
   logic hand;
 
   assign room = credit != '0;
-  assign hand = room && free_quarter != '0;
+  assign hand = room && group_free != '0;
 
-  // Rows freed in this cycle join the search in the next one
-  logic [3:0][3:0][3:0][3:0] next_map;
+  // Decode each free into a group and a row select. Reset frees every row
+  // through port 0, so the map flops need no reset term of their own.
+  logic [1:0][GROUPS-1:0]     free_group;
+  logic [1:0][GROUP_ROWS-1:0] free_bit;
+
+  assign free_group[0] = !reset_n ? '1 : free_valid[0] ? GROUPS'(1) << free_row[0][7:4] : '0;
+  assign free_bit[0]   = !reset_n ? '1 : GROUP_ROWS'(1) << free_row[0][3:0];
+  assign free_group[1] = free_valid[1] ? GROUPS'(1) << free_row[1][7:4] : '0;
+  assign free_bit[1]   = GROUP_ROWS'(1) << free_row[1][3:0];
+
+  // Clear the row handed over, set the rows freed. Rows freed in this
+  // cycle join the search in the next one.
+  logic [GROUPS-1:0]                 clear_group;
+  logic [GROUPS-1:0][GROUP_ROWS-1:0] next_map;
+
+  assign clear_group = first_group & {GROUPS{room}};
 
   always_comb begin
-    next_map = map & ~({BANK_ROWS{room}} & lowest);
-    for (int f = 0; f < 2; f++)
-      if (free_valid[f])
-        next_map[free_row[f][7:6]][free_row[f][5:4]][free_row[f][3:2]][free_row[f][1:0]] = 1'b1;
+    for (int g = 0; g < GROUPS; g++)
+      for (int i = 0; i < GROUP_ROWS; i++)
+        next_map[g][i] = (map[g][i] && !(clear_group[g] && first_row[i]))
+                         || (free_group[0][g] && free_bit[0][i])
+                         || (free_group[1][g] && free_bit[1][i]);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      map         <= '1;
       credit      <= CREDIT_BITS'(ALLOC_DEPTH);
       alloc_valid <= 1'b0;
     end else begin
-      map         <= next_map;
       credit      <= credit - CREDIT_BITS'(hand) + CREDIT_BITS'(alloc_take);
       alloc_valid <= hand;
     end
   end
 
   always_ff @(posedge clk) begin
-    alloc_row <= lowest_row;
+    map       <= next_map;
+    alloc_row <= {encode(first_group), encode(first_row)};
   end
 
   // Checks, with a count of the rows that the top holds
@@ -130,7 +117,7 @@ module xbar_free_map
 
   for (genvar f = 0; f < 2; f++) begin : free_check
     assert property (@(posedge clk) disable iff (!reset_n)
-                     free_valid[f] |-> !map[free_row[f][7:6]][free_row[f][5:4]][free_row[f][3:2]][free_row[f][1:0]])
+                     free_valid[f] |-> !map[free_row[f][7:4]][free_row[f][3:0]])
       else $error("row freed twice");
   end
 

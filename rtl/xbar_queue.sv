@@ -92,12 +92,13 @@ module xbar_queue
   end
 
   // Root
-  localparam int TAG_BITS = 4;
+  localparam int TAG_BITS = $clog2(DESC_CREDITS);
 
   logic [DESC_LANES-1:0]                    init_valid;
   logic [DESC_LANES-1:0][CELL_BITS-1:0]     init_cell;
-  logic [DESC_LANES-1:0][FANOUT_BITS-1:0]   init_fanout;
   logic [DESC_LANES-1:0][TAG_BITS-1:0]      init_tag;
+  logic [DESC_CREDITS-1:0][CELL_BITS-1:0]   slot_cell;
+  logic [DESC_CREDITS-1:0][FANOUT_BITS-1:0] slot_fanout;
   logic [COUNT_MACROS-1:0]                  init_idle;
   logic [COUNT_MACROS-1:0]                  written_valid;
   logic [COUNT_MACROS-1:0][TAG_BITS-1:0]    written_tag;
@@ -113,14 +114,16 @@ module xbar_queue
   ) u_root (
     .clk           (clk),
     .reset_n       (reset_n),
+    .scan_en       (scan_en),
     .desc_valid    (desc_valid),
     .desc_cell     (desc_cell),
     .desc_fanout   (desc_fanout),
     .desc_credit   (desc_credit),
     .init_valid    (init_valid),
     .init_cell     (init_cell),
-    .init_fanout   (init_fanout),
     .init_tag      (init_tag),
+    .slot_cell     (slot_cell),
+    .slot_fanout   (slot_fanout),
     .init_idle     (init_idle),
     .written_valid (written_valid),
     .written_tag   (written_tag),
@@ -235,10 +238,8 @@ module xbar_queue
   localparam int ODD_LANES = NUM_BANKS / 2;
 
   logic [COUNT_MACROS-1:0][DESC_LANES-1:0]                macro_init_valid;
-  logic [DESC_LANES-1:0][CELL_BITS-2:0]                   init_index;
 
   for (genvar l = 0; l < DESC_LANES; l++) begin : init_lane
-    assign init_index[l] = {init_cell[l][CELL_BITS-1:ROW_ADDR_BITS+1], init_cell[l][ROW_ADDR_BITS-1:0]};
     for (genvar m = 0; m < COUNT_MACROS; m++) begin : macro
       assign macro_init_valid[m][l] = init_valid[l] && init_cell[l][ROW_ADDR_BITS] == 1'(m);
     end
@@ -275,10 +276,11 @@ module xbar_queue
   ) u_count_engine0 (
     .clk            (clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .init_valid     (macro_init_valid[0]),
-    .init_index     (init_index),
-    .init_fanout    (init_fanout),
     .init_tag       (init_tag),
+    .slot_cell      (slot_cell),
+    .slot_fanout    (slot_fanout),
     .init_idle      (init_idle[0]),
     .written_valid  (written_valid[0]),
     .written_tag    (written_tag[0]),
@@ -297,10 +299,11 @@ module xbar_queue
   ) u_count_engine1 (
     .clk            (clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .init_valid     (macro_init_valid[1]),
-    .init_index     (init_index),
-    .init_fanout    (init_fanout),
     .init_tag       (init_tag),
+    .slot_cell      (slot_cell),
+    .slot_fanout    (slot_fanout),
     .init_idle      (init_idle[1]),
     .written_valid  (written_valid[1]),
     .written_tag    (written_tag[1]),

@@ -19,10 +19,8 @@ module xbar_queue_config
 
   localparam logic [CFG_DATA_BITS-1:0] ID_VALUE = 32'h5842_0100;
 
-  // Register the frees and takes, count them, then apply the counts, so
-  // the adder stays off the paths of the free maps
-  logic [2*NUM_BANKS-1:0]     freed;
-  logic [NUM_BANKS-1:0]       taken;
+  // Count the frees and takes of the cycle, then apply the counts a cycle
+  // later, so the adder stays off the paths of the free maps
   logic [3:0]                 freed_now;
   logic [2:0]                 taken_now;
   logic [3:0]                 freed_rows;
@@ -32,22 +30,18 @@ module xbar_queue_config
   always_comb begin
     freed_now = '0;
     for (int i = 0; i < 2*NUM_BANKS; i++)
-      freed_now = freed_now + 4'(freed[i]);
+      freed_now = freed_now + 4'(row_freed[i]);
     taken_now = '0;
     for (int b = 0; b < NUM_BANKS; b++)
-      taken_now = taken_now + 3'(taken[b]);
+      taken_now = taken_now + 3'(row_taken[b]);
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      freed      <= '0;
-      taken      <= '0;
       freed_rows <= '0;
       taken_rows <= '0;
       free_count <= FREE_COUNT_BITS'(NUM_CELLS);
     end else begin
-      freed      <= row_freed;
-      taken      <= row_taken;
       freed_rows <= freed_now;
       taken_rows <= taken_now;
       free_count <= free_count + FREE_COUNT_BITS'(freed_rows) - FREE_COUNT_BITS'(taken_rows);

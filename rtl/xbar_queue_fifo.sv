@@ -1,63 +1,84 @@
-// Two-in two-out copy FIFO
+// Two-entry copy buffer
 module xbar_queue_fifo #(
   parameter int WIDTH = 8,
-  parameter int DEPTH = 4,
-  parameter int COUNT_BITS = $clog2(DEPTH + 1)
+  parameter int OUTS = 2
 ) (
-  input  logic                         clk,
-  input  logic                         reset_n,
+  input  logic                        clk,
+  input  logic                        reset_n,
 
-  input  logic [1:0]                   push,
-  input  logic [1:0][WIDTH-1:0]        push_data,
-  input  logic [1:0]                   pop_count,
+  input  logic                        push,
+  input  logic [WIDTH-1:0]            push_data,
+  input  logic [OUTS-1:0]             push_mask,
+  output logic                        accept,
 
-  output logic [DEPTH-1:0][WIDTH-1:0]  entry,
-  output logic [COUNT_BITS-1:0]        count
+  input  logic [OUTS-1:0]             out_ready,
+  output logic [OUTS-1:0]             out_valid,
+  output logic [OUTS-1:0][WIDTH-1:0]  out_data
 );
 
-  // Line up the pushes, lane 0 first
-  logic [1:0]             arrivals;
-  logic [WIDTH-1:0]       first_data;
-  logic [COUNT_BITS-1:0]  kept;
-
-  assign arrivals   = {1'b0, push[0]} + {1'b0, push[1]};
-  assign first_data = push[0] ? push_data[0] : push_data[1];
-  assign kept       = count - COUNT_BITS'(pop_count);
-
-  // Shift out the pops and append the pushes behind the kept entries
-  logic [DEPTH-1:0][WIDTH-1:0] next_entry;
+  // Entry 0 is the older one. An entry stays until every output in its
+  // mask has taken it, and each output takes the oldest entry that names it.
+  logic [1:0][WIDTH-1:0] data;
+  logic [1:0][OUTS-1:0]  mask;
+  logic [1:0][OUTS-1:0]  kept;
 
   always_comb begin
-    for (int i = 0; i < DEPTH; i++) begin
-      if (pop_count == 2'd2 && i + 2 < DEPTH)
-        next_entry[i] = entry[i+2];
-      else if (pop_count == 2'd1 && i + 1 < DEPTH)
-        next_entry[i] = entry[i+1];
-      else
-        next_entry[i] = entry[i];
-      if (COUNT_BITS'(i) == kept)
-        next_entry[i] = first_data;
-      else if (COUNT_BITS'(i) == kept + COUNT_BITS'(1) && push == 2'b11)
-        next_entry[i] = push_data[1];
+    for (int o = 0; o < OUTS; o++) begin
+      out_valid[o] = out_ready[o] && (mask[0][o] || mask[1][o]);
+      out_data[o]  = mask[0][o] ? data[0] : data[1];
+    end
+    kept[0] = mask[0] & ~out_valid;
+    kept[1] = mask[1] & ~(out_valid & ~mask[0]);
+  end
+
+  // Close the gaps left by finished entries, then append the push
+  logic [1:0][WIDTH-1:0] next_data;
+  logic [1:0][OUTS-1:0]  next_mask;
+
+  always_comb begin
+    next_data = data;
+    next_mask = '0;
+    if (kept[0] != '0) begin
+      next_mask[0] = kept[0];
+      if (kept[1] != '0) begin
+        next_mask[1] = kept[1];
+      end else if (push) begin
+        next_data[1] = push_data;
+        next_mask[1] = push_mask;
+      end
+    end else if (kept[1] != '0) begin
+      next_data[0] = data[1];
+      next_mask[0] = kept[1];
+      if (push) begin
+        next_data[1] = push_data;
+        next_mask[1] = push_mask;
+      end
+    end else if (push) begin
+      next_data[0] = push_data;
+      next_mask[0] = push_mask;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!reset_n)
-      count <= '0;
-    else
-      count <= kept + COUNT_BITS'(arrivals);
+    if (!reset_n) begin
+      mask   <= '0;
+      accept <= 1'b1;
+    end else begin
+      mask   <= next_mask;
+      accept <= next_mask[1] == '0;
+    end
   end
 
   always_ff @(posedge clk) begin
-    entry <= next_entry;
+    data <= next_data;
   end
 
   // Checks
-  assert property (@(posedge clk) disable iff (!reset_n) COUNT_BITS'(pop_count) <= count)
-    else $error("FIFO popped beyond its entries");
-  assert property (@(posedge clk) disable iff (!reset_n)
-                   (COUNT_BITS+1)'(kept) + (COUNT_BITS+1)'(arrivals) <= (COUNT_BITS+1)'(DEPTH))
-    else $error("FIFO overflow");
+  assert property (@(posedge clk) disable iff (!reset_n) push |-> accept)
+    else $error("copy pushed without room");
+  assert property (@(posedge clk) disable iff (!reset_n) push |-> push_mask != '0)
+    else $error("copy pushed with no output");
+  assert property (@(posedge clk) disable iff (!reset_n) mask[1] != '0 |-> mask[0] != '0)
+    else $error("copy buffer holds a gap");
 
 endmodule

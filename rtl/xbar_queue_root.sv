@@ -6,6 +6,7 @@ module xbar_queue_root
 ) (
   input  logic                                     clk,
   input  logic                                     reset_n,
+  input  logic                                     scan_en,
 
   input  logic [DESC_LANES-1:0]                    desc_valid,
   input  logic [DESC_LANES-1:0][CELL_BITS-1:0]     desc_cell,
@@ -14,8 +15,9 @@ module xbar_queue_root
 
   output logic [DESC_LANES-1:0]                    init_valid,
   output logic [DESC_LANES-1:0][CELL_BITS-1:0]     init_cell,
-  output logic [DESC_LANES-1:0][FANOUT_BITS-1:0]   init_fanout,
   output logic [DESC_LANES-1:0][TAG_BITS-1:0]      init_tag,
+  output logic [DESC_CREDITS-1:0][CELL_BITS-1:0]   slot_cell,
+  output logic [DESC_CREDITS-1:0][FANOUT_BITS-1:0] slot_fanout,
   input  logic [COUNT_MACROS-1:0]                  init_idle,
   input  logic [COUNT_MACROS-1:0]                  written_valid,
   input  logic [COUNT_MACROS-1:0][TAG_BITS-1:0]    written_tag,
@@ -27,18 +29,23 @@ module xbar_queue_root
   output logic [1:0]                               copy_multi
 );
 
-  localparam int DEPTH = DESC_CREDITS;
-  localparam int POINTER_BITS = $clog2(DEPTH);
-  localparam int COUNT_BITS = $clog2(DEPTH + 1);
+  localparam int SLOTS = DESC_CREDITS;
+  localparam int SLOT_BITS = $clog2(SLOTS);
+  localparam int COUNT_BITS = $clog2(SLOTS + 1);
+  localparam int ENTRY_BITS = CELL_BITS + FANOUT_BITS + 1;
+
+  if (TAG_BITS < SLOT_BITS) begin : tag_size_check
+    $error("a tag must hold a slot number");
+  end
 
   // Step a ring pointer
-  function automatic logic [POINTER_BITS-1:0] advance(logic [POINTER_BITS-1:0] pointer, logic [1:0] steps);
-    logic [POINTER_BITS:0] sum;
+  function automatic logic [SLOT_BITS-1:0] advance(logic [SLOT_BITS-1:0] pointer, logic [1:0] steps);
+    logic [SLOT_BITS:0] sum;
 
-    sum = (POINTER_BITS+1)'(pointer) + (POINTER_BITS+1)'(steps);
-    if (sum >= (POINTER_BITS+1)'(DEPTH))
-      sum = sum - (POINTER_BITS+1)'(DEPTH);
-    return sum[POINTER_BITS-1:0];
+    sum = (SLOT_BITS+1)'(pointer) + (SLOT_BITS+1)'(steps);
+    if (sum >= (SLOT_BITS+1)'(SLOTS))
+      sum = sum - (SLOT_BITS+1)'(SLOTS);
+    return sum[SLOT_BITS-1:0];
   endfunction
 
   // Two or more bits set, without a carry chain
@@ -69,32 +76,29 @@ module xbar_queue_root
     entry_fanout <= desc_fanout;
   end
 
-  // Tag descriptors in arrival order
-  logic [TAG_BITS-1:0]                 next_tag;
-  logic [DESC_LANES-1:0][TAG_BITS-1:0] entry_tag;
-  logic [DESC_LANES-1:0]               entry_multi;
-  logic [DESC_LANES-1:0]               entry_macro;
+  // Every descriptor takes the next slot of the store, in arrival order,
+  // and keeps it until all its copies have left
+  logic [SLOT_BITS-1:0]                    store_head;
+  logic [SLOT_BITS-1:0]                    store_tail;
+  logic [DESC_LANES-1:0][SLOT_BITS-1:0]    entry_slot;
+  logic [DESC_LANES-1:0]                   entry_multi;
+  logic [DESC_LANES-1:0]                   entry_macro;
 
   always_comb begin
     for (int l = 0; l < DESC_LANES; l++) begin
-      entry_tag[l]   = next_tag + TAG_BITS'(l == 1 && entry_valid[0]);
+      entry_slot[l]  = advance(store_tail, 2'(l == 1 && entry_valid[0]));
       entry_multi[l] = more_than_one(entry_fanout[l]);
       entry_macro[l] = entry_cell[l][ROW_ADDR_BITS];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!reset_n)
-      next_tag <= '0;
-    else
-      next_tag <= next_tag + TAG_BITS'(entry_valid[0]) + TAG_BITS'(entry_valid[1]);
-  end
+  // Request a count for every new multicast descriptor, tagged with its slot
+  assign init_valid = entry_valid & entry_multi;
+  assign init_cell  = entry_cell;
 
-  // Request a count for every new multicast descriptor
-  assign init_valid  = entry_valid & entry_multi;
-  assign init_cell   = entry_cell;
-  assign init_fanout = entry_fanout;
-  assign init_tag    = entry_tag;
+  for (genvar l = 0; l < DESC_LANES; l++) begin : tag_lane
+    assign init_tag[l] = TAG_BITS'(entry_slot[l]);
+  end
 
   // An idle engine writes the count in the next cycle, before a copy can
   // reach a queue, so the copies may leave at once. A second count for the
@@ -110,134 +114,178 @@ module xbar_queue_root
                          && !(init_valid[0] && entry_macro[0] == entry_macro[1]));
   end
 
-  // Child FIFOs, one ring per child
-  logic [1:0][DEPTH-1:0][CELL_BITS-1:0] ring_cell;
-  logic [1:0][DEPTH-1:0][3:0]           ring_residue;
-  logic [1:0][DEPTH-1:0]                ring_multi;
-  logic [1:0][DEPTH-1:0]                ring_held;
-  logic [1:0][DEPTH-1:0][TAG_BITS-1:0]  ring_tag;
-  logic [1:0][POINTER_BITS-1:0]         head;
-  logic [1:0][POINTER_BITS-1:0]         tail;
-  logic [1:0][COUNT_BITS-1:0]           fifo_count;
-  logic [1:0][TAG_BITS-1:0]             head_tag;
+  // Store of descriptors: {multi, fanout, cell}, with the children still
+  // owed a copy and a hold flag that waits for the count. The count
+  // engines read a slot's cell and fanout when they write the count.
+  logic [SLOTS-1:0][ENTRY_BITS-1:0] store;
+  logic [SLOTS-1:0][1:0]            owed;
+  logic [SLOTS-1:0]                 held;
 
-  logic [1:0]                           popped;
-  logic [1:0][1:0]                      write;
-  logic [1:0][1:0]                      write_lane;
+  // Child queues of slot numbers, one per child
+  logic [1:0][SLOTS-1:0][SLOT_BITS-1:0] order;
+  logic [1:0][SLOT_BITS-1:0]            order_head;
+  logic [1:0][SLOT_BITS-1:0]            order_tail;
+  logic [1:0][COUNT_BITS-1:0]           order_count;
 
-  // Each child sees its FIFO followed by the entry lanes, and takes the
+  // Each child sees its queue followed by the entry lanes, and takes the
   // oldest copy unless that one still waits for its count
+  logic [1:0]                  from_store;
+  logic [1:0][SLOT_BITS-1:0]   store_slot;
+  logic [1:0][1:0]             part;
+  logic [1:0][1:0]             queued;
+  logic [1:0][1:0]             order_write;
+  logic [1:0][1:0]             order_lane;
+
   always_comb begin
-    logic [1:0] part;
-    logic       first_lane;
-    logic       sent;
+    logic first_lane;
+    logic sent;
 
     for (int c = 0; c < 2; c++) begin
-      // Find the parts of the entry lanes for this child
       for (int l = 0; l < DESC_LANES; l++)
-        part[l] = entry_valid[l] && entry_fanout[l][4*c +: 4] != '0;
-      first_lane  = !part[0];
-      head_tag[c] = ring_tag[c][head[c]];
+        part[c][l] = entry_valid[l] && entry_fanout[l][4*c +: 4] != '0;
+      first_lane    = !part[c][0];
+      from_store[c] = order_count[c] != '0;
+      store_slot[c] = order[c][order_head[c]];
 
-      // Send the oldest copy
-      if (fifo_count[c] != '0) begin
-        sent            = child_accept[c] && !ring_held[c][head[c]];
-        copy_cell[c]    = ring_cell[c][head[c]];
-        copy_residue[c] = ring_residue[c][head[c]];
-        copy_multi[c]   = ring_multi[c][head[c]];
+      // send the oldest copy
+      if (from_store[c]) begin
+        sent            = child_accept[c] && !held[store_slot[c]];
+        copy_cell[c]    = store[store_slot[c]][CELL_BITS-1:0];
+        copy_residue[c] = store[store_slot[c]][CELL_BITS + 4*c +: 4];
+        copy_multi[c]   = store[store_slot[c]][ENTRY_BITS-1];
       end else begin
-        sent            = child_accept[c] && part != '0 && entry_ready[first_lane];
+        sent            = child_accept[c] && part[c] != '0 && entry_ready[first_lane];
         copy_cell[c]    = entry_cell[first_lane];
         copy_residue[c] = entry_fanout[first_lane][4*c +: 4];
         copy_multi[c]   = entry_multi[first_lane];
       end
       copy_valid[c] = sent;
-      popped[c]     = sent && fifo_count[c] != '0;
 
-      // Keep the parts that did not leave, in lane order
-      write[c]      = '0;
-      write_lane[c] = '0;
-      if (sent && !popped[c]) begin
-        write[c][0]      = part == 2'b11;
-        write_lane[c][0] = 1'b1;
-      end else begin
-        write[c][0]      = part != '0;
-        write_lane[c][0] = first_lane;
-        write[c][1]      = part == 2'b11;
-        write_lane[c][1] = 1'b1;
+      // queue the parts that did not leave, in lane order
+      queued[c] = part[c];
+      if (sent && !from_store[c])
+        queued[c][first_lane] = 1'b0;
+      order_write[c] = '0;
+      order_lane[c]  = '0;
+      if (queued[c][0]) begin
+        order_write[c][0] = 1'b1;
+        order_write[c][1] = queued[c][1];
+        order_lane[c][1]  = 1'b1;
+      end else if (queued[c][1]) begin
+        order_write[c][0] = 1'b1;
+        order_lane[c][0]  = 1'b1;
       end
     end
   end
 
-  // Update the rings. Entries whose count has been written stop waiting.
-  for (genvar c = 0; c < 2; c++) begin : child_ring
+  // Update the child queues
+  for (genvar c = 0; c < 2; c++) begin : child_order
+    logic popped;
+
+    assign popped = copy_valid[c] && from_store[c];
+
     always_ff @(posedge clk) begin
       if (!reset_n) begin
-        head[c]       <= '0;
-        tail[c]       <= '0;
-        fifo_count[c] <= '0;
+        order_head[c]  <= '0;
+        order_tail[c]  <= '0;
+        order_count[c] <= '0;
       end else begin
-        head[c]       <= advance(head[c], {1'b0, popped[c]});
-        tail[c]       <= advance(tail[c], {1'b0, write[c][0]} + {1'b0, write[c][1]});
-        fifo_count[c] <= fifo_count[c] - COUNT_BITS'(popped[c])
-                         + COUNT_BITS'(write[c][0]) + COUNT_BITS'(write[c][1]);
+        order_head[c]  <= advance(order_head[c], {1'b0, popped});
+        order_tail[c]  <= advance(order_tail[c], {1'b0, order_write[c][0]} + {1'b0, order_write[c][1]});
+        order_count[c] <= order_count[c] - COUNT_BITS'(popped)
+                          + COUNT_BITS'(order_write[c][0]) + COUNT_BITS'(order_write[c][1]);
       end
     end
 
-    for (genvar i = 0; i < DEPTH; i++) begin : slot
-      logic [1:0] load;
-      logic       lane;
+    always_ff @(posedge clk) begin
+      for (int k = 0; k < 2; k++)
+        if (order_write[c][k])
+          order[c][advance(order_tail[c], 2'(k))] <= entry_slot[order_lane[c][k]];
+    end
+  end
 
-      assign load[0] = write[c][0] && tail[c] == POINTER_BITS'(i);
-      assign load[1] = write[c][1] && advance(tail[c], 2'd1) == POINTER_BITS'(i);
-      assign lane    = load[0] ? write_lane[c][0] : write_lane[c][1];
+  // Fill the store slots, each behind its own clock gate
+  for (genvar i = 0; i < SLOTS; i++) begin : slot
+    logic [DESC_LANES-1:0] load;
+    logic                  lane;
+    logic                  gated_clk;
+    logic [ENTRY_BITS-1:0] value;
 
-      always_ff @(posedge clk) begin
-        if (load != '0) begin
-          ring_cell[c][i]    <= entry_cell[lane];
-          ring_residue[c][i] <= entry_fanout[lane][4*c +: 4];
-          ring_multi[c][i]   <= entry_multi[lane];
-          ring_tag[c][i]     <= entry_tag[lane];
-        end
-      end
+    for (genvar l = 0; l < DESC_LANES; l++) begin : lane_load
+      assign load[l] = entry_valid[l] && entry_slot[l] == SLOT_BITS'(i);
+    end
 
-      always_ff @(posedge clk) begin
-        if (load != '0)
-          ring_held[c][i] <= !entry_ready[lane];
-        else if ((written_valid[0] && written_tag[0] == ring_tag[c][i])
-                 || (written_valid[1] && written_tag[1] == ring_tag[c][i]))
-          ring_held[c][i] <= 1'b0;
+    assign lane = !load[0];
+
+    xbar_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load != '0),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      value <= {entry_multi[lane], entry_fanout[lane], entry_cell[lane]};
+    end
+
+    assign store[i]       = value;
+    assign slot_cell[i]   = value[CELL_BITS-1:0];
+    assign slot_fanout[i] = value[CELL_BITS +: FANOUT_BITS];
+
+    // Clear a child's claim when it takes the copy, and the hold when the
+    // count of this slot is reported written. A descriptor that does not
+    // wait has its count reported two cycles after it arrives, before its
+    // credit can bring a new descriptor into the slot, so a report never
+    // reaches a later occupant.
+    logic [1:0] taken;
+    logic       written;
+
+    for (genvar c = 0; c < 2; c++) begin : claim
+      assign taken[c] = copy_valid[c] && from_store[c] && store_slot[c] == SLOT_BITS'(i);
+    end
+
+    assign written = (written_valid[0] && written_tag[0] == TAG_BITS'(i))
+                     || (written_valid[1] && written_tag[1] == TAG_BITS'(i));
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        owed[i] <= '0;
+        held[i] <= 1'b0;
+      end else if (load != '0) begin
+        owed[i] <= {queued[1][lane], queued[0][lane]};
+        held[i] <= !entry_ready[lane];
+      end else begin
+        owed[i] <= owed[i] & ~taken;
+        if (written)
+          held[i] <= 1'b0;
       end
     end
   end
 
-  // Return credits in tag order. A descriptor is done once no FIFO holds a
-  // part of it or of an older descriptor.
-  logic [TAG_BITS-1:0] returned;
-  logic [TAG_BITS-1:0] done;
+  // Free finished slots in arrival order, two a cycle at most, and return
+  // one credit for each
+  logic [COUNT_BITS-1:0] stored;
+  logic [1:0]            done;
+  logic [1:0]            freed;
 
   always_comb begin
-    logic [TAG_BITS-1:0] distance;
-
-    done = next_tag - returned;
-    for (int c = 0; c < 2; c++) begin
-      distance = head_tag[c] - returned;
-      if (fifo_count[c] != '0 && distance < done)
-        done = distance;
-    end
+    done[0] = stored != '0 && owed[store_head] == '0;
+    done[1] = done[0] && stored > COUNT_BITS'(1) && owed[advance(store_head, 2'd1)] == '0;
+    freed   = {1'b0, done[0]} + {1'b0, done[1]};
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      returned    <= '0;
+      store_head  <= '0;
+      store_tail  <= '0;
+      stored      <= '0;
       desc_credit <= '0;
     end else begin
-      for (int l = 0; l < DESC_LANES; l++)
-        desc_credit[l] <= done > TAG_BITS'(l);
-      if (done > TAG_BITS'(DESC_LANES))
-        returned <= returned + TAG_BITS'(DESC_LANES);
-      else
-        returned <= returned + done;
+      store_head  <= advance(store_head, freed);
+      store_tail  <= advance(store_tail, {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]});
+      stored      <= stored - COUNT_BITS'(freed)
+                     + COUNT_BITS'(entry_valid[0]) + COUNT_BITS'(entry_valid[1]);
+      desc_credit <= done;
     end
   end
 
@@ -248,8 +296,8 @@ module xbar_queue_root
   end
 
   assert property (@(posedge clk) disable iff (!reset_n)
-                   next_tag + TAG_BITS'(entry_valid[0]) + TAG_BITS'(entry_valid[1]) - returned
-                   <= TAG_BITS'(DESC_CREDITS))
+                   (COUNT_BITS+1)'(stored) + (COUNT_BITS+1)'(entry_valid[0]) + (COUNT_BITS+1)'(entry_valid[1])
+                   <= (COUNT_BITS+1)'(SLOTS))
     else $error("more descriptors than credits");
 
 endmodule

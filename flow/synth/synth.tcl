@@ -40,7 +40,11 @@ foreach vt {LVT RVT} {
 foreach lib [concat $libs(LVT) $libs(RVT)] {
   read_liberty -lib $lib
 }
+# Skip the partitions among the design's macros, which are read from their RTL as black boxes
 foreach macro $macros {
+  if {$macro in {xbar_slice xbar_queue}} {
+    continue
+  }
   read_liberty -lib $nldm/$macro.lib
 }
 
