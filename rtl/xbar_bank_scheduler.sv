@@ -40,15 +40,6 @@ module xbar_bank_scheduler
   output logic [NUM_BANKS-1:0][COPY_BITS-1:0]     rel_copies
 );
 
-  function automatic logic [BANK_BITS-1:0] bank_index(input logic [NUM_BANKS-1:0] onehot);
-    bank_index = '0;
-    for (int bank = 0; bank < NUM_BANKS; bank++) begin
-      if (onehot[bank]) begin
-        bank_index = BANK_BITS'(bank);
-      end
-    end
-  endfunction
-
   // hold read requests until served
   logic [NUM_PORTS-1:0]                pending_read;
   logic [NUM_PORTS-1:0][CELL_BITS-1:0] pending_cell;
@@ -132,9 +123,11 @@ module xbar_bank_scheduler
   // steer writes to idle banks
   logic [PORT_BITS-1:0] first_port;
   logic [PORT_BITS-1:0] second_port;
+  logic [NUM_PORTS-1:0] first_grant;
+  logic [NUM_PORTS-1:0] second_grant;
   logic [NUM_BANKS-1:0] first_bank;
-  logic [NUM_BANKS-1:0] second_bank;
-  logic [NUM_BANKS-1:0] write_first;
+  logic [CELL_BITS-1:0] first_cell;
+  logic [CELL_BITS-1:0] second_cell;
 
   xbar_sched_write u_write (
     .clk           (clk),
@@ -142,18 +135,39 @@ module xbar_bank_scheduler
     .request_valid (write_request),
     .request_multi (write_request_multi),
     .bank_open     (~read_valid & row_valid),
+    .free_row      (free_row),
     .prefer_odd    (alloc_prefer),
     .credit_limit  (credit_limit),
     .first_valid   (first_valid),
+    .first_grant   (first_grant),
     .first_port    (first_port),
     .first_bank    (first_bank),
+    .first_cell    (first_cell),
     .second_valid  (second_valid),
+    .second_grant  (second_grant),
     .second_port   (second_port),
-    .second_bank   (second_bank)
+    .second_cell   (second_cell),
+    .write_bank    (write_bank)
   );
 
-  assign write_first = {NUM_BANKS{first_valid}} & first_bank;
-  assign write_bank = write_first | ({NUM_BANKS{second_valid}} & second_bank);
+  // select the granted ports' fields
+  logic                   first_buf;
+  logic                   second_buf;
+  logic [FANOUT_BITS-1:0] first_fanout;
+  logic [FANOUT_BITS-1:0] second_fanout;
+
+  always_comb begin
+    first_buf = 1'b0;
+    second_buf = 1'b0;
+    first_fanout = '0;
+    second_fanout = '0;
+    for (int port = 0; port < NUM_PORTS; port++) begin
+      first_buf |= first_grant[port] & write_request_buf[port];
+      second_buf |= second_grant[port] & write_request_buf[port];
+      first_fanout |= {FANOUT_BITS{first_grant[port]}} & write_request_fanout[port];
+      second_fanout |= {FANOUT_BITS{second_grant[port]}} & write_request_fanout[port];
+    end
+  end
 
   // register the commands
   logic [NUM_PORTS-1:0] load_buf;
@@ -173,30 +187,30 @@ module xbar_bank_scheduler
       alloc_take <= write_bank;
       desc_valid <= {second_valid, first_valid};
       read_grant <= read_served;
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        write_grant[port] <= (first_valid && first_port == PORT_BITS'(port))
-                             || (second_valid && second_port == PORT_BITS'(port));
-      end
+      write_grant <= ({NUM_PORTS{first_valid}} & first_grant) | ({NUM_PORTS{second_valid}} & second_grant);
       load_buf <= load_buf ^ read_served;
     end
   end
 
+  // Steer the port and buffer fields by the first pick's bank alone. They
+  // only matter in a bank that writes, and there the two picks never share
+  // a bank.
   always_ff @(posedge clk) begin
     cmd_write <= write_bank;
     cmd_load_buf <= load_buf;
     write_grant_buf <= write_request_buf;
     for (int bank = 0; bank < NUM_BANKS; bank++) begin
       cmd_row[bank] <= read_valid[bank] ? read_row[bank] : free_row[bank];
-      cmd_port[bank] <= write_first[bank] ? first_port : second_port;
-      cmd_buf[bank] <= write_first[bank] ? write_request_buf[first_port] : write_request_buf[second_port];
+      cmd_port[bank] <= first_bank[bank] ? first_port : second_port;
+      cmd_buf[bank] <= first_bank[bank] ? first_buf : second_buf;
       cmd_mask[bank] <= read_mask[bank];
     end
     rel_multi <= read_multi;
     rel_copies <= read_copies;
-    desc_cell[0] <= {bank_index(first_bank), free_row[bank_index(first_bank)]};
-    desc_cell[1] <= {bank_index(second_bank), free_row[bank_index(second_bank)]};
-    desc_fanout[0] <= write_request_fanout[first_port];
-    desc_fanout[1] <= write_request_fanout[second_port];
+    desc_cell[0] <= first_cell;
+    desc_cell[1] <= second_cell;
+    desc_fanout[0] <= first_fanout;
+    desc_fanout[1] <= second_fanout;
   end
 
   // check bank use and credits
@@ -235,12 +249,10 @@ module xbar_bank_scheduler
         end
       end
       if (first_valid) begin
-        shadow_copies[int'(bank_index(first_bank)) * BANK_ROWS + int'(free_row[bank_index(first_bank)])] <=
-          fanout_copies(write_request_fanout[first_port]);
+        shadow_copies[first_cell] <= fanout_copies(first_fanout);
       end
       if (second_valid) begin
-        shadow_copies[int'(bank_index(second_bank)) * BANK_ROWS + int'(free_row[bank_index(second_bank)])] <=
-          fanout_copies(write_request_fanout[second_port]);
+        shadow_copies[second_cell] <= fanout_copies(second_fanout);
       end
     end
   end

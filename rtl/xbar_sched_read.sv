@@ -17,15 +17,23 @@ module xbar_sched_read
   output logic [NUM_PORTS-1:0]                     read_served
 );
 
-  // Compare the rows of every pair of requests beside the round-robin.
-  // Combining then costs only an AND-OR after the winner. Synthesis merges
-  // the mirrored comparators.
-  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] same_row;
+  // Compare the cells of every pair of requests beside the round-robin and
+  // count the copies that each request would collect as the winner. Combining
+  // then costs only an AND-OR after the pick. Synthesis merges the mirrored
+  // comparators.
+  logic [NUM_PORTS-1:0][NUM_PORTS-1:0] same_cell;
+  logic [NUM_PORTS-1:0][COPY_BITS-1:0] copies;
 
   for (genvar first = 0; first < NUM_PORTS; first++) begin : g_compare
     for (genvar second = 0; second < NUM_PORTS; second++) begin : g_pair
-      assign same_row[first][second] =
-        (request_cell[first][ROW_ADDR_BITS-1:0] == request_cell[second][ROW_ADDR_BITS-1:0]);
+      assign same_cell[first][second] = request_valid[second] && (request_cell[first] == request_cell[second]);
+    end
+
+    always_comb begin
+      copies[first] = '0;
+      for (int port = 0; port < NUM_PORTS; port++) begin
+        copies[first] += COPY_BITS'(same_cell[first][port]);
+      end
     end
   end
 
@@ -60,16 +68,10 @@ module xbar_sched_read
     // serve every port asking for the winner's cell
     always_comb begin
       read_mask[bank] = '0;
-      for (int port = 0; port < NUM_PORTS; port++) begin
-        read_mask[bank] |= {NUM_PORTS{winner[port]}} & same_row[port];
-      end
-      read_mask[bank] &= hit;
-    end
-
-    always_comb begin
       read_copies[bank] = '0;
       for (int port = 0; port < NUM_PORTS; port++) begin
-        read_copies[bank] += COPY_BITS'(read_mask[bank][port]);
+        read_mask[bank] |= {NUM_PORTS{winner[port]}} & same_cell[port];
+        read_copies[bank] |= {COPY_BITS{winner[port]}} & copies[port];
       end
     end
 
@@ -85,6 +87,9 @@ module xbar_sched_read
 
     a_one_winner: assert property (@(posedge clk) disable iff (!core_rst_n)
       $onehot0(winner) && (read_valid[bank] == |winner));
+
+    a_copies_counted: assert property (@(posedge clk) disable iff (!core_rst_n)
+      read_valid[bank] |-> read_copies[bank] == COPY_BITS'($countones(read_mask[bank])));
 
     a_same_class: assert property (@(posedge clk) disable iff (!core_rst_n)
       read_valid[bank] && $countones(read_mask[bank]) > 1 |-> read_multi[bank]);

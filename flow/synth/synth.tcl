@@ -40,11 +40,9 @@ foreach vt {LVT RVT} {
 foreach lib [concat $libs(LVT) $libs(RVT)] {
   read_liberty -lib $lib
 }
-# Skip the partitions among the design's macros, which are read from their RTL as black boxes
+# Leave out the partitions among the design's macros, which are read from their RTL as black boxes
+set macros [lsearch -all -inline -not -regexp $macros {^xbar_(slice|queue)$}]
 foreach macro $macros {
-  if {$macro in {xbar_slice xbar_queue}} {
-    continue
-  }
   read_liberty -lib $nldm/$macro.lib
 }
 

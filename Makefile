@@ -1,0 +1,155 @@
+# Tangram-XBAR physical flow
+
+LEVEL ?= xbar_slice
+THREADS ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+LEVELS := xbar_slice xbar_queue xbar_top
+PARTITIONS := xbar_slice xbar_queue
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL must be one of $(LEVELS))
+endif
+
+BUILD := build/$(LEVEL)
+LOGS := $(BUILD)/logs
+STAMP := flow/lib/stamp.sh
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+export LEVEL THREADS FLOW_HOME PLATFORM_DIR SDC
+
+.PHONY: all synth floorplan place abstract check-floorplan picture \
+        test-floorplan-check libs partition-abstracts partition-level clean-level
+
+all: place
+
+# RTL of each level
+RTL_xbar_slice := rtl/xbar_pkg.sv rtl/xbar_clock_gate.sv rtl/xbar_sram_256x128.sv \
+                  $(sort $(wildcard rtl/xbar_slice*.sv))
+RTL_xbar_queue := rtl/xbar_pkg.sv rtl/xbar_clock_gate.sv rtl/xbar_sram_256x64.sv \
+                  rtl/xbar_regfile_64x64.sv \
+                  $(sort $(wildcard rtl/xbar_queue*.sv rtl/xbar_pointer*.sv \
+                                    rtl/xbar_count*.sv rtl/xbar_free*.sv))
+RTL_xbar_top := $(sort $(wildcard rtl/*.sv))
+RTL := $(RTL_$(LEVEL))
+
+# Flow sources that every stage reads
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(sort $(wildcard flow/$(LEVEL)/*.tcl))
+SDC := constraints/$(LEVEL).func.sdc
+
+# Unpacked Liberty, shared by all levels
+NLDM := $(PLATFORM_DIR)/lib/NLDM
+LIB_GZ := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,\
+            asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120 \
+            asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122 \
+            asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120 \
+            asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120))
+LIBS := $(addprefix build/lib/,$(addsuffix .lib,$(LIB_GZ)))
+
+libs: $(LIBS)
+
+build/lib/%.lib: $(NLDM)/%.lib.gz
+	@mkdir -p $(@D)
+	gzip -dc $< > $@.tmp.$$$$ && mv $@.tmp.$$$$ $@
+
+# Synthesis
+synth:
+	@$(STAMP) $(BUILD)/stamps/synth -l $(LOGS)/synth.log \
+	  -i design.json flow/synth/synth.tcl $(RTL) \
+	  -o $(BUILD)/synth.v \
+	  -- env TOP=$(LEVEL) OUT=$(BUILD)/synth.v RTL_FILES="$(RTL)" \
+	     yosys -q -l $(LOGS)/synth_full.log -c flow/synth/synth.tcl
+
+# Partition views for the top
+ABSTRACTS := $(foreach level,$(PARTITIONS),build/$(level)/abstract/$(level).lef \
+               build/$(level)/abstract/$(level)_ss.lib build/$(level)/abstract/$(level)_ff.lib)
+ifeq ($(LEVEL),xbar_top)
+FLOORPLAN_VIEWS := $(ABSTRACTS)
+FLOORPLAN_PRE := partition-abstracts
+endif
+
+partition-abstracts:
+	@for level in $(PARTITIONS); do \
+	  $(MAKE) --no-print-directory abstract LEVEL=$$level THREADS=$(THREADS) || exit 1; \
+	done
+
+# Floorplan, taps, scan flops and power grid
+floorplan: synth libs $(FLOORPLAN_PRE)
+	@$(STAMP) $(BUILD)/stamps/floorplan -l $(LOGS)/2_floorplan.log \
+	  -i $(BUILD)/synth.v $(SDC) flow/stages/floorplan.tcl $(FLOW_LIB) \
+	     flow/scan/scan_replace.tcl $(FLOORPLAN_VIEWS) \
+	  -o $(BUILD)/2_floorplan.odb \
+	  -- $(OPENROAD) flow/stages/floorplan.tcl
+
+# Global placement, scan chains, repair and legalisation
+place: floorplan
+	@$(STAMP) $(BUILD)/stamps/place -l $(LOGS)/3_place.log \
+	  -i $(BUILD)/2_floorplan.odb $(SDC) flow/stages/place.tcl $(FLOW_LIB) \
+	     flow/scan/scan_stitch.tcl $(FLOORPLAN_VIEWS) \
+	  -o $(BUILD)/3_place.odb $(BUILD)/3_place.def \
+	  -- $(OPENROAD) flow/stages/place.tcl
+
+# Abstract LEF and one timing view per corner, each in its own session
+abstract: partition-level place
+	@$(STAMP) $(BUILD)/stamps/abstract_ss -l $(LOGS)/abstract_ss.log \
+	  -i $(BUILD)/3_place.odb $(SDC) flow/stages/abstract.tcl $(FLOW_LIB) \
+	  -o $(BUILD)/abstract/$(LEVEL)_ss.lib $(BUILD)/abstract/$(LEVEL).lef \
+	  -- env CORNER=ss $(OPENROAD) flow/stages/abstract.tcl
+	@$(STAMP) $(BUILD)/stamps/abstract_ff -l $(LOGS)/abstract_ff.log \
+	  -i $(BUILD)/3_place.odb $(SDC) flow/stages/abstract.tcl $(FLOW_LIB) \
+	  -o $(BUILD)/abstract/$(LEVEL)_ff.lib \
+	  -- env CORNER=ff $(OPENROAD) flow/stages/abstract.tcl
+
+partition-level:
+ifeq ($(filter $(LEVEL),$(PARTITIONS)),)
+	@echo "abstract needs LEVEL=xbar_slice or LEVEL=xbar_queue"; exit 1
+endif
+
+# Floorplan check on the placed database
+check-floorplan: place
+	$(OPENROAD) scripts/check_floorplan.tcl
+
+# The check must catch every deliberately broken copy of the level
+test-floorplan-check: place
+	@cases="$(sort $(wildcard tests/cases/floorplan_$(LEVEL)_*.tcl))"; \
+	if [ -z "$$cases" ]; then echo "test-floorplan-check: no case for $(LEVEL)"; exit 1; fi; \
+	for case in $$cases; do \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  echo "== $$case: expecting FAIL $$expect"; \
+	  if CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/$$(basename $$case .tcl).log 2>&1; then \
+	    echo "== $$case: check passed a broken floorplan"; exit 1; \
+	  fi; \
+	  if ! grep -q "^FAIL  *$$expect" $(LOGS)/$$(basename $$case .tcl).log; then \
+	    echo "== $$case: check failed, but not on $$expect"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(LOGS)/$$(basename $$case .tcl).log; \
+	  echo "== $$case: caught"; \
+	done
+
+# Layout picture
+picture: place
+	@$(STAMP) $(BUILD)/stamps/picture -l $(LOGS)/picture.log \
+	  -i $(BUILD)/3_place.def scripts/picture.py $(FLOORPLAN_VIEWS) \
+	  -o $(BUILD)/layout.png \
+	  -- $(PYTHON_EXE) scripts/picture.py $(LEVEL)
+
+clean-level:
+	rm -rf $(BUILD)/stamps $(BUILD)/2_floorplan.odb $(BUILD)/3_place.odb $(BUILD)/3_place.def \
+	       $(BUILD)/reports $(BUILD)/abstract $(LOGS)
+
+# Reference models, sign-off groups and landing checks
+.PHONY: model bench mutants early ci
+model:
+	$(MAKE) --no-print-directory -C model
+
+bench:
+	signoff run signoff/xbar_top.toml --only lock,design,bench -j $(THREADS) --out build/signoff_bench
+
+mutants:
+	signoff run signoff/xbar_top.toml --only mutants -j $(THREADS) --out build/signoff_mutants
+
+early: place
+	signoff run signoff/$(LEVEL).toml --early build/$(LEVEL)/3_place.odb -j $(THREADS) --out build/signoff_early/$(LEVEL)
+
+ci:
+	bash scripts/ci.sh

@@ -1,0 +1,120 @@
+# Common flow setup
+
+set level $::env(LEVEL)
+set platform_dir $::env(PLATFORM_DIR)
+set build_dir build/$level
+set report_dir $build_dir/reports
+set sdc_file [expr {[info exists ::env(SDC)] ? $::env(SDC) : "constraints/$level.func.sdc"}]
+file mkdir $report_dir
+set stage_start [clock milliseconds]
+set_thread_count $::env(THREADS)
+
+source flow/lib/checks.tcl
+source flow/lib/pins.tcl
+source flow/lib/macros.tcl
+source flow/$level/setup.tcl
+
+# Read technology, cells, macros and partition views
+proc read_physical_views {} {
+  global platform_dir macro_masters partitions
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour {R L SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  foreach macro $macro_masters {
+    read_lef $platform_dir/lef/$macro.lef
+  }
+  foreach partition $partitions {
+    read_lef build/$partition/abstract/$partition.lef
+  }
+}
+
+# Liberty of one corner: kit cells in every Vt, then macros and partitions
+proc liberty_files {corner} {
+  global platform_dir macro_masters partitions
+  set tag [string toupper $corner]
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    lappend files build/lib/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib
+    lappend files build/lib/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib
+    lappend files build/lib/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib
+    lappend files build/lib/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib
+    lappend files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+  }
+  # fakeram views exist only at typical, and serve both corners
+  foreach macro $macro_masters {
+    lappend files $platform_dir/lib/NLDM/$macro.lib
+  }
+  foreach partition $partitions {
+    lappend files build/$partition/abstract/${partition}_$corner.lib
+  }
+  return $files
+}
+
+proc read_timing_libraries {corners} {
+  global platform_dir
+  source $platform_dir/liberty_suppressions.tcl
+  # The typical-only macro views are read once for each corner
+  suppress_message STA 1140
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [liberty_files $corner] {
+      if {![file exists $file]} {
+        flow_fail "missing Liberty $file"
+      }
+      read_liberty -corner $corner $file
+    }
+  }
+}
+
+# Parasitic estimates and repair limits
+proc set_flow_parasitics {} {
+  global platform_dir signal_layers clock_layers
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
+
+proc set_flow_dont_use {} {
+  # DFFHQx4 has no scan twin, and the kit's *xp* and *x1p* cells are
+  # barred by the platform to ease congestion.
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}]
+}
+
+# Derates that the constraints may restate; macros have a typical view only
+proc set_flow_derates {} {
+  global macro_masters
+  set_timing_derate -early 0.95
+  set_timing_derate -late 1.05
+  foreach macro $macro_masters {
+    set cells [get_lib_cells */$macro]
+    set_timing_derate -cell_delay -early 0.90 $cells
+    set_timing_derate -cell_delay -late 1.10 $cells
+  }
+}
+
+# Every port that switches gets a buffer. buffer_ports leaves out the inputs
+# under case analysis (scan_en, scan_mode), so those get one by insert_buffer.
+proc buffer_every_port {} {
+  global clock_ports
+  buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
+  set block [ord::get_db_block]
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $name in $clock_ports || $net eq "NULL"} {
+      continue
+    }
+    set sinks [$net getITerms]
+    if {[llength $sinks] == 1
+        && [string match BUF* [[[[lindex $sinks 0] getInst] getMaster] getName]]} {
+      continue
+    }
+    insert_buffer -net $name -buffer_cell BUFx4_ASAP7_75t_R -buffer_name input_buffer_$name
+    puts "ports: buffered $name"
+  }
+}
+
+proc stage_seconds {} {
+  global stage_start
+  return [expr {([clock milliseconds] - $stage_start) / 1000.0}]
+}

@@ -1,0 +1,25 @@
+# Abstract views stage
+
+# Load one corner only: with two loaded, the fast view would get the slow
+# clock-to-output. TIMING_VIEW keeps set_driving_cell out of the constraints,
+# since write_timing_model would add the driver's delay to every arc.
+set corner $::env(CORNER)
+set ::env(TIMING_VIEW) 1
+source flow/lib/common.tcl
+read_timing_libraries [list $corner]
+read_db $build_dir/3_place.odb
+set_flow_derates
+read_constraints $sdc_file
+set_flow_parasitics
+estimate_parasitics -placement
+
+# Timing view of this corner
+file mkdir $build_dir/abstract
+write_timing_model -library_name ${level}_$corner -cell_name $level \
+  $build_dir/abstract/${level}_$corner.lib
+
+# Physical view, once
+if {$corner eq "ss"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/abstract/$level.lef
+}
+puts [format "abstract: %s views written, %.0f s" $corner [stage_seconds]]

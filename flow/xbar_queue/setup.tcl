@@ -1,0 +1,43 @@
+# Queueing partition settings
+
+# Outline of 4815 sites by 182 rows, within 0.15 um of 260 x 49
+set die_width 260.01
+set die_height 49.14
+set core_margin 0.27
+set clock_ports {clk}
+
+# Pointer and count macros
+set macro_masters {fakeram_256x64 fakeregfile_64x64}
+set macro_orientations {fakeram_256x64 {R0 MY} fakeregfile_64x64 {R0 MY}}
+set partitions {}
+# The root, free maps, count engines and registers take the west end. The
+# macros' y positions are multiples of 2.16 um, on M4 tracks and rows.
+set root_width 72.0
+set pointer_y 4.32
+set count_y 10.8
+set macro_halo 2.0
+set pin_room_min 12.0
+
+# Taps and grid
+set tap_distance 25
+set grid_script flow/lib/partition_grid.tcl
+
+# Placement and repair. The density follows the netlist, which fills 71%
+# of the core against the 47 to 51% planned.
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.80
+set repair_timing_after_place 1
+set repair_max_utilization 80
+set repair_setup_margin 20
+
+# Targets of the floorplan check
+set utilization_band {44 56}
+set pin_sides {
+  west  {desc_* alloc_* rel_* cfg_*}
+  east  {head_* pop_*}
+  south {clk rst_n scan_*}
+}
+set scan_chain_first 0
+set scan_chain_count 12
+set scan_chain_limit 600

@@ -1,0 +1,43 @@
+# Buffer slice settings
+
+# Outline of 3149 sites by 363 rows, within 0.05 um of 170 x 98
+set die_width 170.046
+set die_height 98.01
+set core_margin 0.27
+set clock_ports {clk}
+
+# Banks
+set macro_masters {fakeram_256x128}
+set macro_orientations {fakeram_256x128 {R0 MY}}
+set partitions {}
+# Banks sit 6.48 um above the command edge, a multiple of 2.16 um, so that
+# their M4 pins fall on M4 tracks and their edges on rows
+set bank_y 6.48
+set macro_halo 2.0
+# Room in front of each bank's pins for its write data logic and about
+# five hold buffers an input
+set pin_room_min 12.0
+
+# Taps and grid
+set tap_distance 25
+set grid_script flow/lib/partition_grid.tcl
+
+# Placement and repair
+set signal_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62
+set repair_timing_after_place 1
+set repair_max_utilization 70
+# Legalisation after repair took back up to 15 ps, so repair to 20 ps
+set repair_setup_margin 20
+
+# Targets of the floorplan check
+set utilization_band {50 62}
+set pin_sides {
+  west  {ing_*}
+  east  {egr_*}
+  south {cmd_* clk rst_n scan_*}
+}
+set scan_chain_first 0
+set scan_chain_count 8
+set scan_chain_limit 600

@@ -1,0 +1,33 @@
+# Top level power grid
+
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Rails and straps of the top's own cells, supply pins on M7
+define_pdn_grid -name core -voltage_domains CORE -pins M7
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+
+# Two M7 strap pairs in every gap between corridors, 6 and 22 um into it
+set gap_start [expr {$corridor_offset + $corridor_width}]
+foreach into {6.0 22.0} {
+  set offset [expr {fmod($gap_start + $into, $corridor_pitch)}]
+  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch $corridor_pitch -offset $offset
+}
+
+# V6 cuts at the default pitch break the 45 nm spacing rule
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+# Partitions' M6 supply pins join the M7 straps above them
+define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
+  -halo [lrepeat 4 $macro_halo]
+add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen

@@ -1,0 +1,57 @@
+# Top level settings
+
+set die_width 376.0
+set die_height 293.0
+set core_margin 0.27
+set clock_ports {clk scan_clk}
+
+# Partitions
+set macro_masters {}
+set partitions {xbar_slice xbar_queue}
+set macro_orientations {xbar_slice {R0 MX} xbar_queue {R0}}
+# Every gap is a channel of 12 um or a little less. The origins sit on the
+# 0.048 um pitch of M4 and M5, so that the partitions' pins land on the
+# top's tracks, also for the slices mirrored about x.
+set partition_places {
+  u_slice0 {12.000 183.024 R0}
+  u_slice1 {193.968 183.024 R0}
+  u_slice2 {12.000 11.982 MX}
+  u_slice3 {193.968 11.982 MX}
+  u_queue  {57.984 121.968 R0}
+}
+set channel_max 12.0
+set logic_faces {u_queue {west east}}
+set macro_halo 1.0
+set pin_room_min 0.0
+
+# M7 corridors for the chip's buses, a third of the tracks, symmetric about
+# the die's vertical centre line
+set corridor_offset 12.0
+set corridor_width 16.0
+set corridor_pitch 48.0
+
+# Ingress and egress pins face the middle row and its channels
+set port_band {98.0 195.0}
+
+# Taps and grid
+set tap_distance 25
+set grid_script flow/xbar_top/grid.tcl
+
+# Placement and repair
+set signal_layers M2-M7
+set clock_layers M4-M7
+set place_density 0.60
+set repair_timing_after_place 1
+set repair_max_utilization 85
+set repair_setup_margin 20
+
+# Targets of the floorplan check
+set utilization_band {68 82}
+set pin_sides {
+  west  {ing_*}
+  east  {egr_*}
+  south {clk scan_clk rst_n scan_mode scan_en scan_in* scan_out*}
+}
+set scan_chain_first 44
+set scan_chain_count 10
+set scan_chain_limit 600

@@ -1,0 +1,9 @@
+# Scan chain cut at one flop
+# expect: scan_chains
+
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    [$inst findITerm SI] disconnect
+    break
+  }
+}
