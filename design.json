@@ -4,7 +4,7 @@
   "inc": [],
   "clocks": [
     {"port": "clk", "period_ns": 0.8888, "target_ns": 0.8888},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "xbar_tb", "files": ["model/xbar_model.sv", "tb/xbar_tb.sv"], "inc": [], "data": [], "seconds": 5, "timescale": "1ns/1ps",
@@ -18,7 +18,8 @@
                          "+test=config",
                          "+test=reset",
                          "+test=random +seed=1",
-                         "+test=random +seed=2"]},
+                         "+test=random +seed=2",
+                         "+test=scan"]},
   "spec": "doc/interface.rst",
   "model": "model/xbar_model.sv",
   "macros": ["fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "xbar_slice", "xbar_queue"],

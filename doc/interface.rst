@@ -37,7 +37,8 @@ Top-level ports
    * - ``scan_mode``
      - in
      - 1
-     - Selects ``scan_clk`` as the core clock
+     - Selects ``scan_clk`` as the core clock. With ``scan_en`` at 0 the
+       switch then works as usual from ``scan_clk``
    * - ``scan_en``
      - in
      - 1
@@ -117,9 +118,10 @@ Order
 Cells of one class (unicast or multicast) from one ingress port to one egress
 port leave in the order in which their beat 0 arrived. The order between
 cells from different ingress ports is free. Each egress port keeps a unicast
-and a multicast queue. When it can start a new cell and both queues hold one,
-it takes the queue that it did not take last, and after reset it takes the
-multicast queue first. Beats of one cell leave on an egress port in order and
+and a multicast queue. It takes a new cell only when one of its two egress row
+buffers can receive it, so it runs at most two cells ahead of its pins. When
+both queues hold a cell at that moment, it takes the queue that it did not
+take last. Beats of one cell leave on an egress port in order and
 are never interleaved with beats of another cell.
 
 Throughput and latency
@@ -129,7 +131,10 @@ Every ingress and every egress port carries one cell every 8 cycles for any
 mix of fanouts that does not send more than one cell every 8 cycles to any
 output. With the switch empty, ``egr_ready`` at 1 and no other traffic, the
 first beat of a cell leaves on every selected output 20 cycles after its beat
-0 transferred at the ingress pins. The limit that the testbench holds is 22.
+0 transferred at the ingress pins. The switch counts as empty again from the
+cycle after the last beat of its previous cell has left. A later change of the
+pipeline may add stages for wire length, but never beyond 22 cycles, which
+keeps 2 cycles of the required 24 in reserve.
 
 Holding and flow control
 ~~~~~~~~~~~~~~~~~~~~~~~~

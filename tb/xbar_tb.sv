@@ -4,7 +4,7 @@ module xbar_tb;
   import xbar_pkg::*;
   import xbar_model_pkg::*;
 
-  localparam int LATENCY_LIMIT = 22;
+  localparam int IDLE_LATENCY = 20;
   localparam real RATE_LIMIT = 99.0;
   localparam int STALL_TIMEOUT = 1500;
 
@@ -56,42 +56,73 @@ module xbar_tb;
     .egr_data(egr_data)
   );
 
-  // clock
+  // clocks
+  logic bench_clk;
+
+  assign bench_clk = scan_mode ? scan_clk : clk;
+
+  // Run the scan test from scan_clk alone and leave clk stopped, so that no
+  // core flop can be clocked through the functional leg of the root mux.
   initial begin
     real period_ns;
+    real scan_period_ns;
     period_ns = 0.8888;
+    scan_period_ns = 10.0;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever begin
-      #(period_ns / 2.0) clk = 1'b1;
-      #(period_ns / 2.0) clk = 1'b0;
+    void'($value$plusargs("scan_period_ns=%f", scan_period_ns));
+    scan_mode = $test$plusargs("test=scan");
+    if (scan_mode) begin
+      forever begin
+        #(scan_period_ns / 2.0) scan_clk = 1'b1;
+        #(scan_period_ns / 2.0) scan_clk = 1'b0;
+      end
+    end else begin
+      forever begin
+        #(period_ns / 2.0) clk = 1'b1;
+        #(period_ns / 2.0) clk = 1'b0;
+      end
     end
   end
 
-  // Draw from a private xorshift stream, so that a seed gives the same run on RTL and on netlists.
-  int unsigned random_state = 32'h2545_f491;
+  // Draw from a private xorshift stream, so that a seed gives the same run on
+  // RTL and on netlists. Keep the stream in a class, since Verilator inlines
+  // module functions at every call and the bench then takes minutes to compile.
+  class random_stream;
+    int unsigned state = 32'h2545_f491;
+
+    function int unsigned word();
+      state = state ^ (state << 13);
+      state = state ^ (state >> 17);
+      state = state ^ (state << 5);
+      return state;
+    endfunction
+
+    function int below(int limit);
+      if (limit <= 1)
+        return 0;
+      return int'(word() % limit);
+    endfunction
+
+    function cell_t fill();
+      cell_t value;
+      for (int i = 0; i < NUM_BEATS * BEAT_BITS / 32; i++)
+        value[i*32 +: 32] = word();
+      return value;
+    endfunction
+  endclass
+
+  random_stream stream = new();
 
   function automatic int unsigned random_word();
-    random_state = random_state ^ (random_state << 13);
-    random_state = random_state ^ (random_state >> 17);
-    random_state = random_state ^ (random_state << 5);
-    return random_state;
+    return stream.word();
   endfunction
 
   function automatic int random_below(int limit);
-    if (limit <= 1)
-      return 0;
-    return int'(random_word() % limit);
+    return stream.below(limit);
   endfunction
 
   function automatic bit chance(int percent);
-    return random_below(100) < percent;
-  endfunction
-
-  function automatic cell_t random_fill();
-    cell_t fill;
-    for (int i = 0; i < NUM_BEATS * BEAT_BITS / 32; i++)
-      fill[i*32 +: 32] = random_word();
-    return fill;
+    return stream.below(100) < percent;
   endfunction
 
   xbar_model model = new();
@@ -146,6 +177,10 @@ module xbar_tb;
   int latency_min = 1 << 30;
   int latency_count = 0;
 
+  // classes in the order they leave each egress port
+  bit log_classes = 0;
+  int class_log[NUM_PORTS][$];
+
   // rate window
   longint window_start = -1;
   longint window_end = -1;
@@ -198,7 +233,7 @@ module xbar_tb;
   // Queue cells at the sources
   function automatic void send_data(int port, logic [7:0] bitmap, longint release_cycle);
     source_cell_t entry;
-    entry.data = data_cell(port, next_serial[port], bitmap, random_fill());
+    entry.data = data_cell(port, next_serial[port], bitmap, stream.fill());
     entry.release_cycle = release_cycle;
     next_serial[port]++;
     source_queue[port].push_back(entry);
@@ -210,7 +245,7 @@ module xbar_tb;
 
   function automatic void send_config(logic write, logic [7:0] address, logic [31:0] data, longint release_cycle);
     source_cell_t entry;
-    entry.data = config_cell(write, address, next_tag, data, random_fill());
+    entry.data = config_cell(write, address, next_tag, data, stream.fill());
     entry.release_cycle = release_cycle;
     next_tag++;
     source_queue[0].push_back(entry);
@@ -242,6 +277,12 @@ module xbar_tb;
     return bitmap;
   endfunction
 
+  function automatic logic [7:0] pair_bitmap();
+    int first;
+    first = random_below(NUM_PORTS);
+    return (8'h01 << first) | (8'h01 << ((first + 1 + random_below(NUM_PORTS - 1)) % NUM_PORTS));
+  endfunction
+
   function automatic void shuffle(ref int order[NUM_PORTS]);
     int pick;
     int swap;
@@ -269,7 +310,7 @@ module xbar_tb;
   endfunction
 
   // Sample both sides at the rising edge
-  always @(posedge clk) begin
+  always @(posedge bench_clk) begin
     cycle++;
     model.now = cycle;
 
@@ -370,6 +411,8 @@ module xbar_tb;
         egress_cell[o][egress_beat[o]*BEAT_BITS +: BEAT_BITS] = beat;
         if (in_window())
           carried_out[o]++;
+        if (egress_beat[o] == 0 && log_classes && beat[7:0] != 0)
+          class_log[o].push_back(class_of(beat[7:0]));
         if (egress_beat[o] == 0 && measure_latency && beat[7:0] != 0) begin
           key = model.key_of(int'(beat[10:8]), int'(beat[39:16]));
           if (start_cycle.exists(key)) begin
@@ -377,6 +420,10 @@ module xbar_tb;
             latency_max = (latency > latency_max) ? latency : latency_max;
             latency_min = (latency < latency_min) ? latency : latency_min;
             latency_count++;
+            if (latency != IDLE_LATENCY)
+              model.error($sformatf("idle latency %0d cycles for %s cell %0d of port %0d on egress port %0d, %0d expected",
+                                    latency, class_name(class_of(beat[7:0])), int'(beat[39:16]), int'(beat[10:8]), o,
+                                    IDLE_LATENCY));
           end
         end
         egress_beat[o]++;
@@ -393,7 +440,7 @@ module xbar_tb;
   endfunction
 
   // Drive the inputs half a cycle away from the sampling edge
-  always @(negedge clk) begin
+  always @(negedge bench_clk) begin
     if (reset_request > 0) begin
       reset_left = reset_request;
       reset_request = 0;
@@ -465,7 +512,7 @@ module xbar_tb;
 
   // Waiting
   task automatic wait_cycles(int count);
-    repeat (count) @(posedge clk);
+    repeat (count) @(posedge bench_clk);
   endtask
 
   function automatic bit sources_empty();
@@ -494,7 +541,7 @@ module xbar_tb;
   task automatic wait_idle(string what);
     last_activity = cycle;
     while (!switch_idle()) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (cycle - last_activity > STALL_TIMEOUT)
         report_stuck($sformatf("%s did not drain", what));
     end
@@ -503,7 +550,7 @@ module xbar_tb;
   task automatic wait_sources_empty(string what);
     last_activity = cycle;
     while (!sources_empty()) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (cycle - last_activity > STALL_TIMEOUT)
         report_stuck($sformatf("%s was not accepted", what));
     end
@@ -515,7 +562,7 @@ module xbar_tb;
     first = cycle;
     last_activity = cycle;
     while (cycle - last_activity < 128) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (cycle - first > 20000) begin
         model.error($sformatf("time-out: %s never blocked the ingress ports", what));
         finish_run();
@@ -538,7 +585,7 @@ module xbar_tb;
     send_config(write, address, data, cycle);
     last_activity = cycle;
     while (model.replies_seen < target) begin
-      @(posedge clk);
+      @(posedge bench_clk);
       if (cycle - last_activity > STALL_TIMEOUT)
         report_stuck($sformatf("reply to register %02h", address));
     end
@@ -675,7 +722,7 @@ module xbar_tb;
     note($sformatf("%s: %0d slots queued, window %0d to %0d", label, warm_slots + window_slots + tail_slots,
                    window_start, window_end));
     while (cycle < window_end + 64)
-      @(posedge clk);
+      @(posedge bench_clk);
     rate = lowest_rate(label);
     window_start = -1;
     window_end = -1;
@@ -692,55 +739,88 @@ module xbar_tb;
       model.error($sformatf("port rate %.1f %% is below %.1f %%", rate, RATE_LIMIT));
   endtask
 
-  task automatic latency_probe(int source, logic [7:0] bitmap);
-    wait_idle("latency probe");
-    wait_cycles(12);
-    send_data(source, bitmap, cycle);
-    wait_idle("latency probe");
+  typedef struct {
+    int source;
+    logic [7:0] bitmap;
+    int follower;
+  } probe_t;
+
+  probe_t probes[$];
+  int probe_copies = 0;
+
+  // Send each probe cell into an empty switch. A follower port sends a second
+  // cell with the same bitmap as soon as the first cell has left.
+  task automatic run_probes(string label);
+    probe_t probe;
+    while (probes.size() > 0) begin
+      probe = probes.pop_front();
+      wait_idle(label);
+      wait_cycles(12);
+      send_data(probe.source, probe.bitmap, cycle);
+      probe_copies += $countones(probe.bitmap);
+      wait_idle(label);
+      if (probe.follower >= 0) begin
+        send_data(probe.follower, probe.bitmap, cycle);
+        probe_copies += $countones(probe.bitmap);
+        wait_idle(label);
+      end
+    end
+    note($sformatf("latency: %s done, %0d to %0d cycles so far", label, latency_min, latency_max));
   endtask
 
   task automatic test_latency();
-    int copies;
+    logic [7:0] bitmap;
     measure_latency = 1;
-    copies = 0;
 
     // unicast, every pair
     note("latency: unicast from every ingress port to every egress port");
     for (int o = 0; o < NUM_PORTS; o++)
       for (int p = 0; p < NUM_PORTS; p++)
-        latency_probe(p, 8'h01 << o);
-    copies += NUM_PORTS * NUM_PORTS;
-    note($sformatf("unicast latency %0d to %0d cycles", latency_min, latency_max));
+        probes.push_back('{p, 8'h01 << o, -1});
+    run_probes("unicast");
 
     // multicast
     note("latency: multicast of fanout 2 to 6 on every egress port");
-    for (int o = 0; o < NUM_PORTS; o++) begin
-      latency_probe((o + 5) % NUM_PORTS, (8'h01 << o) | (8'h01 << ((o + 3) % NUM_PORTS)));
-      copies += 2;
-    end
+    for (int o = 0; o < NUM_PORTS; o++)
+      probes.push_back('{(o + 5) % NUM_PORTS, (8'h01 << o) | (8'h01 << ((o + 3) % NUM_PORTS)), -1});
     for (int p = 0; p < NUM_PORTS; p++) begin
-      logic [7:0] bitmap;
       do
         bitmap = random_bitmap();
       while ($countones(bitmap) < 3 || $countones(bitmap) > 6);
-      latency_probe(p, bitmap);
-      copies += $countones(bitmap);
+      probes.push_back('{p, bitmap, -1});
     end
-    note($sformatf("multicast and unicast latency up to %0d cycles", latency_max));
+    run_probes("multicast");
 
     // broadcast
     note("latency: broadcast from every ingress port");
     for (int p = 0; p < NUM_PORTS; p++)
-      latency_probe(p, 8'hff);
-    copies += NUM_PORTS * NUM_PORTS;
+      probes.push_back('{p, 8'hff, -1});
+    run_probes("broadcast");
+
+    // second cell into queues that have just emptied
+    note("latency: a second cell to the same outputs as soon as the first has left");
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      probes.push_back('{(o + 1) % NUM_PORTS, 8'h01 << o, (o + 2) % NUM_PORTS});
+      probes.push_back('{(o + 6) % NUM_PORTS, (8'h01 << o) | (8'h01 << ((o + 1) % NUM_PORTS)), (o + 7) % NUM_PORTS});
+    end
+    probes.push_back('{3, 8'hff, 4});
+    probes.push_back('{6, 8'hff, 6});
+    run_probes("second cell");
+
+    // egress ports 0 and 1 from every ingress port
+    note("latency: cell pairs to egress ports 0 and 1 from every ingress port");
+    for (int p = 0; p < NUM_PORTS; p++) begin
+      probes.push_back('{p, 8'h01, (p + 1) % NUM_PORTS});
+      probes.push_back('{p, 8'h02, (p + 3) % NUM_PORTS});
+      probes.push_back('{p, 8'h03, p});
+    end
+    run_probes("ports 0 and 1");
     measure_latency = 0;
 
     note($sformatf("latency of %0d copies: %0d to %0d cycles", latency_count, latency_min, latency_max));
     $display("FIGURE idle_latency_cycles %0d", latency_max);
-    if (latency_count != copies)
-      model.error($sformatf("latency measured on %0d copies, expected %0d", latency_count, copies));
-    if (latency_max > LATENCY_LIMIT)
-      model.error($sformatf("idle latency %0d cycles exceeds %0d", latency_max, LATENCY_LIMIT));
+    if (latency_count != probe_copies)
+      model.error($sformatf("latency measured on %0d copies, expected %0d", latency_count, probe_copies));
   endtask
 
   task automatic test_one_bank();
@@ -765,6 +845,45 @@ module xbar_tb;
     note($sformatf("one_bank: %0d cells drained from one bank in %0d cycles", cells, cycle - started));
   endtask
 
+  // Check the choice between the unicast and the multicast queue of one port
+  task automatic alternation_round(int port);
+    int unicast_source;
+    int multicast_source;
+    logic [7:0] multicast_bitmap;
+    int cells;
+    int left[NUM_CLASSES];
+    int taken;
+    unicast_source = (port + 1) % NUM_PORTS;
+    multicast_source = (port + 2) % NUM_PORTS;
+    multicast_bitmap = (8'h01 << port) | (8'h01 << ((port + 4) % NUM_PORTS));
+    cells = 4;
+
+    // load both queues behind a stalled port
+    ready_mode[port] = READY_NEVER;
+    class_log[port].delete();
+    log_classes = 1;
+    for (int k = 0; k < cells; k++) begin
+      send_data(unicast_source, 8'h01 << port, cycle);
+      send_data(multicast_source, multicast_bitmap, cycle);
+    end
+    wait_sources_empty("cells for a stalled egress port");
+    wait_cycles(64);
+    ready_mode[port] = READY_ALWAYS;
+    wait_idle("cells for a stalled egress port");
+    log_classes = 0;
+
+    // The first two cells are chosen while the queues still fill, every later one with both loaded.
+    left[0] = cells;
+    left[1] = cells;
+    foreach (class_log[port][i]) begin
+      taken = class_log[port][i];
+      if (i >= 2 && left[0] > 0 && left[1] > 0 && taken == class_log[port][i-1])
+        model.error($sformatf("egress port %0d took the %s queue twice in a row while both queues held cells", port,
+                              class_name(taken)));
+      left[taken]--;
+    end
+  endtask
+
   task automatic test_multicast();
     real rate;
     note("multicast: fanout 2 from four ports per slot, every output loaded");
@@ -777,6 +896,19 @@ module xbar_tb;
     note($sformatf("broadcast rate %.1f %%", rate));
     if (rate < RATE_LIMIT)
       model.error($sformatf("broadcast rate %.1f %% is below %.1f %%", rate, RATE_LIMIT));
+
+    // oversubscribed bursts from every port at once
+    note("multicast: back-to-back broadcast from ports 0 to 3 and fanout-2 cells from ports 4 to 7");
+    for (int p = 0; p < NUM_PORTS; p++)
+      for (int k = 0; k < 32; k++)
+        send_data(p, (p < NUM_PORTS / 2) ? 8'hff : pair_bitmap(), cycle + 8);
+    wait_idle("multicast bursts");
+    note($sformatf("multicast: bursts drained, %0d copies out", model.copies_out));
+
+    // queue choice on every port
+    note("multicast: unicast and multicast queues taken in turn on every egress port");
+    for (int port = 0; port < NUM_PORTS; port++)
+      alternation_round(port);
   endtask
 
   task automatic test_stalls();
@@ -998,7 +1130,7 @@ module xbar_tb;
     offer_after_reset = 1;
     reset_request = length;
     while (reset_request > 0 || reset_left > 0 || offer_due || !rst_n)
-      @(posedge clk);
+      @(posedge bench_clk);
     resets_applied++;
     random_traffic(cycle + 8, 30, 16, 40, 25, 10, 10);
     wait_sources_empty("traffic after reset");
@@ -1038,7 +1170,7 @@ module xbar_tb;
     offer_after_reset = 1;
     reset_request = 1 + random_below(6);
     while (reset_request > 0 || reset_left > 0 || offer_due || !rst_n)
-      @(posedge clk);
+      @(posedge bench_clk);
     resets_applied++;
     random_traffic(cycle + 8, 100, 20, 40, 25, 8, 12);
     wait_sources_empty("random traffic");
@@ -1049,6 +1181,17 @@ module xbar_tb;
     wait_cycles(16);
     for (int p = 1; p < NUM_PORTS; p++)
       expect_register(1'b0, REG_DISCARD_COUNT + 8'(p), 0, model.discard_count[p]);
+  endtask
+
+  task automatic test_scan();
+    note("scan: core clocked from scan_clk with scan_mode 1 and scan_en 0, clk stopped");
+    expect_register(1'b0, REG_ID, 0, ID_VALUE);
+    expect_register(1'b0, REG_FREE_COUNT, 0, NUM_CELLS);
+    random_traffic(cycle + 8, 16, 16, 50, 30, 10, 10);
+    wait_sources_empty("scan traffic");
+    wait_idle("scan traffic");
+    note($sformatf("scan: %0d cells in, %0d copies out, %0d replies", model.cells_in, model.copies_out,
+                   model.replies_seen));
   endtask
 
   // Every run ends with an idle switch and a full buffer
@@ -1075,13 +1218,13 @@ module xbar_tb;
     seed = 1;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    random_state = random_state ^ (32'h9e37_79b9 * (seed + 1));
-    if (random_state == 0)
-      random_state = 1;
+    stream.state = stream.state ^ (32'h9e37_79b9 * (seed + 1));
+    if (stream.state == 0)
+      stream.state = 1;
 
     // leave reset
     while (reset_left > 0 || !rst_n)
-      @(posedge clk);
+      @(posedge bench_clk);
     wait_cycles(8);
     note($sformatf("test %s", test_name));
 
@@ -1096,6 +1239,7 @@ module xbar_tb;
       "config": test_config();
       "reset": test_reset();
       "random": test_random(seed);
+      "scan": test_scan();
       default: model.error($sformatf("unknown test '%s'", test_name));
     endcase
     if (test_name != "")
