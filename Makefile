@@ -39,7 +39,7 @@ SDC := constraints/$(LEVEL).func.sdc
 
 # Unpacked Liberty, shared by all levels
 NLDM := $(PLATFORM_DIR)/lib/NLDM
-LIB_GZ := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,\
+LIB_GZ := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS TT FF,\
             asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120 \
             asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122 \
             asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120 \
@@ -99,6 +99,10 @@ abstract: partition-level place
 	  -i $(BUILD)/3_place.odb $(SDC) flow/stages/abstract.tcl $(FLOW_LIB) \
 	  -o $(BUILD)/abstract/$(LEVEL)_ff.lib \
 	  -- env CORNER=ff $(OPENROAD) flow/stages/abstract.tcl
+	@$(STAMP) $(BUILD)/stamps/abstract_tt -l $(LOGS)/abstract_tt.log \
+	  -i $(BUILD)/3_place.odb $(SDC) flow/stages/abstract.tcl $(FLOW_LIB) \
+	  -o $(BUILD)/abstract/$(LEVEL)_tt.lib \
+	  -- env CORNER=tt $(OPENROAD) flow/stages/abstract.tcl
 
 partition-level:
 ifeq ($(filter $(LEVEL),$(PARTITIONS)),)
