@@ -212,9 +212,9 @@ Findings
      - Releases have no flow control. A count macro can receive two releases
        a cycle but retires one, so a burst of releases can overflow its
        buffer.
-     - A merge buffer of 16 releases at each count macro, sized by the
+     - A merge ring of 8 releases at each count macro, sized by the
        cycle-level model's peak occupancy, and an assertion on overflow.
-     - Cycle-level model with a peak occupancy under 16. The overflow
+     - Cycle-level model with a peak occupancy of 3. The overflow
        assertion in ``multicast``, ``one_bank`` and ``random``.
      - Open
 

@@ -178,9 +178,9 @@ Release merge buffer
 
 Releases on ``rel_`` have no flow control. A count macro can receive two
 releases a cycle, one from each of its banks, but retires one decrement a
-cycle. Each macro therefore keeps a merge buffer of 16 releases. The depth is
-sized by the peak occupancy of the cycle-level model, and an assertion in the
-RTL flags an overflow (R14).
+cycle. Each macro therefore keeps a merge ring of 8 releases. The cycle-level
+model peaks at 3 waiting releases a macro under full load and the partition's
+own directed test at 7, and an assertion in the RTL flags an overflow (R14).
 
 Free row prefetch
 ~~~~~~~~~~~~~~~~~
@@ -560,8 +560,9 @@ all, and the ``one_bank`` run measures the rate that it reaches.
 
 The descriptor credits follow from the latency list. A credit spent by a grant
 in cycle n returns for a grant in cycle n+4 when the descriptor leaves the
-root at once, so 4 credits sustain one descriptor a cycle, which is the full
-ingress rate.
+root at once, so 4 credits would sustain exactly one descriptor a cycle, the
+full ingress rate, with no margin. The design holds 6, so that the loop can
+grow by two cycles before it limits the rate.
 
 The count macros carry the most load under fanout-2 traffic. At the highest
 load that oversubscribes no output, each output takes one copy every 8 cycles.
