@@ -72,6 +72,10 @@ proc set_flow_parasitics {} {
   global platform_dir signal_layers clock_layers
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers -clock $clock_layers
+  # Estimate signal wires on the layer that the level's long nets take
+  if {[info exists ::signal_wire_layer]} {
+    set_wire_rc -signal -layer $::signal_wire_layer
+  }
 }
 
 proc set_flow_dont_use {} {

@@ -39,6 +39,8 @@ set grid_script flow/xbar_top/grid.tcl
 
 # Placement and repair
 set signal_layers M2-M7
+# The top's nets run hundreds of microns between partitions, on M4 to M7
+set signal_wire_layer M5
 set clock_layers M4-M7
 set place_density 0.60
 set repair_timing_after_place 1
