@@ -7,3 +7,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 03,9fb4fbc,xbar_queue,placement,19.1,0.0,not run,not run,not run,3767.2,24134,smaller queue RTL; utilization 55.7%
 04,5ff8505,xbar_top,placement,-308.1,-57817.9,not run,not run,not run,3638.6,19089,scheduler write loop
 04,538fa13,xbar_top,placement,-53.9,-456.8,not run,not run,not run,3694.0,19432,rst_n to egress valid; cmd_row of bank 3
+05,b817e2e,xbar_top,placement,-18.2,-67.1,not run,not run,not run,3600.7,18937,signal wires estimated on M5

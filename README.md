@@ -12,27 +12,29 @@ the configuration decoder.
 
 ![Top level after placement](runs/xbar_top_place.png)
 
-The top after placement (run 04): slices north and south, the queueing
+The top after placement (run 05): slices north and south, the queueing
 partition in the middle row, the M7 bus corridors in orange.
 
 ## State
 
 This is the base revision, placed at every level. No level has a clock tree,
 routing or GDS yet, so nothing is signed off. The figures below come from the
-runs recorded in `runs/`, on commit 65e64e9 unless the table says otherwise.
+runs recorded in `runs/`. The testbench and mutant figures come from the
+landing checks on commit baa8eef (run 06), the placement figures from the
+flow of commit b817e2e (runs 02, 03 and 05), on the same RTL.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Port rate, sustained workload | at least 99% | 99.9% | bench, `+test=workload` |
-| Idle latency, first beat in to first beat out | at most 24 cycles (22 in the specification) | 20 cycles, every output, unicast, multicast and broadcast | bench, `+test=latency` |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off `mutants` |
+| Port rate, sustained workload | at least 99% | 99.9% | 06, `+test=workload` |
+| Idle latency, first beat in to first beat out | at most 24 cycles (22 in the specification) | 20 cycles, every output, unicast, multicast and broadcast | 06, `+test=latency` |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 06 |
 | Slice setup slack after placement, SS, ideal clock | at least -44 ps in this phase | +11.6 ps, TNS 0 | 02 |
 | Queueing partition setup slack after placement | at least -44 ps | +19.1 ps, TNS 0 | 03 |
-| Top setup slack after placement | at least -44 ps | -53.9 ps, TNS -456.8 ps (open) | 04 |
+| Top setup slack after placement | at least -44 ps | -18.2 ps, TNS -67.1 ps | 05 |
 | Slice cells (plan 19,000) | | 20,702 synthesised, 19,492 placed | 01, 02 |
 | Queueing partition cells (plan 22,000) | | 24,783 synthesised, 24,134 placed | 03 |
-| Top cells (plan 9,000 plus egress stores) | | 17,216 synthesised, 19,432 placed | 04 |
-| SLVT share | at most 35% | slice 0.5%, queue 0.2%, top 1.4% | 02, 03, 04 |
+| Top cells (plan 9,000 plus egress stores) | | 17,216 synthesised, 18,937 placed | 04, 05 |
+| SLVT share | at most 35% | slice 0.5%, queue 0.2%, top 0.1% | 02, 03, 05 |
 | Slice utilization | 53% (routed) | 55.8% after placement (open) | 02 |
 | Queueing partition utilization | about 47 to 51% base (routed) | 55.7% after placement (open) | 03 |
 | Channels | at most 12 um | 11.916 to 12.000 um | floorplan check |
@@ -42,10 +44,11 @@ runs recorded in `runs/`, on commit 65e64e9 unless the table says otherwise.
 
 ## Open items
 
-- The top misses placed timing by 53.9 ps, on `rst_n` to the egress pin
-  registers' valid flags. The reset pin sits in the middle of the south edge
-  and the egress logic in the east, about 300 um away, within the 450 ps input
-  budget. Seven `cmd_row` bits of bank 3 miss by up to 20.2 ps.
+- The top still misses by 18.2 ps after placement, on `rst_n` to the egress
+  pin registers' valid flags. The reset pin sits in the middle of the south
+  edge and the egress logic in the east, about 300 um away, within the 450 ps
+  input budget. This figure rests on signal wires estimated on M5, which only
+  global routing can confirm.
 - The slice and the queueing partition sit above their utilization targets
   after placement (55.8% and 55.7%), before the clock tree adds its buffers.
   The queueing partition was cut from 38,635 to 24,783 cells, and its free maps
