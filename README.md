@@ -44,8 +44,8 @@ flow of commit b817e2e (runs 02, 03 and 05), on the same RTL.
 
 ## Open items
 
-- The top still misses by 18.2 ps after placement, on `rst_n` to the egress
-  pin registers' valid flags. The reset pin sits in the middle of the south
+- The top is at -18.2 ps after placement, within this phase's -44 ps but not
+  yet met, on `rst_n` to the egress pin registers' valid flags. The reset pin sits in the middle of the south
   edge and the egress logic in the east, about 300 um away, within the 450 ps
   input budget. This figure rests on signal wires estimated on M5, which only
   global routing can confirm.
