@@ -450,7 +450,8 @@ is odd.
    * - ``desc_valid``
      - in
      - 2
-     - Descriptor lane i holds a stored cell. Lane 0 is older than lane 1.
+     - Descriptor lane i holds a stored cell. The two lanes of one cycle
+       carry cells of different ingress ports, so their order is free
    * - ``desc_cell``
      - in
      - 2 x 10
@@ -532,6 +533,8 @@ is odd.
      - 32
      - Register value after the request
 
+* Fields of a bus item other than its valid bit are defined only while that
+  valid bit is 1.
 * Descriptors. The top holds 6 descriptor credits after reset, spends one for
   each descriptor and gets one back for each ``desc_credit`` bit. A descriptor
   whose fanout has one bit set is pushed to that output's unicast queue. One
