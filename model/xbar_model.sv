@@ -110,6 +110,7 @@ package xbar_model_pkg;
     int copies_out;
     int replies_seen;
     int discards_total;
+    int order_errors;
     logic [31:0] last_reply_value;
 
     function new();
@@ -118,6 +119,7 @@ package xbar_model_pkg;
       copies_out = 0;
       replies_seen = 0;
       discards_total = 0;
+      order_errors = 0;
       reset();
     endfunction
 
@@ -293,9 +295,11 @@ package xbar_model_pkg;
         error($sformatf("unexpected or duplicate cell %0d of port %0d on egress port %0d (bitmap %08b)", serial, source, port, bitmap));
         return;
       end
-      if (found > 0)
+      if (found > 0) begin
+        order_errors++;
         error($sformatf("order: %s cell %0d of port %0d left egress port %0d before cell %0d, which is late or lost",
                         class_name(class_index), serial, source, port, expected[queue_index][0].serial));
+      end
       compare_cell(port, expected[queue_index][found].data, cell_data);
       expected[queue_index].delete(found);
       queue_copies[2 * port + class_index]--;
@@ -378,6 +382,14 @@ package xbar_model_pkg;
       foreach (expected[index])
         total += expected[index].size();
       return total;
+    endfunction
+
+    // Whether an egress port still owes a copy of a cell
+    function bit owed(int egress, int source, logic [7:0] bitmap, int unsigned serial);
+      foreach (expected[slot(egress, source, class_of(bitmap))][i])
+        if (expected[slot(egress, source, class_of(bitmap))][i].serial == serial)
+          return 1;
+      return 0;
     endfunction
 
     function int copies_for(int egress);

@@ -16,13 +16,15 @@ module xbar_tb;
   typedef enum int {
     READY_ALWAYS,
     READY_NEVER,
-    READY_RANDOM
+    READY_RANDOM,
+    READY_COUNTED
   } ready_mode_t;
 
   typedef enum int {
     PATTERN_MIXED,
     PATTERN_FANOUT2,
-    PATTERN_BROADCAST
+    PATTERN_BROADCAST,
+    PATTERN_UNICAST
   } pattern_t;
 
   // design under test
@@ -150,6 +152,17 @@ module xbar_tb;
   bit shake_stalls = 0;
   int long_stall_percent = 10;
   int shake_left[NUM_PORTS];
+  int cells_allowed[NUM_PORTS];
+
+  // departures from one egress port
+  bit log_departures = 0;
+  int departure_port = 0;
+  longint departure_key[$];
+  longint departure_cycle[$];
+
+  // cycles in which ingress cells ended
+  bit log_ends = 0;
+  longint end_cycle[NUM_PORTS][$];
 
   // reset control
   int reset_request = 0;
@@ -163,6 +176,18 @@ module xbar_tb;
   longint last_activity = 0;
   longint reset_end_cycle = -1;
   bit report_first_transfer = 0;
+  bit stale_watch = 0;
+
+  // port state when rst_n was first sampled low, and just after
+  longint reset_cycle = -1;
+  int reset_ingress_beat[NUM_PORTS];
+  int reset_egress_beat[NUM_PORTS];
+  logic [NUM_PORTS-1:0] reset_ing_valid;
+  logic [NUM_PORTS-1:0] reset_egr_valid;
+  logic [NUM_PORTS-1:0] reset_egr_ready;
+  logic [NUM_PORTS-1:0] after_ing_ready;
+  logic [NUM_PORTS-1:0] after_ing_valid;
+  logic [NUM_PORTS-1:0] after_egr_valid;
 
   // statistics
   int held_ingress = 0;
@@ -202,6 +227,7 @@ module xbar_tb;
       ready_mode[p] = READY_ALWAYS;
       ready_percent[p] = 100;
       shake_left[p] = 0;
+      cells_allowed[p] = 0;
       offered_in[p] = 0;
       carried_in[p] = 0;
       offered_out[p] = 0;
@@ -211,6 +237,14 @@ module xbar_tb;
 
   function automatic void note(string text);
     $display("[%0d] %s", cycle, text);
+  endfunction
+
+  function automatic string beat_list(int beats[NUM_PORTS]);
+    string text;
+    text = "";
+    for (int p = 0; p < NUM_PORTS; p++)
+      text = {text, $sformatf("%0d", beats[p])};
+    return text;
   endfunction
 
   function automatic void finish_run();
@@ -321,16 +355,39 @@ module xbar_tb;
 
     // check ports after reset
     if (reset_seen && !rst_last) begin
+      if (cycle == reset_cycle + 1) begin
+        after_ing_ready = ing_ready;
+        after_ing_valid = ing_valid;
+        after_egr_valid = egr_valid;
+      end
       if (ing_ready != '0)
         model.error($sformatf("ing_ready %08b in the cycle after rst_n was low", ing_ready));
       if (egr_valid != '0)
         model.error($sformatf("egr_valid %08b in the cycle after rst_n was low", egr_valid));
     end else if (reset_seen && !rst_before_last && ing_ready != '0) begin
       model.error($sformatf("ing_ready %08b one cycle after reset ended, two at the earliest", ing_ready));
+    end else if (stale_watch && egr_valid != '0) begin
+      model.error($sformatf("egr_valid %08b after reset, before any cell entered the switch", egr_valid));
+    end
+
+    // Record the ports as the reset finds them, before the bench drops its own cells.
+    if (!rst_n && rst_last && reset_seen) begin
+      reset_cycle = cycle;
+      reset_ing_valid = ing_valid;
+      reset_egr_valid = egr_valid;
+      reset_egr_ready = egr_ready;
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        reset_ingress_beat[p] = source_beat[p];
+        reset_egress_beat[p] = egress_beat[p];
+      end
+      note($sformatf("rst_n low: ingress beats %s, ing_valid %08b, egress beats %s, egr_valid %08b, egr_ready %08b",
+                     beat_list(reset_ingress_beat), reset_ing_valid, beat_list(reset_egress_beat), reset_egr_valid,
+                     reset_egr_ready));
     end
 
     if (!rst_n) begin
       reset_seen = 1;
+      stale_watch = 1;
       reset_bench();
     end else if (reset_seen) begin
       if (!rst_last && report_first_transfer) begin
@@ -370,6 +427,7 @@ module xbar_tb;
         held_ingress++;
       if (ing_valid[p] && ing_ready[p]) begin
         last_activity = cycle;
+        stale_watch = 0;
         if (reset_end_cycle >= 0) begin
           note($sformatf("first transfer after reset on ingress port %0d, %0d cycles after rst_n rose", p,
                          cycle - reset_end_cycle));
@@ -389,6 +447,8 @@ module xbar_tb;
         end
         source_beat[p]++;
         if (source_beat[p] == NUM_BEATS) begin
+          if (log_ends)
+            end_cycle[p].push_back(cycle);
           model.ingress_cell(p, cell_data);
           void'(source_queue[p].pop_front());
           source_beat[p] = 0;
@@ -428,6 +488,12 @@ module xbar_tb;
         end
         egress_beat[o]++;
         if (egress_beat[o] == NUM_BEATS) begin
+          if (cells_allowed[o] > 0)
+            cells_allowed[o]--;
+          if (log_departures && o == departure_port && bitmap_of(egress_cell[o]) != 0) begin
+            departure_key.push_back(model.key_of(source_of(egress_cell[o]), serial_of(egress_cell[o])));
+            departure_cycle.push_back(cycle);
+          end
           if (o == 0 && bitmap_of(egress_cell[o]) == 0)
             reply_position = egress0_cells;
           if (o == 0)
@@ -505,6 +571,7 @@ module xbar_tb;
       case (ready_mode[o])
         READY_ALWAYS: egr_ready[o] = 1'b1;
         READY_NEVER: egr_ready[o] = 1'b0;
+        READY_COUNTED: egr_ready[o] = cells_allowed[o] > 0;
         default: egr_ready[o] = chance(ready_percent[o]);
       endcase
     end
@@ -661,6 +728,10 @@ module xbar_tb;
       end
       PATTERN_BROADCAST: begin
         send_data(inputs[0], 8'hff, release_cycle);
+      end
+      PATTERN_UNICAST: begin
+        for (int j = 0; j < NUM_PORTS; j++)
+          send_data(inputs[j], 8'h01 << outputs[j], release_cycle);
       end
       default: begin
         // inputs[0] carries the extra copies of inputs[1..idle], which stay idle
@@ -884,8 +955,70 @@ module xbar_tb;
     end
   endtask
 
+  // Every port ends a broadcast cell in the same cycle once every 64 cycles,
+  // which brings the descriptors in bursts of eight
+  task automatic descriptor_bursts();
+    int rounds;
+    longint first;
+    longint earliest;
+    longint latest;
+    int aligned;
+    int copies_before;
+    int cells_before;
+    logic [31:0] value;
+    real rate;
+
+    // broadcast rounds
+    rounds = 48;
+    note($sformatf("multicast: descriptor bursts, a broadcast cell from every port every 64 cycles, %0d rounds", rounds));
+    copies_before = model.copies_out;
+    cells_before = model.cells_in;
+    for (int p = 0; p < NUM_PORTS; p++)
+      end_cycle[p].delete();
+    log_ends = 1;
+    first = cycle + 16;
+    for (int r = 0; r < rounds; r++)
+      for (int p = 0; p < NUM_PORTS; p++)
+        send_data(p, 8'hff, first + r * 64);
+    wait_sources_empty("descriptor bursts");
+    log_ends = 0;
+
+    // check that the rounds stayed aligned
+    aligned = 0;
+    for (int r = 0; r < rounds; r++) begin
+      earliest = end_cycle[0][r];
+      latest = end_cycle[0][r];
+      for (int p = 1; p < NUM_PORTS; p++) begin
+        earliest = (end_cycle[p][r] < earliest) ? end_cycle[p][r] : earliest;
+        latest = (end_cycle[p][r] > latest) ? end_cycle[p][r] : latest;
+      end
+      if (earliest == latest)
+        aligned++;
+      else
+        model.error($sformatf("multicast: round %0d ended over cycles %0d to %0d, not in one cycle", r, earliest, latest));
+    end
+    note($sformatf("multicast: %0d of %0d rounds ended on all eight ports in one cycle", aligned, rounds));
+
+    // full-rate unicast right behind
+    note("multicast: unicast permutation, every port one cell per 8 cycles");
+    rate_phase(PATTERN_UNICAST, "unicast", 128, rate);
+    note($sformatf("unicast rate %.1f %%", rate));
+    if (rate < RATE_LIMIT)
+      model.error($sformatf("unicast rate %.1f %% is below %.1f %%", rate, RATE_LIMIT));
+
+    // nothing lost
+    wait_cycles(16);
+    config_access(1'b0, REG_FREE_COUNT, 0, value);
+    note($sformatf("multicast: bursts and unicast done, %0d cells in, %0d copies out, FREE_COUNT %0d",
+                   model.cells_in - cells_before, model.copies_out - copies_before, value));
+    if (value != NUM_CELLS)
+      model.error($sformatf("multicast: FREE_COUNT %0d after the descriptor bursts, expected %0d", value, NUM_CELLS));
+  endtask
+
   task automatic test_multicast();
     real rate;
+    descriptor_bursts();
+
     note("multicast: fanout 2 from four ports per slot, every output loaded");
     rate_phase(PATTERN_FANOUT2, "fanout-2", 384, rate);
     note($sformatf("fanout-2 rate %.1f %%", rate));
@@ -923,10 +1056,142 @@ module xbar_tb;
     note($sformatf("stalls: %0d cells in, %0d copies out so far", model.cells_in, model.copies_out));
   endtask
 
+  // Send cells one at a time until the copy for the witness port stops
+  // arriving. The copies for the stalled port then fill the tree up to the
+  // level where the two copies part.
+  task automatic send_until_held(int port, logic [7:0] bitmap, int witness, output int sent, output int unsigned held);
+    int unsigned serial;
+    longint started;
+    sent = 0;
+    held = 0;
+    while (sent < 48) begin
+      serial = next_serial[port];
+      send_data(port, bitmap, cycle);
+      sent++;
+      wait_sources_empty("cells for a held queue");
+      started = cycle;
+      while (model.owed(witness, port, bitmap, serial) && cycle - started < 48)
+        @(posedge bench_clk);
+      if (model.owed(witness, port, bitmap, serial)) begin
+        held = serial;
+        return;
+      end
+    end
+    model.error($sformatf("full: %0d cells of port %0d with bitmap %08b all reached egress port %0d, none was held", sent,
+                          port, bitmap, witness));
+  endtask
+
+  // Let a stalled egress port send a number of cells
+  task automatic release_cells(int port, int cells);
+    longint started;
+    cells_allowed[port] = cells;
+    started = cycle;
+    while (cells_allowed[port] > 0) begin
+      @(posedge bench_clk);
+      if (cycle - started > STALL_TIMEOUT)
+        report_stuck($sformatf("%0d cells on stalled egress port %0d", cells, port));
+    end
+    wait_cycles(32);
+  endtask
+
+  function automatic int departure_of(int source, int unsigned serial);
+    foreach (departure_key[i])
+      if (departure_key[i] == model.key_of(source, serial))
+        return i;
+    return -1;
+  endfunction
+
+  // Cells of ports 2, 4 and 6 part from their second copy at a leaf, a middle
+  // node and the root while the multicast queue of egress port 0 is full.
+  task automatic tree_order();
+    int fill_cells;
+    int sent;
+    int taken;
+    int unsigned held;
+    int unsigned cell_a;
+    int unsigned cell_b;
+    int order_before;
+    int position_a;
+    int position_b;
+    longint started;
+    logic [7:0] bitmap;
+
+    // fill the multicast queue of egress port 0
+    fill_cells = QUEUE_CAPACITY - 8;
+    note($sformatf("full: tree order, egress port 0 stalled, %0d multicast cells for it from every port", fill_cells));
+    order_before = model.order_errors;
+    departure_port = 0;
+    departure_key.delete();
+    departure_cycle.delete();
+    log_departures = 1;
+    ready_mode[0] = READY_COUNTED;
+    cells_allowed[0] = 0;
+    for (int k = 0; k < fill_cells; k++) begin
+      bitmap = 8'h01 | (8'h02 << ((k / NUM_PORTS + k) % (NUM_PORTS - 1)));
+      send_data(k % NUM_PORTS, bitmap, cycle);
+    end
+    wait_sources_empty("queue fill");
+    started = cycle;
+    while (model.outstanding_copies() > model.copies_for(0)) begin
+      @(posedge bench_clk);
+      if (cycle - started > STALL_TIMEOUT)
+        report_stuck("copies of the queue fill for egress ports 1 to 7");
+    end
+    wait_cycles(32);
+    note($sformatf("full: %0d copies wait for egress port 0", model.copies_for(0)));
+
+    // leaf: port 2 sends to egress ports 0 and 1
+    send_until_held(2, 8'h03, 1, sent, held);
+    taken = sent - 1;
+    cell_a = held - 2;
+    cell_b = held - 1;
+    note($sformatf("full: port 2 sent %0d cells to egress ports 0 and 1, port 1 took %0d, cell %0d held before it", sent,
+                   taken, held));
+    note($sformatf("full: cells %0d (A) and %0d (B) of port 2 wait for egress port 0, %0d copies in all", cell_a, cell_b,
+                   model.copies_for(0)));
+    if (taken < 2)
+      model.error($sformatf("full: egress port 1 took %0d cells of port 2 before the tree held one, 2 needed", taken));
+
+    // one cell leaves, so the queue is almost full
+    release_cells(0, 1);
+    note("full: egress port 0 sent one cell");
+
+    // middle node: port 4 sends to egress ports 0 and 2
+    send_until_held(4, 8'h05, 2, sent, held);
+    note($sformatf("full: port 4 sent %0d cells to egress ports 0 and 2, port 2 took %0d, cell %0d held before it", sent,
+                   sent - 1, held));
+
+    // root: port 6 sends to egress ports 0 and 4
+    send_until_held(6, 8'h11, 4, sent, held);
+    note($sformatf("full: port 6 sent %0d cells to egress ports 0 and 4, port 4 took %0d, cell %0d held before it", sent,
+                   sent - 1, held));
+
+    // drain egress port 0
+    note($sformatf("full: %0d copies wait for egress port 0, releasing it", model.copies_for(0)));
+    ready_mode[0] = READY_ALWAYS;
+    wait_idle("tree order drain");
+    log_departures = 0;
+
+    position_a = departure_of(2, cell_a);
+    position_b = departure_of(2, cell_b);
+    if (position_a < 0 || position_b < 0) begin
+      model.error($sformatf("full: cell A or B of port 2 never left egress port 0 (%0d, %0d)", position_a, position_b));
+    end else begin
+      note($sformatf("full: egress port 0 sent cell A as number %0d at cycle %0d and cell B as number %0d at cycle %0d",
+                     position_a, departure_cycle[position_a], position_b, departure_cycle[position_b]));
+      if (position_a > position_b)
+        model.error("full: egress port 0 sent cell B of port 2 before cell A");
+    end
+    note($sformatf("full: tree order done, %0d cells left egress port 0, %0d order errors", departure_key.size(),
+                   model.order_errors - order_before));
+  endtask
+
   task automatic test_full();
     logic [31:0] value;
     int waiting;
     logic [7:0] bitmap;
+
+    tree_order();
 
     // fill one queue
     note("full: egress ports 1 to 7 stalled, ports 1 to 7 send 448 cells to egress port 1");
@@ -1136,9 +1401,71 @@ module xbar_tb;
     wait_sources_empty("traffic after reset");
   endtask
 
+  // Reset for one cycle while every ingress port is in mid-cell and every
+  // egress port sends, with the sources offering beat 0 right after
+  task automatic reset_in_flight();
+    longint first;
+    longint limit;
+    bit found;
+    bit mid_cell;
+    logic [31:0] value;
+
+    // full-rate unicast, all ports in step
+    note("reset: one-cycle reset with every ingress port in mid-cell and every egress port sending");
+    scramble_idle_data = 1;
+    first = cycle + 8;
+    for (int s = 0; s < 64; s++)
+      schedule_slot(PATTERN_UNICAST, first + s * NUM_BEATS);
+    wait_cycles(160);
+
+    // Wait for a cycle with every port two beats or more away from a cell boundary,
+    // so that the cycle with rst_n low still finds every port in mid-cell.
+    limit = cycle + 256;
+    found = 0;
+    while (!found && cycle < limit) begin
+      @(posedge bench_clk);
+      found = egr_valid == '1 && egr_ready == '1 && ing_valid == '1 && ing_ready == '1;
+      for (int p = 0; p < NUM_PORTS; p++)
+        if (source_beat[p] < 1 || source_beat[p] > NUM_BEATS - 3 || egress_beat[p] < 1 || egress_beat[p] > NUM_BEATS - 3)
+          found = 0;
+    end
+    if (!found)
+      model.error("reset: no cycle found with every port in mid-cell");
+    offer_after_reset = 1;
+    reset_request = 1;
+    while (reset_request > 0 || reset_left > 0 || offer_due || !rst_n)
+      @(posedge bench_clk);
+    resets_applied++;
+
+    // check the ports around the reset
+    mid_cell = reset_ing_valid == '1 && reset_egr_valid == '1 && reset_egr_ready == '1;
+    for (int p = 0; p < NUM_PORTS; p++)
+      if (reset_ingress_beat[p] == 0 || reset_egress_beat[p] == 0)
+        mid_cell = 0;
+    if (!mid_cell)
+      model.error("reset: rst_n was low in a cycle with a port outside a cell");
+    wait_cycles(1);
+    note($sformatf("reset: cycle after rst_n low: ing_ready %08b, egr_valid %08b, ing_valid %08b with beat 0", after_ing_ready,
+                   after_egr_valid, after_ing_valid));
+    if (after_ing_valid != '1)
+      model.error("reset: the sources did not offer beat 0 on every port in the first cycle after reset");
+
+    // traffic after reset
+    random_traffic(cycle + 8, 24, 16, 40, 25, 10, 10);
+    wait_sources_empty("traffic after a one-cycle reset");
+    wait_idle("traffic after a one-cycle reset");
+    wait_cycles(16);
+    config_access(1'b0, REG_FREE_COUNT, 0, value);
+    note($sformatf("reset: one-cycle reset done, %0d cells in, %0d copies out, FREE_COUNT %0d", model.cells_in,
+                   model.copies_out, value));
+    if (value != NUM_CELLS)
+      model.error($sformatf("reset: FREE_COUNT %0d after a one-cycle reset, expected %0d", value, NUM_CELLS));
+  endtask
+
   task automatic test_reset();
     int lengths[3];
     lengths = '{1, 3, 9};
+    reset_in_flight();
     scramble_idle_data = 1;
     for (int round = 0; round < 3; round++) begin
       note($sformatf("reset: round %0d", round));
