@@ -36,7 +36,7 @@ set outside [at_mean_arrival clk]
 # A minimum of 0 holds both sides of a boundary against the mean clock edge at the pin, so each level closes hold alone and the top-level wire adds margin.
 set budget 622.2
 
-# The ingress pins ing_valid, ing_beat and ing_buf are decoded into the row-assembly clock gates with no pin register, so the 30% inside must also cover the gate's enable setup.
+# Ingress lanes
 set_input_delay {*}$outside -max $budget [get_ports {ing_valid ing_beat ing_buf ing_lane}]
 set_input_delay {*}$outside -min 0 [get_ports {ing_valid ing_beat ing_buf ing_lane}]
 

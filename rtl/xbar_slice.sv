@@ -43,6 +43,7 @@ module xbar_slice
   for (genvar index = 0; index < NUM_PORTS; index++) begin : ingress
     xbar_slice_ingress u_ingress (
       .clk     (clk),
+      .rst_n   (rst_n_q),
       .scan_en (scan_en),
       .valid   (ing_valid[index]),
       .beat    (ing_beat[index]),
