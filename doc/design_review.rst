@@ -31,19 +31,26 @@ must be 1,024.
      - All outputs reading cells that were placed in bank 0
    * - ``+test=multicast``
      - Sustained fanout-2 and sustained broadcast traffic, each at a rate of
-       at least 99%
+       at least 99%. Then all eight ports end a broadcast cell in the same
+       cycle every 64 cycles for 48 rounds, followed at once by unicast
+       traffic at full rate, with every copy delivered and ``FREE_COUNT``
+       back at 1,024
    * - ``+test=stalls``
      - Random ``egr_ready`` stalls, in mid-cell too
    * - ``+test=full``
      - A full buffer and a full queue, with ``ing_ready`` falling and nothing
-       lost or reordered once the outputs resume
+       lost or reordered once the outputs resume. Then output 0's multicast
+       queue is filled while cells A and B of one ingress port to outputs 0
+       and 1 back up in a leaf, a middle node and the root, and A must leave
+       output 0 before B
    * - ``+test=discard``
      - Empty bitmaps on ports 1 to 7 among traffic
    * - ``+test=config``
      - Configuration cells and replies among data traffic on port 0
    * - ``+test=reset``
      - Reset in mid-traffic, then a transfer offered in the first cycle after
-       reset ends
+       reset ends. The first round holds ``rst_n`` low for one cycle while
+       every ingress port is in mid-cell and every egress port is sending
    * - ``+test=random``
      - Everything mixed, with random gaps and stalls
    * - Cycle-level model
@@ -59,7 +66,8 @@ must be 1,024.
    * - Top global route
      - Overflow in the channels
    * - IR drop
-     - ``signoff ir`` at each level with the stated sources
+     - ``signoff ir`` at each level with the stated sources, and at the slice
+       once for each column of slices
    * - Scan shift simulation
      - A flush through all chains of both revisions
 
@@ -205,7 +213,9 @@ Findings
      - Each child's two copy slots of a cycle go to the oldest descriptors
        that need them.
      - ``multicast`` and ``random``, which check the order for each ingress
-       port, egress port and class.
+       port, egress port and class, and the tree-order phase of ``full``. That
+       phase failed on RTL copies whose leaf, middle node or root picked the
+       youngest descriptor or went round-robin.
      - Open
    * - R14
      - Serious
@@ -217,6 +227,44 @@ Findings
      - Cycle-level model with a peak occupancy of 3. The overflow
        assertion in ``multicast``, ``one_bank`` and ``random``.
      - Open
+
+   * - R15
+     - Serious
+     - Eight ports ending a broadcast cell in the same cycle send eight
+       descriptors to the queueing partition in four cycles while its leaves
+       take two copies a cycle each. A single holding register at the root
+       with a registered stall would lose descriptors and leak their rows.
+     - The top spends one of 6 descriptor credits for each descriptor, and
+       the queueing partition returns a credit when the descriptor leaves its
+       storage. An assertion at the root fires on a descriptor without a
+       credit.
+     - ``multicast`` burst phase (48 rounds, unicast at 100.0% after it). The
+       phase failed on an RTL copy with two extra credits.
+     - Covered
+   * - R16
+     - Serious
+     - The east column of slices starts 181.968 um east of the west one, not
+       a multiple of the 48 um corridor pitch. Its last 26 um lie under a
+       corridor with no M7 strap, so a slice judged with the west column's
+       sources passes on a supply that the east column lacks.
+     - The slice's static drop is judged once with each column's sources,
+       and both runs must meet 1.0%.
+     - IR drop of the slice with the east and the west sources.
+     - Open
+   * - R17
+     - Serious
+     - With ``rst_n`` low for one cycle, a registered ``ing_ready`` could
+       still be 1 in the next cycle. The neighbour, already reset, would have
+       beat 0 accepted while the port counted it as a lost beat, and every
+       later cell on that port would be misframed. Partitions leave reset
+       later and could still drive old outputs.
+     - ``ing_ready`` and ``egr_valid`` are cleared straight from the
+       ``rst_n`` pin. Partition outputs are ignored until the partitions
+       have left reset, and ``ing_ready`` rises in cycle r+2 at the earliest.
+     - ``reset`` one-cycle round with every port busy. It failed on RTL
+       copies whose ``ing_ready`` or ``egr_valid`` was not cleared from the
+       pin.
+     - Covered
 
 A failed test or run keeps its finding open, and the failure is recorded with
 the run. When you change a finding's status, change this table together with

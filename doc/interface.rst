@@ -161,7 +161,13 @@ is sampled low in cycle n:
 * ``ing_ready`` and ``egr_valid`` are 0 from cycle n+1 on,
 * every cell stored in the switch, and every cell that has transferred part of
   its beats on either side, is lost,
-* a beat that transfers in cycle n, at either side, belongs to a lost cell.
+* a beat that transfers in cycle n, at either side, belongs to a lost cell,
+* ``egr_data`` is undefined until the first beat of a cell that entered
+  after reset, and only ``egr_valid`` qualifies it.
+
+A reset of a single cycle is enough. The port logic is cleared straight from
+the pin, and partition outputs are ignored until the partitions have left
+reset.
 
 When ``rst_n`` is sampled high again, first in cycle r, the framing of every
 port restarts at beat 0. ``ing_ready`` rises in cycle r+2 or later, so a
