@@ -747,12 +747,36 @@ added as in the table.
 
 A partition is judged alone with its sources at points on its M6 straps at the
 x positions of the top's M7 straps, which is where the top feeds it. With
-corridors of 16 um every 48 um, the top places two strap pairs in each 32 um
-gap, 6 and 22 um into it. The pairs are then 16 and 32 um apart in turn, and
-no point of a partition lies more than 16 um from an M7 strap. Corridors of
-65 um left the middle of a slice 34 um from the nearest strap, with a drop
-along M6 of about 0.64% that neither level counted (R3). The top's sources
-are given in the Tangram-XBAR integration notes, section Power.
+corridors of 16 um every 48 um from x = 12 um, the top places two strap pairs
+in each 32 um gap, 6 and 22 um into it, so the pairs are 16 and 32 um apart in
+turn. Corridors of 65 um left the middle of a slice 34 um from the nearest
+strap, with a drop along M6 of about 0.64% that neither level counted (R3).
+
+The two columns of slices do not see the same straps, because the east column
+starts 181.968 um east of the west one, which is not a multiple of the 48 um
+corridor pitch. Each column has one end under a corridor, where no M7 strap can
+stand:
+
+.. list-table:: M7 straps over the slices (VSS strap x in slice coordinates)
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Column
+     - Straps
+     - Longest reach along M6
+   * - West (``u_slice0``, ``u_slice2``)
+     - 22, 38, 70, 86, 118, 134, 166 um
+     - 22 um from the west edge
+   * - East (``u_slice1``, ``u_slice3``)
+     - 0, 32, 48, 80, 96, 128, 144 um
+     - 26 um to the east edge
+
+The slice is therefore signed off twice for static drop, once with the sources
+of each column, and both runs must meet 1.0%. The full sign-off run uses the
+east column, whose unfed end is longer, and a second run of power and drop uses
+the west column. The queueing partition has one place and one set of sources.
+scripts/ir_sources.tcl derives every level's sources from the floorplans. The
+top's sources are given in the Tangram-XBAR integration notes, section Power.
 
 Revisions
 ---------

@@ -1,4 +1,4 @@
-include = "signoff/xbar_queue.limits.toml"
+include = ["signoff/xbar_queue.limits.toml", "signoff/xbar_queue.sources.toml"]
 design = "designs/xbar_queue.json"
 
 [files]

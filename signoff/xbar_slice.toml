@@ -1,5 +1,10 @@
-include = "signoff/xbar_slice.limits.toml"
+include = ["signoff/xbar_slice.limits.toml", "signoff/xbar_slice.$column.toml"]
 design = "designs/xbar_slice.json"
+
+# The two columns of slices are fed at different points: judge the drop with
+# column = "west" as well as with the default
+[vars]
+column = "east"
 
 [files]
 synth = "build/xbar_slice/synth.v"

@@ -1,4 +1,4 @@
-include = "signoff/xbar_top.limits.toml"
+include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top.sources.toml"]
 design = "design.json"
 
 [vars]
@@ -32,11 +32,13 @@ sdc = ["constraints/xbar_top.shift.sdc"]
 [[macro]]
 name = "xbar_slice"
 lef = "$views/xbar_slice/abstract/xbar_slice.lef"
+gds = "$views/xbar_slice/final.gds"
 lib = { slow = "$views/xbar_slice/abstract/xbar_slice_ss.lib", typical = "$views/xbar_slice/abstract/xbar_slice_tt.lib", fast = "$views/xbar_slice/abstract/xbar_slice_ff.lib" }
 
 [[macro]]
 name = "xbar_queue"
 lef = "$views/xbar_queue/abstract/xbar_queue.lef"
+gds = "$views/xbar_queue/final.gds"
 lib = { slow = "$views/xbar_queue/abstract/xbar_queue_ss.lib", typical = "$views/xbar_queue/abstract/xbar_queue_tt.lib", fast = "$views/xbar_queue/abstract/xbar_queue_ff.lib" }
 
 # Scan ports in functional mode: half the period outside
