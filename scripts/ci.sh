@@ -24,7 +24,7 @@ run() {
 }
 
 # Start the function checks, the slice flow and the other levels' synthesis together
-run function signoff run signoff/xbar_top.toml --only lock,design,bench,mutants -j 4 --out build/signoff_ci/function &
+run function signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci/function &
 run model make --no-print-directory -C model &
 run slice_flow bash -c '
   make --no-print-directory place LEVEL=xbar_slice THREADS=4 &&
