@@ -18,7 +18,7 @@ STAMP := flow/lib/stamp.sh
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR SDC
 
-.PHONY: all synth floorplan place abstract check-floorplan picture \
+.PHONY: all synth floorplan place cts route finish gds abstract check-floorplan picture \
         test-floorplan-check libs partition-abstracts partition-level clean-level
 
 all: place
@@ -89,18 +89,48 @@ place: floorplan
 	  -o $(BUILD)/3_place.odb $(BUILD)/3_place.def \
 	  -- $(OPENROAD) flow/stages/place.tcl
 
+# Clock tree, repair at both corners
+cts: place
+	@$(STAMP) $(BUILD)/stamps/cts -l $(LOGS)/4_cts.log \
+	  -i $(BUILD)/3_place.odb $(SDC) flow/stages/cts.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
+	  -o $(BUILD)/4_cts.odb \
+	  -- $(OPENROAD) flow/stages/cts.tcl
+
+# Global and detailed routing
+route: cts
+	@$(STAMP) $(BUILD)/stamps/route -l $(LOGS)/5_route.log \
+	  -i $(BUILD)/4_cts.odb $(SDC) flow/stages/route.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
+	  -o $(BUILD)/5_groute.odb $(BUILD)/5_route.odb \
+	  -- $(OPENROAD) flow/stages/route.tcl
+
+# Filler, final database, netlist and parasitics
+finish: route
+	@$(STAMP) $(BUILD)/stamps/finish -l $(LOGS)/6_finish.log \
+	  -i $(BUILD)/5_route.odb $(SDC) flow/stages/finish.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
+	  -o $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef \
+	  -- $(OPENROAD) flow/stages/finish.tcl
+
+# Layout stream with the cells' and partitions' layouts merged in
+GDS_PARTITIONS := $(if $(filter $(LEVEL),xbar_top),$(PARTITIONS))
+gds: finish
+	@$(STAMP) $(BUILD)/stamps/gds -l $(LOGS)/6_gds.log \
+	  -i $(BUILD)/final.def flow/stages/gds.py $(FLOORPLAN_VIEWS) \
+	     $(foreach level,$(GDS_PARTITIONS),build/$(level)/final.gds) \
+	  -o $(BUILD)/final.gds \
+	  -- $(PYTHON_EXE) flow/stages/gds.py $(LEVEL) "$(GDS_PARTITIONS)"
+
 # Abstract LEF and one timing view per corner, each in its own session
-abstract: partition-level place
+abstract: partition-level gds
 	@$(STAMP) $(BUILD)/stamps/abstract_ss -l $(LOGS)/abstract_ss.log \
-	  -i $(BUILD)/3_place.odb $(SDC) flow/stages/abstract.tcl $(FLOW_LIB) \
+	  -i $(BUILD)/final.odb $(BUILD)/final.spef $(SDC) flow/stages/abstract.tcl $(FLOW_LIB) \
 	  -o $(BUILD)/abstract/$(LEVEL)_ss.lib $(BUILD)/abstract/$(LEVEL).lef \
 	  -- env CORNER=ss $(OPENROAD) flow/stages/abstract.tcl
 	@$(STAMP) $(BUILD)/stamps/abstract_ff -l $(LOGS)/abstract_ff.log \
-	  -i $(BUILD)/3_place.odb $(SDC) flow/stages/abstract.tcl $(FLOW_LIB) \
+	  -i $(BUILD)/final.odb $(BUILD)/final.spef $(SDC) flow/stages/abstract.tcl $(FLOW_LIB) \
 	  -o $(BUILD)/abstract/$(LEVEL)_ff.lib \
 	  -- env CORNER=ff $(OPENROAD) flow/stages/abstract.tcl
 	@$(STAMP) $(BUILD)/stamps/abstract_tt -l $(LOGS)/abstract_tt.log \
-	  -i $(BUILD)/3_place.odb $(SDC) flow/stages/abstract.tcl $(FLOW_LIB) \
+	  -i $(BUILD)/final.odb $(BUILD)/final.spef $(SDC) flow/stages/abstract.tcl $(FLOW_LIB) \
 	  -o $(BUILD)/abstract/$(LEVEL)_tt.lib \
 	  -- env CORNER=tt $(OPENROAD) flow/stages/abstract.tcl
 
@@ -157,3 +187,8 @@ early: place
 
 ci:
 	bash scripts/ci.sh
+
+# Rebuild every level to GDS, sign off each, and run the own checks
+.PHONY: signoff
+signoff:
+	bash scripts/signoff.sh

@@ -122,3 +122,30 @@ proc stage_seconds {} {
   global stage_start
   return [expr {([clock milliseconds] - $stage_start) / 1000.0}]
 }
+
+# The sign-off modes hold scan_en constant, which hides its fanout from
+# repair. Time it as a plain input in the flow once its tree is built, so
+# that the shift paths get hold repair too.
+proc free_scan_enable {} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival clk] 0 [get_ports scan_en]
+}
+
+# Plain repair_design strings the scan enable's thousands of loads into one
+# chain of 40 slew buffers (-122 ps at placement). Gain buffering builds a
+# tree, but applied to every net it added 7,229 buffers, so every other net
+# is held while it runs.
+proc buffer_scan_enable {} {
+  set buffer [get_cells -of_objects [get_pins -of_objects [get_nets scan_en] -filter "direction == input"]]
+  set enable_net [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]
+  set held {}
+  foreach net [get_nets -hierarchical *] {
+    if {[get_full_name $net] ne [get_full_name $enable_net]} {
+      lappend held $net
+    }
+  }
+  set_dont_touch $held
+  repair_design -buffer_gain 4.0
+  unset_dont_touch $held
+  puts "ports: scan_en tree built on [get_full_name $enable_net]"
+}

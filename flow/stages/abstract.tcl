@@ -7,11 +7,12 @@ set corner $::env(CORNER)
 set ::env(TIMING_VIEW) 1
 source flow/lib/common.tcl
 read_timing_libraries [list $corner]
-read_db $build_dir/3_place.odb
+read_db $build_dir/final.odb
 set_flow_derates
+set ::clock_tree_built 1
 read_constraints $sdc_file
 set_flow_parasitics
-estimate_parasitics -placement
+read_spef $build_dir/final.spef
 
 # Timing view of this corner
 file mkdir $build_dir/abstract

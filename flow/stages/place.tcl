@@ -21,6 +21,8 @@ check_constrained
 # Port buffers, electrical repair and legalisation
 estimate_parasitics -placement
 buffer_every_port
+free_scan_enable
+buffer_scan_enable
 repair_design
 detailed_placement
 set repair_note "not run"

@@ -41,3 +41,20 @@ set pin_sides {
 set scan_chain_first 0
 set scan_chain_count 8
 set scan_chain_limit 600
+
+# Clock tree from LVT buffers, like the flops
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 24
+set cts_cluster_diameter 40
+set cts_gate_cell ICGx2_ASAP7_75t_L
+set cts_partition_insertion 0
+set cts_balance_tolerance 20
+set cts_balance_buffer BUFx4_ASAP7_75t_L
+
+# Hold repair at the fast corner
+set repair_hold_margin 10
+set repair_hold_buffer_percent 30
+
+# Global route with the kit's usual capacity cut
+set route_adjustment 0.25
