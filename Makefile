@@ -18,7 +18,7 @@ STAMP := flow/lib/stamp.sh
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR SDC
 
-.PHONY: all synth floorplan place cts route finish gds abstract check-floorplan picture \
+.PHONY: all synth floorplan place cts groute route finish gds abstract check-floorplan picture \
         test-floorplan-check libs partition-abstracts partition-level clean-level
 
 all: place
@@ -96,11 +96,18 @@ cts: place
 	  -o $(BUILD)/4_cts.odb \
 	  -- $(OPENROAD) flow/stages/cts.tcl
 
-# Global and detailed routing
-route: cts
+# Global routing and repair on its parasitics
+groute: cts
+	@$(STAMP) $(BUILD)/stamps/groute -l $(LOGS)/5_groute.log \
+	  -i $(BUILD)/4_cts.odb $(SDC) flow/stages/groute.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
+	  -o $(BUILD)/5_groute.odb \
+	  -- $(OPENROAD) flow/stages/groute.tcl
+
+# Detailed routing
+route: groute
 	@$(STAMP) $(BUILD)/stamps/route -l $(LOGS)/5_route.log \
-	  -i $(BUILD)/4_cts.odb $(SDC) flow/stages/route.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
-	  -o $(BUILD)/5_groute.odb $(BUILD)/5_route.odb \
+	  -i $(BUILD)/5_groute.odb flow/stages/route.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
+	  -o $(BUILD)/5_route.odb \
 	  -- $(OPENROAD) flow/stages/route.tcl
 
 # Filler, final database, netlist and parasitics

@@ -1,0 +1,68 @@
+# Global routing stage
+
+source flow/lib/common.tcl
+
+# Load the tree
+read_timing_libraries {ss ff}
+read_db $build_dir/4_cts.odb
+set_flow_derates
+set ::clock_tree_built 1
+read_constraints $sdc_file
+free_scan_enable
+set_flow_parasitics
+set_flow_dont_use
+set_wire_rc -clock -layer M5
+
+# Take the tree's double-spacing rule off its root nets. The global router
+# gave them up one net per round of 20 iterations on the slice, over half an
+# hour with overflow still left.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Global route with the kit's capacity cut
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+pin_access
+# Route globally and count the overflowing edges that remain. A first pass
+# goes on to detailed routing with them and records the count.
+global_route -congestion_report_file $report_dir/congestion.rpt \
+  -congestion_iterations 30 -allow_congestion -verbose
+set overflow 0
+if {[file exists $report_dir/congestion.rpt]} {
+  set channel [open $report_dir/congestion.rpt]
+  set overflow [regexp -all {<item>} [read $channel]]
+  close $channel
+}
+puts "route: global route left $overflow congested edges"
+
+# Repair on global-route parasitics; moved cells are routed again
+estimate_parasitics -global_routing
+puts [format "route: after global route WS %.1f ps, hold WS %.1f ps" \
+        [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilization \
+  -skip_last_gasp
+repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilization \
+  -max_buffer_percent $repair_hold_buffer_percent
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
+global_connect
+check_supplies
+estimate_parasitics -global_routing
+set grt_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set grt_hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+puts [format "route: after repair WS %.1f ps, hold WS %.1f ps" $grt_worst $grt_hold]
+write_db $build_dir/5_groute.odb
+
+# Summary
+set summary [open $report_dir/groute.rpt w]
+puts $summary [format "grt_overflow      %d" $overflow]
+puts $summary [format "grt_worst_ps      %.1f" $grt_worst]
+puts $summary [format "grt_hold_ps       %.1f" $grt_hold]
+puts $summary [format "stage_seconds     %.0f" [stage_seconds]]
+close $summary
+puts [format "groute: %d congested edges, WS %.1f ps, hold WS %.1f ps, %.0f s" \
+        $overflow $grt_worst $grt_hold [stage_seconds]]
