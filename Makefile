@@ -19,7 +19,7 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR SDC
 
 .PHONY: all synth floorplan place cts groute route finish gds abstract check-floorplan picture \
-        test-floorplan-check libs partition-abstracts partition-level clean-level
+        test-floorplan-check check-targets test-targets-check libs partition-abstracts partition-level clean-level
 
 all: place
 
@@ -152,20 +152,16 @@ check-floorplan: place
 
 # The check must catch every deliberately broken copy of the level
 test-floorplan-check: place
-	@cases="$(sort $(wildcard tests/cases/floorplan_$(LEVEL)_*.tcl))"; \
-	if [ -z "$$cases" ]; then echo "test-floorplan-check: no case for $(LEVEL)"; exit 1; fi; \
-	for case in $$cases; do \
-	  expect=$$(sed -n 's/^# expect: //p' $$case); \
-	  echo "== $$case: expecting FAIL $$expect"; \
-	  if CASE=$$case $(OPENROAD) scripts/check_floorplan.tcl > $(LOGS)/$$(basename $$case .tcl).log 2>&1; then \
-	    echo "== $$case: check passed a broken floorplan"; exit 1; \
-	  fi; \
-	  if ! grep -q "^FAIL  *$$expect" $(LOGS)/$$(basename $$case .tcl).log; then \
-	    echo "== $$case: check failed, but not on $$expect"; exit 1; \
-	  fi; \
-	  grep "^FAIL" $(LOGS)/$$(basename $$case .tcl).log; \
-	  echo "== $$case: caught"; \
-	done
+	@bash scripts/expect_failures.sh scripts/check_floorplan.tcl \
+	  $(sort $(wildcard tests/cases/floorplan_$(LEVEL)_*.tcl))
+
+# Targets of the routed level, and the broken copies that the check must catch
+check-targets: gds
+	$(OPENROAD) scripts/check_targets.tcl
+
+test-targets-check: gds
+	@bash scripts/expect_failures.sh scripts/check_targets.tcl \
+	  $(sort $(wildcard tests/cases/targets_$(LEVEL)_*.tcl))
 
 # Layout picture
 picture: place

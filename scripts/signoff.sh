@@ -1,0 +1,63 @@
+#!/usr/bin/env bash
+# Full rebuild and sign-off
+set -uo pipefail
+cd "$(dirname "$0")/.."
+threads=${THREADS:-4}
+out=build/signoff_all
+rm -rf "$out"
+mkdir -p "$out"
+
+run() {
+  local name=$1
+  shift
+  echo "signoff: $name started $(date -u +%H:%M:%S)"
+  if "$@" > "$out/$name.log" 2>&1; then
+    echo "signoff: $name passed"
+    echo pass > "$out/$name.status"
+  else
+    echo "signoff: $name FAILED, last lines of $out/$name.log:"
+    tail -n 15 "$out/$name.log"
+    echo fail > "$out/$name.status"
+  fi
+}
+
+
+# Build both partitions to GDS side by side, then the top from their views
+make --no-print-directory libs > "$out/libs.log" 2>&1 || { cat "$out/libs.log"; exit 1; }
+run build_xbar_slice make --no-print-directory abstract LEVEL=xbar_slice THREADS="$threads" &
+run build_xbar_queue make --no-print-directory abstract LEVEL=xbar_queue THREADS="$threads" &
+wait
+run build_xbar_top make --no-print-directory gds LEVEL=xbar_top THREADS="$threads"
+
+# Sign-off runs: the partitions before the top, which reads their verdicts
+run signoff_xbar_slice signoff run signoff/xbar_slice.toml -j "$threads" --out build/signoff/xbar_slice &
+run signoff_xbar_queue signoff run signoff/xbar_queue.toml -j "$threads" --out build/signoff/xbar_queue &
+wait
+run ir_xbar_slice_west signoff run signoff/xbar_slice.toml -D column=west --only power,ir -j "$threads" \
+  --out build/signoff_ir/xbar_slice_west &
+run signoff_xbar_top signoff run signoff/xbar_top.toml -j "$threads" --out build/signoff/xbar_top &
+wait
+
+# Own checks on the final netlists and databases
+for level in xbar_slice xbar_queue xbar_top; do
+  run "targets_$level" make --no-print-directory check-targets LEVEL=$level THREADS="$threads"
+done
+run flat_timing bash scripts/flat_timing.sh
+run scan_shift_sim python3 scripts/scan_shift_sim.py
+run reset_xsim python3 scripts/reset_xsim.py
+
+# Each own check must fail on its broken inputs
+for level in xbar_slice xbar_top; do
+  run "targets_cases_$level" make --no-print-directory test-targets-check LEVEL=$level THREADS="$threads"
+done
+run netsim_cases bash tests/netsim/test_bad_inputs.sh
+
+# Summary
+echo "signoff: results"
+for status in "$out"/*.status; do
+  printf '  %-28s %s\n' "$(basename "$status" .status)" "$(cat "$status")"
+done
+passed=$(grep -l pass "$out"/*.status | wc -l)
+failed=$(grep -l fail "$out"/*.status | wc -l)
+echo "signoff: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
