@@ -32,7 +32,7 @@ global_route -congestion_report_file $report_dir/congestion.rpt \
 set overflow 0
 if {[file exists $report_dir/congestion.rpt]} {
   set channel [open $report_dir/congestion.rpt]
-  set overflow [regexp -all {<item>} [read $channel]]
+  set overflow [regexp -all -line {^violation type:} [read $channel]]
   close $channel
 }
 puts "route: global route left $overflow congested edges"
