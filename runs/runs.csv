@@ -8,3 +8,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 04,5ff8505,xbar_top,placement,-308.1,-57817.9,not run,not run,not run,3638.6,19089,scheduler write loop
 04,538fa13,xbar_top,placement,-53.9,-456.8,not run,not run,not run,3694.0,19432,rst_n to egress valid; cmd_row of bank 3
 05,b817e2e,xbar_top,placement,-18.2,-67.1,not run,not run,not run,3600.7,18937,signal wires estimated on M5
+07,fb1c7cb,xbar_slice,clock tree,-189.4,-45484.3,2.0,not run,not run,,25770,stock tree; skew 236 ps; ing_valid into gate enables
+07,fb1c7cb,xbar_queue,clock tree,-48.4,-1839.5,-12.5,not run,not run,,28467,stock tree; skew 266 ps
+07,9a9434a,xbar_slice,clock tree,8.4,0.0,6.8,not run,not run,,25320,pin registers; ICGx2; balanced 64 ps; 3193 hold buffers on scan_en
+08,843d00b,xbar_slice,global route,-544.0,,-176.4,2153,not run,,26345,overflow over bank 1 on M6 and M4
+08,843d00b,xbar_slice,global route,-831.9,,-239.2,5097,not run,,26345,region adjustment 0.05 over macros; worse; stopped
+09,4cb4b2d,xbar_top,placement,-28.3,-316.3,not run,not run,not run,,,partition views from intermediate databases; utilization 75.7%
+09,4cb4b2d,xbar_top,clock tree,-216.3,,-119.7,not run,not run,,,builder balancing; registers 250 ps after partitions; hold repair stopped at 8412 buffers

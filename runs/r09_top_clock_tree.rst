@@ -1,0 +1,61 @@
+Run 09: the top's clock tree against the partitions' insertion delay
+===================================================================
+
+The top cannot wait for routed partitions in this pass, so it was placed and
+given a tree against views written from the partitions' own intermediate
+databases: the slice's after its tree (commit 843d00b flow) and the queueing
+partition's after global routing, with placement parasitics, one session per
+corner. Those views give these clock tree paths at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - min_clock_tree_path (ps)
+     - max_clock_tree_path (ps)
+   * - ``xbar_slice``
+     - 190
+     - 418
+   * - ``xbar_queue``
+     - 161
+     - 340
+
+The top placed at -28.3 ps (TNS -316.3 ps) and 75.7% with these views. Three
+ways of building its tree were tried, and none gave a usable tree:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Partition clk pins (ps)
+     - Top registers, median (ps)
+     - Outcome
+   * - Builder's balancing with the partitions' insertion delays (flow of
+       commit 843d00b)
+     - 238 to 311
+     - 823 to 916 before balancing
+     - -216.3 ps and hold -119.7 ps before repair; hold repair stopped at
+       8,412 buffers with RSZ-0060
+   * - Trunk of 8 buffers in front of the top's own sinks, then the tree on
+       the listed nets
+     - not built
+     - 1,203
+     - The builder skipped both the root and the trunk's end net (CTS-0105,
+       already has a clock buffer), which left 1,450 sinks on one buffer
+   * - Tree without insertion delays, then the partitions' pins moved to the
+       root and a trunk of 6 buffers put in front of the tree
+     - 524 to 617
+     - 1,077
+     - The root net, an AO22x2 driving five pins up to 250 um away, was left
+       unbuffered; stopped before repair
+
+The first attempt shows the cause. The builder puts the partitions' pins and
+the top's clock gates on its macro tree and delays the register tree to
+match the largest insertion it sees, and the top's registers then come about
+250 ps after the partitions' registers instead of with them. The next run
+needs a buffered feed from the root to each partition's pin (repeaters about
+every 80 um), a trunk in front of the top's own tree, and the balancing of
+the top's registers against the partitions' mean internal arrival rather than
+the top's median. None of the attempts reached global routing, so the top
+has no routed database, GDS or sign-off run yet. The code of the third
+attempt was not kept in the flow.

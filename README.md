@@ -70,31 +70,35 @@ flow of commit b817e2e (runs 02, 03 and 05), on the same RTL.
 | `tb/`, `model/` | Top-level testbench, transaction model, and the cycle-level model of the scheduler, tree and count engine |
 | `constraints/` | SDC of every level in `func` and `shift` |
 | `flow/` | Tcl flow library, per-level settings and floorplans, synthesis and scan scripts |
-| `scripts/` | Floorplan check, layout picture, landing checks |
+| `scripts/` | Floorplan and target checks, flat timing, netlist scan and reset simulations, IR feed points, layout picture, landing and sign-off drivers |
 | `signoff/` | Sign-off configurations and the locked limits |
 | `designs/`, `design.json` | Design descriptions of the partitions and the top |
 | `doc/` | Plan (the specification), interface, integration notes, review table |
 | `runs/` | Run table and records |
-| `tests/cases/` | Broken floorplans that the floorplan check must catch |
+| `tests/cases/`, `tests/netsim/` | Broken layouts and netlists that the own checks must catch |
 
 ## Tools
 
-The project needs Yosys (with `read_slang`), OpenROAD, Verilator, Python 3,
-GNU make, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the
-machine's `signoff` command, which is the project's sign-off. Only a run of
-`signoff` that ends in SIGNOFF PASS signs a level off.
+The project needs Yosys (with `read_slang`), OpenROAD and OpenSTA (`sta`),
+Verilator, Icarus Verilog, KLayout's Python module, Python 3, GNU make, the
+ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the machine's
+`signoff` command, which is the project's sign-off. Only a run of `signoff`
+that ends in SIGNOFF PASS signs a level off.
 
 ## Building
 
 Point `build/` at a scratch folder first if you like (`ln -s /var/cache/xbar build`).
 
-    make place LEVEL=xbar_slice      # synthesis, floorplan, placement
-    make abstract LEVEL=xbar_queue   # placement and the views the top reads
-    make place LEVEL=xbar_top        # needs both partitions' views
-    make check-floorplan LEVEL=xbar_top
+    make abstract LEVEL=xbar_slice   # synthesis to GDS, then the views the top reads
+    make abstract LEVEL=xbar_queue
+    make gds LEVEL=xbar_top          # needs both partitions' views and GDS
+    make check-targets LEVEL=xbar_top
     make model                       # cycle-level model
     make bench                       # lock, design and testbench checks
+    make signoff                     # every level to GDS, signoff on each, own checks
 
+The stages of a level are `synth`, `floorplan`, `place`, `cts`, `groute`,
+`route`, `finish` and `gds`, each saving its database under `build/LEVEL/`.
 Stages are redone only when the content of their inputs changes. `THREADS`
 sets the thread count of every OpenROAD run (default 4).
 
@@ -104,6 +108,7 @@ The landing checks run with
 
     make ci
 
-They run the testbench and mutant checks, the cycle-level model, the slice
-flow through placement with the floorplan check and its broken cases, the
-early sign-off checks on every level, and print `ci: N passed, N failed`.
+They run the testbench, coverage and mutant checks, the cycle-level model,
+the slice flow through placement with the floorplan check and its broken
+cases, the early sign-off checks on every level, and print
+`ci: N passed, N failed`.
