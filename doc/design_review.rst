@@ -266,6 +266,17 @@ Findings
        pin.
      - Covered
 
+   * - R18
+     - Serious
+     - In the slice, every west-east wire crosses a bank on M6, since a bank
+       blocks M1 to M4. The ingress rows in the west reach all four banks and
+       every bank's read data reaches the egress rows in the east, and the
+       global route overflowed over the second bank (M6 1,385, M4 597 edges).
+     - Not found yet. The slice's floorplan or its row and read paths must
+       change.
+     - Slice global route without overflow.
+     - Open
+
 A failed test or run keeps its finding open, and the failure is recorded with
 the run. When you change a finding's status, change this table together with
 the run record that shows it.

@@ -15,3 +15,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 08,843d00b,xbar_slice,global route,-831.9,,-239.2,5097,not run,,26345,region adjustment 0.05 over macros; worse; stopped
 09,4cb4b2d,xbar_top,placement,-28.3,-316.3,not run,not run,not run,,,partition views from intermediate databases; utilization 75.7%
 09,4cb4b2d,xbar_top,clock tree,-216.3,,-119.7,not run,not run,,,builder balancing; registers 250 ps after partitions; hold repair stopped at 8412 buffers
+10,d0dea3c,xbar_top,landing checks,,,,,,,,bench 12 of 12; coverage 99.66% lines 99.63% branches; mutants 30/30 20/20

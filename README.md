@@ -17,47 +17,63 @@ partition in the middle row, the M7 bus corridors in orange.
 
 ## State
 
-This is the base revision, placed at every level. No level has a clock tree,
-routing or GDS yet, so nothing is signed off. The figures below come from the
-runs recorded in `runs/`. The testbench and mutant figures come from the
-landing checks on commit baa8eef (run 06), the placement figures from the
-flow of commit b817e2e (runs 02, 03 and 05), on the same RTL.
+This is the base revision. The flow now runs every stage to GDS (`cts`,
+`groute`, `route`, `finish`, `gds`), but in this pass no level has reached a
+clean routed database, so nothing is signed off and no full `signoff run`
+exists yet. The testbench, coverage and mutant figures come from the landing
+checks on commit d0dea3c (run 10). The layout figures come from the flow of
+commit 843d00b on the RTL of commit 9a9434a (runs 07 to 09).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Port rate, sustained workload | at least 99% | 99.9% | 06, `+test=workload` |
-| Idle latency, first beat in to first beat out | at most 24 cycles (22 in the specification) | 20 cycles, every output, unicast, multicast and broadcast | 06, `+test=latency` |
-| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 06 |
-| Slice setup slack after placement, SS, ideal clock | at least -44 ps in this phase | +11.6 ps, TNS 0 | 02 |
-| Queueing partition setup slack after placement | at least -44 ps | +19.1 ps, TNS 0 | 03 |
-| Top setup slack after placement | at least -44 ps | -18.2 ps, TNS -67.1 ps | 05 |
-| Slice cells (plan 19,000) | | 20,702 synthesised, 19,492 placed | 01, 02 |
-| Queueing partition cells (plan 22,000) | | 24,783 synthesised, 24,134 placed | 03 |
-| Top cells (plan 9,000 plus egress stores) | | 17,216 synthesised, 18,937 placed | 04, 05 |
-| SLVT share | at most 35% | slice 0.5%, queue 0.2%, top 0.1% | 02, 03, 05 |
-| Slice utilization | 53% (routed) | 55.8% after placement (open) | 02 |
-| Queueing partition utilization | about 47 to 51% base (routed) | 55.7% after placement (open) | 03 |
+| Port rate, sustained workload | at least 99% | 99.9% | 10, `+test=workload` |
+| Idle latency, first beat in to first beat out | at most 24 cycles (22 in the specification) | 20 cycles, every output, unicast, multicast and broadcast | 10, `+test=latency` |
+| Coverage, lines and branches | at least 90% | 99.66% and 99.63% | 10 |
+| Mutants caught | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 10 |
+| Slice setup and hold after the tree, SS and FF | at least 0 | -1.5 ps (TNS -1.9 ps), hold +8.5 ps | 08 |
+| Queueing partition setup and hold after the tree | at least 0 | +1.8 ps, hold +1.8 ps | 08 |
+| Slice global route | no overflow | 2,153 overflowing edges, -544 ps (open) | 08 |
+| Queueing partition global route | no overflow | none; -22.0 ps, hold +2.9 ps after repair | 08 |
+| Top clock tree against the partitions' insertion delay | within 30 ps | not built (open) | 09 |
+| Top setup slack after placement, against intermediate partition views | | -28.3 ps, TNS -316.3 ps | 09 |
+| Slice cells (plan 19,000) | | 20,702 synthesised, 26,345 after the tree | 01, 08 |
+| Queueing partition cells (plan 22,000) | | 24,783 synthesised, 28,753 after global route | 03, 08 |
+| SLVT share | at most 35% | slice 0.5%, queue 0.9% after the tree | 08 |
+| Slice utilization | 53% (routed) | 56.8% placed, 60.5% after the tree (open) | 08 |
+| Queueing partition utilization | about 47 to 51% base (routed) | 56.7% placed, 60.2% after the tree (open) | 08 |
 | Channels | at most 12 um | 11.916 to 12.000 um | floorplan check |
 | M7 corridors | a third of the tracks | 8 corridors of 16 um every 48 um (34.0%) | floorplan check |
-| Static IR drop | 1.0% partition, 1.5% top | not run | |
-| Hold at FF, clock tree, routing, DRC, LVS | | not run | |
+| Scan chains | at most 600 flops, balanced | 54 chains: slice 571 to 572, queue 398 to 399, top 548 to 549 flops | placement, runs 08 and 09 |
+| Static IR drop | 1.0% each partition column, 1.5% top | not run (no routed level) | |
+| Hold at FF after routing, DRC, LVS, GDS | | not run | |
 
 ## Open items
 
-- The top is at -18.2 ps after placement, within this phase's -44 ps but not
-  yet met, on `rst_n` to the egress pin registers' valid flags. The reset pin sits in the middle of the south
-  edge and the egress logic in the east, about 300 um away, within the 450 ps
-  input budget. This figure rests on signal wires estimated on M5, which only
-  global routing can confirm.
-- The slice and the queueing partition sit above their utilization targets
-  after placement (55.8% and 55.7%), before the clock tree adds its buffers.
-  The queueing partition was cut from 38,635 to 24,783 cells, and its free maps
-  are the largest remaining logic.
-- Scan flops are swapped in and chains stitched by location at every level,
-  but no scan shift simulation has run yet.
-- Clock trees, routing, GDS, hand-off views other than the placed abstracts,
-  coverage, gate-level simulation, equivalence and the full sign-off runs are
-  not done. `signoff/pending` is not written yet, because no full run exists.
+- The slice does not route. Its global route overflows over the second bank
+  (M6 1,385, M4 597, M2 161 edges) and the repair after it starts from
+  -544 ps (run 08). Every west-east wire crosses a bank on M6, and four banks
+  in a row with their pins west leave too little room. A capacity adjustment
+  over the macros made it worse. This may need a change of the slice's
+  floorplan or of its row and read paths, so RTL freeze is not declared.
+- The top's clock tree is not usable yet (run 09). The tree builder put the
+  top's registers about 250 ps after the partitions' registers, and hold
+  repair ran out of buffers. The next attempt needs buffered feeds from the
+  root to the partitions' pins and a trunk in front of the top's own tree.
+- The queueing partition's detailed route ran past 199 violations after
+  seven iterations at the first attempt; it is being routed again with at
+  most ten iterations (see the run table).
+- Utilization after the tree is above target in both partitions (slice 60.5%
+  against 53%, queue 60.2% against about 51%). The slice's ingress pin
+  registers and about 4,400 hold buffers on the lanes behind the slot gates
+  account for much of the slice's growth.
+- The own checks (flat timing, target check, scan shift and four-state
+  reset simulations) ran on placed stand-in netlists only: 54 of 54 chains
+  shifted and no control output stayed unknown after reset. Flat timing in
+  shift mode leaves the registers behind clock gates untimed, because
+  OpenSTA passes no edge through a gate held open by its test enable.
+- `signoff/pending` is not written, because no full run exists yet. The
+  slice's static drop is to be judged once for each column of slices
+  (review finding R16).
 - The drop revision is not started. Its configuration addresses and scan chain
   count are already in the base revision.
 
