@@ -49,13 +49,28 @@ ways of building its tree were tried, and none gave a usable tree:
      - The root net, an AO22x2 driving five pins up to 250 um away, was left
        unbuffered; stopped before repair
 
+A fourth attempt, now in the flow, builds the tree without insertion delays,
+then feeds each partition's pin from the root through BUFx12f repeaters about
+every 60 um, and puts LVT buffers in front of the rest of the tree one at a
+time until the median of the top's registers meets the partitions' mean
+internal arrival (each pin's arrival plus the middle of its view's clock tree
+path)::
+
+    cts: top registers at 596.5 ps, partitions' registers at 636.4 ps
+    cts: top registers at 627.0 ps, partitions' registers at 636.4 ps
+    cts: u_slice0/clk at 313.2 ps   ...   cts: u_queue/clk at 278.8 ps
+    clock balance: step 4, 5482 registers, median 585.7 ps, spread 126.2 ps
+    cts: before repair WS -140.1 ps, hold WS -139.9 ps
+
+The top's registers now sit about 50 ps ahead of the partitions' registers
+instead of 250 ps behind them. The feeds still take 279 to 350 ps, and the
+root cell (an AO22x2 in RVT) drives them and the trunk. That run was still
+repairing when this record was written.
+
 The first attempt shows the cause. The builder puts the partitions' pins and
 the top's clock gates on its macro tree and delays the register tree to
 match the largest insertion it sees, and the top's registers then come about
-250 ps after the partitions' registers instead of with them. The next run
-needs a buffered feed from the root to each partition's pin (repeaters about
-every 80 um), a trunk in front of the top's own tree, and the balancing of
-the top's registers against the partitions' mean internal arrival rather than
-the top's median. None of the attempts reached global routing, so the top
-has no routed database, GDS or sign-off run yet. The code of the third
-attempt was not kept in the flow.
+250 ps after the partitions' registers instead of with them. The fourth attempt
+answers that with repeated feeds and a trunk sized against the partitions'
+mean internal arrival. None of the attempts reached global routing in this
+pass, so the top has no routed database, GDS or sign-off run yet.
