@@ -59,7 +59,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/xbar_model.sv",
-  "macros": [],
+  "macros": ["fakeram_256x128"],
   "platform": "asap7",
   "flow": {
     "config": "flow/xbar_slice/setup.tcl",

@@ -21,6 +21,13 @@ STYLE = {
 }
 
 
+# Signal wires of a routed level, faint
+WIRE_STYLE = {
+    "M5.WIRE": (0xb8d8b0, 0),
+    "M6.WIRE": (0xd8c0e0, 0),
+}
+
+
 def lef_files(level):
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
     files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")]
@@ -40,9 +47,11 @@ def lef_files(level):
 
 def main():
     level = sys.argv[1]
+    stage = sys.argv[2] if len(sys.argv) > 2 else "3_place"
+    routed = stage != "3_place"
     build = os.path.join("build", level)
-    layout_def = os.path.abspath(os.path.join(build, "3_place.def"))
-    output = os.path.join(build, "layout.png")
+    layout_def = os.path.abspath(os.path.join(build, f"{stage}.def"))
+    output = os.path.join(build, "layout.png" if not routed else f"layout_{stage}.png")
     print(f"picture: reading {layout_def}")
 
     # Read the DEF with outlines, blockages and pins
@@ -61,7 +70,9 @@ def main():
     config.produce_pins = True
     config.pins_suffix = ".PIN"
     config.produce_special_routing = False
-    config.produce_routing = False
+    # Draw the signal wires of the upper layers on a routed level
+    config.produce_routing = routed
+    config.routing_suffix = ".WIRE"
     config.produce_via_geometry = False
     config.produce_labels = False
     config.produce_lef_pins = True
@@ -80,8 +91,9 @@ def main():
     for layer_index in layout.layer_indexes():
         info = layout.get_info(layer_index)
         name = info.name or str(info)
-        if name in STYLE:
-            colour, dither = STYLE[name]
+        style = STYLE.get(name) or (WIRE_STYLE.get(name) if routed else None)
+        if style:
+            colour, dither = style
             props = lay.LayerPropertiesNode()
             props.source_layer_index = layer_index
             props.source_cellview = index

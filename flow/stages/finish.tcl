@@ -11,8 +11,10 @@ read_constraints $sdc_file
 free_scan_enable
 set_flow_parasitics
 
-# Fill the rows
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill the rows, with a filler of each threshold flavour so that the
+# implant layers stay continuous beside every cell
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+                  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_supplies
 check_placement -verbose -report_file_name $report_dir/check_placement_final.rpt
