@@ -74,6 +74,60 @@ resources instead of 269,973, and the overflow grew to 5,097 entries (M4
 4,098, M6 4,230) with -831.9 ps after the global route. The adjustment was
 taken out again and the run stopped; the slice has no routed database yet.
 
+Where the placer put the rows explains the load. Counted from the database
+after the tree, in columns of 20 um from the west edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flops
+     - 0
+     - 20
+     - 40
+     - 60
+     - 80
+     - 100
+     - 120
+     - 140
+     - 160
+   * - Ingress lane pin registers (128)
+     - 128
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Ingress rows (2,048)
+     - 580
+     - 58
+     - 550
+     - 158
+     - 334
+     - 158
+     - 210
+     - 0
+     - 0
+   * - Egress rows (2,048)
+     - 0
+     - 25
+     - 352
+     - 151
+     - 382
+     - 242
+     - 282
+     - 368
+     - 246
+
+The ingress rows are spread over the first three banks' columns, and every
+row bit goes to the write selects of all four banks, so most of the 2,048 bits
+cross one to three banks on M6. Kept in the west with each bank's write select
+beside them, only 4 x 128 selected bits would cross. That needs the selects
+held there (a fence, or a register stage after the select in the RTL), and it
+was not tried in this pass.
+
 Not done in this run: a fix. Candidates are egress rows placed beside the
 banks that feed them rather than in the east, M6 capacity over the banks
 (the grid's M6 straps take 12% of it), and a narrower read path.

@@ -64,13 +64,24 @@ path)::
 
 The top's registers now sit about 50 ps ahead of the partitions' registers
 instead of 250 ps behind them. The feeds still take 279 to 350 ps, and the
-root cell (an AO22x2 in RVT) drives them and the trunk. That run was still
-repairing when this record was written.
+root cell (an AO22x2 in RVT) drives them and the trunk. After repair the
+tree stage ended at -108.8 ps (TNS -1,425 ps), hold +6.6 ps and 76.3%. Its
+global route found no overflow on any layer, which answers review finding R1
+for the channels, but timed at -1,295.5 ps and hold -495.0 ps on the
+global-route parasitics::
+
+    M2              821810        263553           32.07%             0 /  0 /  0
+    M6              506577         88246           17.42%             0 /  0 /  0
+    M7              386333         17743            4.59%             0 /  0 /  0
+    route: after global route WS -1295.5 ps, hold WS -495.0 ps
+
+That run was stopped during the repair that followed, and its worst paths
+were not read.
 
 The first attempt shows the cause. The builder puts the partitions' pins and
 the top's clock gates on its macro tree and delays the register tree to
 match the largest insertion it sees, and the top's registers then come about
 250 ps after the partitions' registers instead of with them. The fourth attempt
 answers that with repeated feeds and a trunk sized against the partitions'
-mean internal arrival. None of the attempts reached global routing in this
-pass, so the top has no routed database, GDS or sign-off run yet.
+mean internal arrival. Only the fourth reached global routing, and the top has no routed database,
+GDS or sign-off run yet.

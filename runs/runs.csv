@@ -16,3 +16,6 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 09,4cb4b2d,xbar_top,placement,-28.3,-316.3,not run,not run,not run,,,partition views from intermediate databases; utilization 75.7%
 09,4cb4b2d,xbar_top,clock tree,-216.3,,-119.7,not run,not run,,,builder balancing; registers 250 ps after partitions; hold repair stopped at 8412 buffers
 10,d0dea3c,xbar_top,landing checks,,,,,,,,bench 12 of 12; coverage 99.66% lines 99.63% branches; mutants 30/30 20/20
+11,4108815,xbar_queue,signoff,-4.9,-4.9,4.3,0,162,4282.1,24777,SIGNOFF FAIL; 16 passed; routing lvs drc gatesim coverage mutants ir slack electrical design
+09,bbf980a,xbar_top,clock tree,-108.8,-1425.0,6.6,not run,not run,,,repeated feeds and sized trunk; utilization 76.3%
+09,bbf980a,xbar_top,global route,-1295.5,,-495.0,0,not run,,,no overflow on M2 to M7; stopped during repair

@@ -18,11 +18,16 @@ partition in the middle row, the M7 bus corridors in orange.
 ## State
 
 This is the base revision. The flow now runs every stage to GDS (`cts`,
-`groute`, `route`, `finish`, `gds`), but in this pass no level has reached a
-clean routed database, so nothing is signed off and no full `signoff run`
-exists yet. The testbench, coverage and mutant figures come from the landing
-checks on commit d0dea3c (run 10). The layout figures come from the flow of
-commit 843d00b on the RTL of commit 9a9434a (runs 07 to 09).
+`groute`, `route`, `finish`, `gds`). The queueing partition is routed and
+streamed, and its full `signoff run` (both modes) ends in SIGNOFF FAIL with
+16 checks passed (run 11). The slice does not route yet and the top has no
+usable clock tree yet, so they have no GDS and no full run. Nothing is signed
+off. The testbench, coverage and mutant figures come from the landing checks
+on commit d0dea3c (run 10). The layout figures come from the flow of commit
+843d00b on the RTL of commit 9a9434a (runs 07 to 09), and the queueing
+partition's routing and sign-off from the stages of commit 4108815 (run 11).
+
+![Queueing partition after routing](runs/xbar_queue_route_r11.png)
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -34,7 +39,10 @@ commit 843d00b on the RTL of commit 9a9434a (runs 07 to 09).
 | Queueing partition setup and hold after the tree | at least 0 | +1.8 ps, hold +1.8 ps | 08 |
 | Slice global route | no overflow | 2,153 overflowing edges, -544 ps (open) | 08 |
 | Queueing partition global route | no overflow | none; -22.0 ps, hold +2.9 ps after repair | 08 |
-| Top clock tree against the partitions' insertion delay | within 30 ps | not built (open) | 09 |
+| Queueing partition sign-off, both modes | SIGNOFF PASS | FAIL: setup -4.9 ps, hold +4.3 ps, 162 router violations, IR 2.99%, gate-level simulation fails; 16 checks pass | 11 |
+| Queueing partition power | | 47.2 mW | 11 |
+| Top clock tree against the partitions' insertion delay | within 30 ps | top registers about 50 ps ahead of the partitions' (fourth attempt, before repair) | 09 |
+| Top global route | no overflow | no overflow on M2 to M7, but -1,296 ps against intermediate views (open) | 09 |
 | Top setup slack after placement, against intermediate partition views | | -28.3 ps, TNS -316.3 ps | 09 |
 | Slice cells (plan 19,000) | | 20,702 synthesised, 26,345 after the tree | 01, 08 |
 | Queueing partition cells (plan 22,000) | | 24,783 synthesised, 28,753 after global route | 03, 08 |
@@ -44,7 +52,7 @@ commit 843d00b on the RTL of commit 9a9434a (runs 07 to 09).
 | Channels | at most 12 um | 11.916 to 12.000 um | floorplan check |
 | M7 corridors | a third of the tracks | 8 corridors of 16 um every 48 um (34.0%) | floorplan check |
 | Scan chains | at most 600 flops, balanced | 54 chains: slice 571 to 572, queue 398 to 399, top 548 to 549 flops | placement, runs 08 and 09 |
-| Static IR drop | 1.0% each partition column, 1.5% top | not run (no routed level) | |
+| Static IR drop | 1.0% each partition column, 1.5% top | queue 2.99% VDD, 2.74% VSS (open); slice and top not run | 11 |
 | Hold at FF after routing, DRC, LVS, GDS | | not run | |
 
 ## Open items
@@ -55,13 +63,21 @@ commit 843d00b on the RTL of commit 9a9434a (runs 07 to 09).
   in a row with their pins west leave too little room. A capacity adjustment
   over the macros made it worse. This may need a change of the slice's
   floorplan or of its row and read paths, so RTL freeze is not declared.
-- The top's clock tree is not usable yet (run 09). The tree builder put the
-  top's registers about 250 ps after the partitions' registers, and hold
-  repair ran out of buffers. The next attempt needs buffered feeds from the
-  root to the partitions' pins and a trunk in front of the top's own tree.
-- The queueing partition's detailed route ran past 199 violations after
-  seven iterations at the first attempt; it is being routed again with at
-  most ten iterations (see the run table).
+- The top's clock tree (run 09): the builder's own balancing put the top's
+  registers about 250 ps after the partitions' registers, and hold repair
+  ran out of buffers. The flow now feeds the partitions' pins through
+  repeaters and sizes a trunk in front of the top's tree, which brought the
+  top's registers to about 50 ps ahead of the partitions'. After that tree,
+  global routing showed no overflow in the channels but -1,296 ps, and that
+  run was stopped during repair. The top was built against partition views
+  from intermediate databases.
+- The queueing partition fails sign-off (run 11, `signoff/pending`). Its
+  gate-level simulation fails `a_pointers_mirror` from random starts, so
+  some state depends on its power-up value; this needs an RTL fix. Its
+  detailed route stopped at 162 violations at the edge pins, and its static
+  drop is 2.99% at a count macro west of the first M7 strap. Coverage and
+  mutants counted over its own modules fall short (86.99% of branches,
+  20 of 30 and 8 of 20).
 - Utilization after the tree is above target in both partitions (slice 60.5%
   against 53%, queue 60.2% against about 51%). The slice's ingress pin
   registers and about 4,400 hold buffers on the lanes behind the slot gates
@@ -71,7 +87,8 @@ commit 843d00b on the RTL of commit 9a9434a (runs 07 to 09).
   shifted and no control output stayed unknown after reset. Flat timing in
   shift mode leaves the registers behind clock gates untimed, because
   OpenSTA passes no edge through a gate held open by its test enable.
-- `signoff/pending` is not written, because no full run exists yet. The
+- `signoff/pending` lists every failed item of the queueing partition's run.
+  The slice and the top have no full run, so they have no rows yet. The
   slice's static drop is to be judged once for each column of slices
   (review finding R16).
 - The drop revision is not started. Its configuration addresses and scan chain
