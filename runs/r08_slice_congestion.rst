@@ -16,6 +16,8 @@ after 30 iterations, and the repair that followed started from -544 ps::
     M6              269973        122405           45.34%             3 /  0 / 1385
     route: after global route WS -544.0 ps, hold WS -176.4 ps
 
+.. image:: xbar_slice_place_r08.png
+
 The flow's own count of congested edges read 0 because it looked for the
 wrong marker in the report. The report has 1,987 entries, and the count is
 fixed in commit 4cb4b2d.

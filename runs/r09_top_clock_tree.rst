@@ -20,6 +20,8 @@ corner. Those views give these clock tree paths at SS:
      - 161
      - 340
 
+.. image:: xbar_top_place_r09.png
+
 The top placed at -28.3 ps (TNS -316.3 ps) and 75.7% with these views. Three
 ways of building its tree were tried, and none gave a usable tree:
 
