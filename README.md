@@ -48,12 +48,12 @@ partition's routing and sign-off from the stages of commit 4108815 (run 11).
 | Queueing partition cells (plan 22,000) | | 24,783 synthesised, 28,753 after global route | 03, 08 |
 | SLVT share | at most 35% | slice 0.5%, queue 0.9% after the tree | 08 |
 | Slice utilization | 53% (routed) | 56.8% placed, 60.5% after the tree (open) | 08 |
-| Queueing partition utilization | about 47 to 51% base (routed) | 56.7% placed, 60.2% after the tree (open) | 08 |
+| Queueing partition utilization | about 47 to 51% base (routed) | 56.7% placed, 60.2% after the tree, 60.4% routed (open) | 08, 11 |
 | Channels | at most 12 um | 11.916 to 12.000 um | floorplan check |
 | M7 corridors | a third of the tracks | 8 corridors of 16 um every 48 um (34.0%) | floorplan check |
 | Scan chains | at most 600 flops, balanced | 54 chains: slice 571 to 572, queue 398 to 399, top 548 to 549 flops | placement, runs 08 and 09 |
 | Static IR drop | 1.0% each partition column, 1.5% top | queue 2.99% VDD, 2.74% VSS (open); slice and top not run | 11 |
-| Hold at FF after routing, DRC, LVS, GDS | | not run | |
+| Slice and top: hold after routing, DRC, LVS, GDS | | not run | |
 
 ## Open items
 
