@@ -23,8 +23,15 @@ foreach inst [$scan_block getInsts] {
     error "scan_stitch: [$inst getName] is not placed"
   }
   set box [$inst getBBox]
-  lappend scan_flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set clock [expr {$clock_net eq "NULL" ? "" : [$clock_net getName]}]
+  lappend scan_flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $clock]
 }
+
+# A step to a flop of another gated clock costs as much as 30 um of wire.
+# Each such step is a shift path between two gated branches, whose skew the
+# slice's first routed runs paid for with about 2,500 hold buffers.
+set scan_clock_penalty [expr {30 * [$scan_block getDbUnitsPerMicron]}]
 set scan_total [llength $scan_flops]
 lassign $scan_bits scan_first scan_last
 set scan_chains [expr {$scan_last - $scan_first + 1}]
@@ -59,8 +66,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set strip [lrange $scan_flops $start [expr {$start + $length - 1}]]
   incr start $length
 
-  # Walk the strip from its scan_in pin to the nearest flop each step
+  # Walk the strip from its scan_in pin to the nearest flop each step,
+  # staying on one gated clock while it has flops nearby
   lassign [lindex $scan_ports $chain] bit x y
+  set clock ""
   set order {}
   while {[llength $strip]} {
     set best 0
@@ -68,13 +77,16 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set index 0
     foreach flop $strip {
       set distance [expr {abs([lindex $flop 1] - $x) + abs([lindex $flop 2] - $y)}]
+      if {[lindex $flop 3] ne $clock} {
+        set distance [expr {$distance + $scan_clock_penalty}]
+      }
       if {$distance < $best_distance} {
         set best $index
         set best_distance $distance
       }
       incr index
     }
-    lassign [lindex $strip $best] inst x y
+    lassign [lindex $strip $best] inst x y clock
     lappend order $inst
     set strip [lreplace $strip $best $best]
   }

@@ -103,7 +103,28 @@ if {$setup_before < 0.0 || $hold_before < 0.0} {
     -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
   repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilization \
     -max_buffer_percent $repair_hold_buffer_percent
+
+  # Legalise with every cell that kept its place and footprint locked, so
+  # that only new and resized cells move. Unlocked, the legaliser moved
+  # 2,220 cells of the top for 57 resized and one new, and their 2,563
+  # nets all had to be routed again.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set cell [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $cell]} {
+      continue
+    }
+    regsub {_ASAP7_75t_[RLS]+$} [[$inst getMaster] getName] {} footprint
+    regsub {_ASAP7_75t_[RLS]+$} [lindex [dict get $cells $cell] 2] {} old_footprint
+    if {$footprint eq $old_footprint} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
 
   # Find the new, moved and resized cells. A threshold swap keeps the
   # layout, so it needs no new wires.
