@@ -19,5 +19,12 @@ add_pdn_connect -grid core -layers {M5 M6}
 define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_masters \
   -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
+# Where a level sets macro_strap_pitch, the macros get M5 straps of their
+# own at that pitch: a macro 8.4 um wide otherwise reaches the grid only
+# through the one or two core straps of each net that cross it.
+if {[info exists macro_strap_pitch]} {
+  add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch $macro_strap_pitch -offset 0.3
+  add_pdn_connect -grid macros -layers {M5 M6}
+}
 
 pdngen

@@ -16,6 +16,10 @@ set root_width 72.0
 set pointer_y 4.32
 set count_y 10.8
 set macro_halo 2.0
+# The static drop of run 14 peaked at 2.99% on the first count macro, fed
+# through one or two M5 straps of each net: straps every 1.62 um over the
+# macros give each net five
+set macro_strap_pitch 1.62
 set pin_room_min 12.0
 
 # Taps and grid
