@@ -27,6 +27,12 @@ write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/final.v
 # Extract and time at both corners
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $build_dir/final.spef
+# Time on the written parasitics, at each corner. Timed on the extraction
+# alone, the slice's report read +37.6 ps where its SPEF and sign-off read
+# -30.1 ps (run 14).
+foreach corner {ss ff} {
+  read_spef -corner $corner $build_dir/final.spef
+}
 set timing_report $report_dir/final_timing.rpt
 tee -file $timing_report -quiet {report_worst_slack -max}
 tee -file $timing_report -append -quiet {report_worst_slack -min}
