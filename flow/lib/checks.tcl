@@ -153,7 +153,9 @@ proc slvt_share {} {
   set slvt 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} {
+    # Taps, end caps and fillers are no logic: the top's finishing report
+    # counted 815,448 cells with its fillers
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
       continue
     }
     incr logic
