@@ -34,3 +34,13 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 15,e0631f9,xbar_top,placement,27.5,0.0,not run,not run,not run,3736.1,19254,final partition views; utilization 75.7%
 15,e0631f9,xbar_top,clock tree,-7.8,-23.7,-14.4,not run,not run,,26703,partitions' registers 629.7 to 662.4 ps; top registers 645.1 ps
 15,e0631f9,xbar_top,global route,-86.8,,-14.1,0,not run,,,after repair; -132.8 ps before
+16,c17057d,xbar_top,post-route repair,-30.6,,4.2,0,3,,,flow extraction; 57 resized and 1 hold buffer; 755 nets routed again; guard run by hand
+16,1c0b92e,xbar_top,finish,-30.6,-220.1,4.2,,3,,28537,utilization 76.5%; timed on the written SPEF
+16,1c0b92e,xbar_top,signoff,-46.5,-622.3,5.5,0,3,4429.8,17216,SIGNOFF FAIL; 23 passed; routing ir slack clocks electrical levels; IR 34.6%; 225.3 mW
+16,1c0b92e,all,flat timing,-149.3,-2091.8,-18.4,,,,,top and run 14 partitions; func SS and FF; shift leaves 27042 gated endpoints untimed
+16,1c0b92e,all,scan shift and reset simulation,,,,,,,,54 of 54 chains pass; reset outputs known from cycle 18
+17,633bd61,xbar_queue,clock tree,1.8,0.0,2.1,not run,not run,,26656,997 hold buffers (1945 in run 12); utilization 59.6%
+17,633bd61,xbar_queue,global route,1.4,,-0.4,0,not run,,,
+17,633bd61,xbar_queue,detailed route,,,,0,0,,,18 iterations; 2988 s at 4 threads
+17,1c0b92e,xbar_queue,post-route repair,-10.3,,8.6,0,0,,,routed -16.6 and hold -6.4; 113 nets routed again
+17,1c0b92e,xbar_queue,signoff,-3.1,,9.5,0,0,4206.4,24777,SIGNOFF OPEN; 23 passed; open ir slack electrical; IR 2.50%; 47.2 mW

@@ -1,17 +1,17 @@
 name,figure,value
 xbar_queue,bench_port_rate_pct,99.9
-xbar_queue,cell_area_um2,4285.85
+xbar_queue,cell_area_um2,4206.4
 xbar_queue,core_area_um2,12636.5
 xbar_queue,die_area_um2,12776.9
 xbar_queue,excepted_endpoints,0
 xbar_queue,exceptions,2
-xbar_queue,hold_slack_ns,0.00914
+xbar_queue,hold_slack_ns,0.009536
 xbar_queue,period_ns,0.8888
-xbar_queue,power_mw,47.2266
-xbar_queue,setup_slack_ns,-0.009349
+xbar_queue,power_mw,47.2299
+xbar_queue,setup_slack_ns,-0.003143
 xbar_queue,synth_cells,24777
 xbar_queue,timed_endpoints,21084
-xbar_queue,wire_length_um,189140
+xbar_queue,wire_length_um,184303
 xbar_slice,bench_port_rate_pct,99.9
 xbar_slice,cell_area_um2,4329.65
 xbar_slice,core_area_um2,16574.4
@@ -25,3 +25,17 @@ xbar_slice,setup_slack_ns,-0.030111
 xbar_slice,synth_cells,21421
 xbar_slice,timed_endpoints,19956
 xbar_slice,wire_length_um,381625
+xbar_top,bench_idle_latency_cycles,20
+xbar_top,bench_port_rate_pct,99.9
+xbar_top,cell_area_um2,4429.81
+xbar_top,core_area_um2,109931
+xbar_top,die_area_um2,110168
+xbar_top,excepted_endpoints,0
+xbar_top,exceptions,6
+xbar_top,hold_slack_ns,0.00545
+xbar_top,period_ns,0.8888
+xbar_top,power_mw,225.321
+xbar_top,setup_slack_ns,-0.046504
+xbar_top,synth_cells,17216
+xbar_top,timed_endpoints,26062
+xbar_top,wire_length_um,482147
