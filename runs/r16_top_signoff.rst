@@ -103,6 +103,14 @@ signoff/pending had no top rows during the run; every miss now has one.
        121.0 um), where the channel between the south slices meets the
        queue, and 5.80% (VSS) at the queue's edge (188.0, 146.4 um), against
        1.5%
+   * - ir, cause
+     - the 3,069 nodes under 0.66 V lie on two rows: row 446 (y 120.69 to
+       120.96 um, under the queue, x 60 to 318 um) and row 672 (under
+       u_slice1, x 200 to 320 um). The top's M5 straps stop 1 um short of a
+       partition (the grid's halo), at y 120.443 um below the queue, so
+       these rows' rails reach a strap only at the channels' ends. Candidate
+       fixes: a grid halo that lets the straps cross every row outside the
+       partitions, or no cells in those rows. Not tried.
    * - levels
      - the slice's own run says FAIL and the queue's OPEN (run 14)
    * - drc
