@@ -25,9 +25,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
 
-# Partitions' M6 supply pins join the M7 straps above them
+# Partitions' M6 supply pins join the M7 straps above them. No halo: with
+# the placement halo of 1 um the core's M5 straps stopped short of the last
+# row beside the queue and u_slice1, whose VDD rails then reached a strap
+# only at the channels' ends, and sign-off read 34.6% of drop there (run 16)
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells $partitions \
-  -halo [lrepeat 4 $macro_halo]
+  -halo {0 0 0 0}
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
