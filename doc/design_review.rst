@@ -251,6 +251,8 @@ Findings
        and both runs must meet 1.0%.
      - IR drop of the slice with the east and the west sources. Run 14:
        1.05% (east) and 1.13% (west, 22 um from the first strap), both over.
+       Run 17 (slice rebuilt): 1.42% with either column's sources, both
+       worst at a clock buffer at x 55.2 um, both over.
      - Open
    * - R17
      - Serious

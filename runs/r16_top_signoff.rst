@@ -141,7 +141,16 @@ Run by hand on the finals of this run (top) and run 14 (partitions), as
        to ``u_slice1/ingress[5].u_ingress.beat_q[0]``: 620.8 ps at the
        slice's first hold buffer behind a 72 fF top net, and the slice's
        register clocked at 536.9 ps against the top's launch at 624.2 ps.
-       The top's timing on the slice's views read -30.6 ps.
+       The top's timing on the slice's views (the sign-off's own session,
+       read again with ``report_checks -through place3771/Y``) passes the
+       same path with +57.3 ps: the top net reaches the slice's pin
+       ``ing_beat[15]`` 424.6 ps after ``place3771`` (a BUFx3 driving 72 fF)
+       with a slew of 1,279 ps, and the view's setup time (142.1 ps) is read
+       at that slew, far outside the slews that the partition's own runs
+       see. No slew limit stands on a partition's pins at the top, so the
+       top's repair left that net alone. Candidate fix: a maximum
+       transition on the top's design in its SDC, so that repair buffers
+       nets into partition pins too. Not tried.
    * - Flat timing, func FF
      - hold -18.4 ps (TNS -1,847.7 ps), the slice's own miss of run 14
        (scan step from ``egr_lane[3]`` to ``egress[4].u_egress.row[135]``)

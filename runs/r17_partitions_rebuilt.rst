@@ -64,9 +64,93 @@ under it and was removed, and the drop fell from 2.99% to 2.50% (VDD) and
 from 2.74% to 1.75% (VSS), its worst point moving from the first count
 macro to a clock leaf buffer on the north edge (146.7, 48.6 um).
 
-QUEUE_SIGNOFF
+The full run (``signoff run signoff/xbar_queue.toml -j 4 --record``, 35
+minutes) ended::
+
+    SIGNOFF OPEN xbar_queue (not signed off): 23 passed; open: ir, slack, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: ... power_mw=47.23 period_ns=0.8888 setup_slack_ns=-0.003143 hold_slack_ns=0.009536
+
+Setup misses by 3.1 ps at one endpoint (``scan_in[11]`` to
+``head_cell[1]``'s scan input, in func mode, where the scan ports have a
+tenth of the period outside), the output miss of run 14 is gone, hold is
++9.5 ps, two D pins of ``head_cell`` are over the slew limit (0.38 and
+0.35 ns), and the drop is 2.50% (VDD) and 1.75% (VSS). The lock check
+was not applicable in the clone, which had no locked originals beside it to
+compare the limits with; the clone's limits are those of the checkout,
+whose lock check passed in run 16.
 
 Slice
 -----
 
-SLICE_RESULT
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Run 12/14
+     - Run 17
+   * - Hold buffers after the tree; at global route
+     - 3,798; 537
+     - 1,257; 205
+   * - Cells after placement; after the tree, utilization
+     - 20,608; 25,726, 60.2%
+     - 20,620; 23,229, 59.4%
+   * - Global route
+     - no overflow, +7.7 ps, hold -10.5 ps
+     - no overflow, -7.3 ps, hold -9.9 ps
+   * - Detailed route
+     - 0 violations, 3,628 s (8 threads)
+     - 0 violations after 13 iterations, 6,627 s (4 threads)
+   * - Post-route repair (flow extraction)
+     - routed -30.1 ps, hold -18.4 ps; repair dropped (detours)
+     - routed -55.4 ps and hold -6.7 ps; repaired -0.8 ps and hold
+       -7.1 ps, 206 cells changed, 384 nets routed again, 0 violations,
+       3,146 s
+   * - Utilization, routed
+     - 60.4%
+     - 59.5%
+
+The rows that hold the placed row flops are now cut around the banks, and
+the sign-off's routing check finds no rail short (8 in run 14). A run of
+slack, electrical, clocks, IR and routing came first, as for the queueing
+partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice sign-off item
+     - Run 14
+     - Run 17
+   * - Setup, SS
+     - -30.1 ps, 34 endpoints
+     - -3.2 ps, 18 endpoints (``cmd_shift_buf[4]`` to
+       ``egress[4].u_egress.shift_buf``)
+   * - Hold, FF
+     - -18.4 ps, 77 endpoints (scan steps between clock gates)
+     - -1.1 ps, one endpoint (``scan_in[6]`` to the first flop of a chain)
+   * - Rail shorts
+     - 8
+     - 0
+   * - Clock slew, TT
+     - 73.3 ps at 22 flops
+     - 67.4 ps at 9 flops
+   * - Pins over the slew limit, SS
+     - 55 (ingress rows' scan enable)
+     - 70 (egress rows' scan enable), worst 0.43 ns
+   * - Static drop, east column
+     - 1.05% (VDD), 1.01% (VSS)
+     - 1.42% (VDD), 1.34% (VSS) at the clock buffer ``clkbuf_1_0_0_clk``
+       (55.2, 42.7 um)
+
+SLICE_SIGNOFF
+
+.. image:: xbar_slice_route_r17.png
+
+Target check on the final databases (``scripts/check_targets.tcl``, run by
+hand in each clone): the slice 59.5% utilization (band 47 to 53%, fails),
+SLVT 1.2% of 23,645 logic cells; the queueing partition 59.8% (band 47 to
+51%, fails), SLVT 1.2% of 26,870; pin sides and order pass in both.
+
+.. image:: xbar_queue_route_r17.png
+
+The partitions of this run are not yet under the top: the top's run 16
+read the views of run 14, and its next build has to start from these.

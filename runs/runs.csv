@@ -44,3 +44,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 17,633bd61,xbar_queue,detailed route,,,,0,0,,,18 iterations; 2988 s at 4 threads
 17,1c0b92e,xbar_queue,post-route repair,-10.3,,8.6,0,0,,,routed -16.6 and hold -6.4; 113 nets routed again
 17,1c0b92e,xbar_queue,signoff,-3.1,,9.5,0,0,4206.4,24777,SIGNOFF OPEN; 23 passed; open ir slack electrical; IR 2.50%; 47.2 mW
+17,c17057d,xbar_slice,placement,5.1,0.0,not run,not run,not run,,20620,rows cut around the banks; chains kept on one gated clock; utilization 56.9%
+17,c17057d,xbar_slice,clock tree,-2.8,-11.3,-1.4,not run,not run,,23229,1257 hold buffers (3798 in run 12); utilization 59.4%
+17,c17057d,xbar_slice,global route,-7.3,,-9.9,0,not run,,,205 hold buffers (537 in run 12)
+17,c17057d,xbar_slice,detailed route,,,,0,0,,,13 iterations; 6627 s at 4 threads
+17,1c0b92e,xbar_slice,post-route repair,-0.8,,-7.1,0,0,,,routed -55.4 and hold -6.7; 384 nets routed again; utilization 59.5%
