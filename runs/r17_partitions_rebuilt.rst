@@ -141,7 +141,18 @@ partition:
      - 1.42% (VDD), 1.34% (VSS) at the clock buffer ``clkbuf_1_0_0_clk``
        (55.2, 42.7 um)
 
-SLICE_SIGNOFF
+The full run (``signoff run signoff/xbar_slice.toml -j 8 --record``, 18
+minutes, beside the west column's IR run with ``-D column=west --only
+power,ir``) ended::
+
+    SIGNOFF OPEN xbar_slice (not signed off): 22 passed; open: ir, slack, clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+    figures: ... power_mw=39.588 period_ns=0.8888 setup_slack_ns=-0.003151 hold_slack_ns=-0.001065
+
+Every miss is pending; routing, DRC, LVS, gate-level simulation, coverage
+and mutants pass. With the west column's sources the drop is 1.42% (VDD)
+and 1.28% (VSS), at the same clock buffer (a BUFx12f at x 54.7 um) as with
+the east column's: the worst point no longer sits near a column's first
+strap (R16), but beside the tree's first-level buffer.
 
 .. image:: xbar_slice_route_r17.png
 

@@ -49,3 +49,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 17,c17057d,xbar_slice,global route,-7.3,,-9.9,0,not run,,,205 hold buffers (537 in run 12)
 17,c17057d,xbar_slice,detailed route,,,,0,0,,,13 iterations; 6627 s at 4 threads
 17,1c0b92e,xbar_slice,post-route repair,-0.8,,-7.1,0,0,,,routed -55.4 and hold -6.7; 384 nets routed again; utilization 59.5%
+17,1c0b92e,xbar_slice,signoff,-3.2,-30.9,-1.1,0,0,4141.0,21421,SIGNOFF OPEN; 22 passed; open ir slack clocks electrical; IR 1.42%; 39.6 mW

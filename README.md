@@ -10,107 +10,116 @@ reference counts in two 64 x 64 register files. The top (`xbar_top`) holds the
 port interfaces, the data-bank scheduler, the egress arbiters and stores, and
 the configuration decoder.
 
-![Slice after routing](runs/xbar_slice_route_r14.png)
+![Top after routing](runs/xbar_top_route_r16.png)
 
-The slice after routing (run 14): the ingress rows west of the four banks,
-the egress rows east of them, and the banks' write and read data crossing
-the banks on M6.
+The top after routing (run 16): the four slices in two rows, the queueing
+partition between them, the port logic in the west and east columns and the
+channels, and the top's M7 straps between the reserved corridors.
 
 ## State
 
 This is the base revision, and its RTL is frozen as it stands at commit
 9a9434a (see the plan, section RTL freeze). The flow has a stage for each step to GDS
 (`floorplan`, `place`, `cts`, `groute`, `route`, `eco`, `finish`, `gds`).
-Both partitions are routed, streamed and have a full `signoff run` in both
-modes on record (run 14). The router reports no violations in either, but
-the slice's sign-off finds 8 rail shorts across its banks from a floorplan
-fault that is fixed in the flow and not yet rebuilt. The top was built
-against the partitions' final views and routed with 5 router violations
-left; its post-route repair was running when this was written, so it has no
-GDS and no sign-off run (run 15). Nothing is signed off.
+Every level has a GDS and a full `signoff run` in both modes on record:
+the partitions in run 14, the top in run 16 (against the partitions of
+run 14), and both partitions again after a rebuild from synthesis in
+run 17. Nothing is signed off: the top ends SIGNOFF FAIL, the queueing
+partition SIGNOFF OPEN (every miss pending), and the slice SIGNOFF OPEN (every miss pending).
+
+The top's run 16 was not made by make end to end: its stage stamps had gone
+stale (a floorplan hook for the slice, and the slice's views written again
+after the top's floorplan), so its repair, finishing and GDS ran by their
+stage scripts outside make, on the routed database of run 15, and the
+repair stage's guard was run by hand after its session stopped (run 16
+says how). `make signoff`, which rebuilds every level from a clean checkout
+and runs the sign-off and the own checks, has not been run end to end; its
+own checks were run one by one on the final netlists of runs 14 and 16.
 
 The testbench and top-level coverage figures come from the landing checks
-of commit d0dea3c (run 10), the queueing partition's coverage and mutants
-from its sign-off run (run 14). The layout figures come from runs 12 to 15:
-placement to routing with the flow of commit 24353c9 for the partitions and
-of commit e0631f9 for the top, and the partitions' later stages with the
-stage scripts of commits e0631f9 to 7019f15 (run 14 says which).
+of commit d0dea3c (run 10) and the top's sign-off run (run 16); the
+partitions' coverage and mutants from their sign-off runs. The layout
+figures of the top come from run 16 (placement to routing with the flow of
+commit e0631f9, later stages with commits c17057d and 1c0b92e), those of the
+partitions from run 17 (commits c17057d to 1c0b92e; run 17 says which).
 
-![Queueing partition after routing](runs/xbar_queue_route_r14.png)
+![Slice after routing](runs/xbar_slice_route_r17.png)
+
+![Queueing partition after routing](runs/xbar_queue_route_r17.png)
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Port rate, sustained workload | at least 99% | 99.9% | 10, `+test=workload` |
-| Idle latency, first beat in to first beat out | at most 24 cycles (22 in the specification) | 20 cycles, every output, unicast, multicast and broadcast | 10, `+test=latency` |
-| Coverage, lines and branches, whole design | at least 90% | 99.66% and 99.63% | 10 |
-| Coverage of the queueing partition's branches | at least 90% | 99.19% | 14 |
-| Mutants caught, whole design | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 10 |
-| Mutants caught, queueing partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 14 |
-| Slice global route | no overflow | none (2,153 edges in run 08) | 12 |
-| Slice detailed route | no violations | 0 | 12, 14 |
-| Slice sign-off, both modes | SIGNOFF PASS | FAIL, 22 checks pass: setup -30.1 ps, hold -18.4 ps, 8 rail shorts across the banks, IR 1.05%, clock and pin slew; 39.6 mW | 14 |
-| Queueing partition sign-off, both modes | SIGNOFF PASS | OPEN (every miss pending), 24 checks pass: setup -3.6 ps at an input, -9.3 ps at an output, hold +9.1 ps, IR 2.99%, two pins over the slew limit | 14 |
-| Queueing partition power | | 47.2 mW | 14 |
-| Top clock tree against the partitions' registers | within 30 ps | top registers at 645.1 ps, partitions' registers at 629.7 to 662.4 ps | 15 |
+| Port rate, sustained workload | at least 99% | 99.9% | 10, 16 (`+test=workload`) |
+| Idle latency, first beat in to first beat out | at most 24 cycles (22 in the specification) | 20 cycles, every output, unicast, multicast and broadcast | 10, 16 |
+| Coverage, lines and branches, whole design | at least 90% | 99.66% and 99.63% | 10, 16 |
+| Coverage of the queueing partition's branches | at least 90% | 99.19% | 14, 17 |
+| Mutants caught, whole design | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 10, 16 |
+| Mutants caught, queueing partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 14, 17 |
+| Slice global route | no overflow | none | 12, 17 |
+| Slice detailed route | no violations | 0 | 12, 14, 17 |
+| Slice sign-off, both modes | SIGNOFF PASS | OPEN (every miss pending), 22 checks pass: setup -3.2 ps, hold -1.1 ps at FF (one scan input), IR 1.42%, 70 scan enable pins over the slew limit, clock slew 67.4 ps at 9 flops; no rail short (8 in run 14) | 17 |
+| Slice power | | 39.6 mW | 17 |
+| Queueing partition sign-off, both modes | SIGNOFF PASS | OPEN (every miss pending), 23 checks pass: setup -3.1 ps at a scan input in func mode, hold +9.5 ps, IR 2.50%, two pins over the slew limit | 17 |
+| Queueing partition power | | 47.2 mW | 17 |
+| Top sign-off, both modes | SIGNOFF PASS | FAIL, 23 checks pass: setup -46.5 ps (hold +5.5 ps), 124 pins over the slew limit, port clock spread 97.4 ps and clock slew 212 ps, 3 M6 shorts at partition edges, IR 34.6%, partitions not signed off | 16 |
+| Top power | | 225.3 mW (TT, workload run) | 16 |
+| Top clock tree against the partitions' registers | within 30 ps | top registers at 607.2 ps, partitions' register medians at 528.8 to 587.0 ps (spread 78.4 ps) at SS after routing; 645.1 ps against 629.7 to 662.4 ps after the tree | 16, 15 |
 | Top global route | no overflow | none; -86.8 ps, hold -14.1 ps after repair | 15 |
-| Top detailed route | no violations | 5 violations after 4,959 s; -51.4 ps, hold -28.4 ps on the flow's extraction | 15 |
-| Top sign-off, both modes | SIGNOFF PASS | not run: no GDS yet | 15 |
-| Slice cells (plan 19,000) | | 20,608 after placement, 25,726 after the tree | 12 |
-| Queueing partition cells (plan 22,000) | | 24,424 after placement, 27,603 after the tree | 12 |
-| SLVT share | at most 35% | slice 1.9%, queue 1.1% of logic cells, target check on the final databases | 14 |
-| Slice utilization | 53% (routed) | 60.4% routed, target check fails (open) | 14 |
-| Queueing partition utilization | about 47 to 51% base (routed) | 60.4% routed, target check fails (open) | 14 |
-| Channels | at most 12 um | 11.916 to 12.000 um | floorplan check |
-| M7 corridors | a third of the tracks | 8 corridors of 16 um every 48 um (34.0%) | floorplan check |
-| Scan chains | at most 600 flops, balanced | 54 chains: slice 571 to 572, queue 398 to 399, top 548 to 549 flops | placement, runs 12 and 15 |
-| Static IR drop | 1.0% each partition column, 1.5% top | slice 1.05% VDD and 1.01% VSS (east column), 1.13% VDD (west column); queue 2.99% VDD and 2.74% VSS (open); top not run | 14, 15 |
+| Top detailed route | no violations | 3 (M6 shorts at partition edges) after the post-route repair; 5 before | 16 |
+| Flat timing, whole hierarchy | no misses | func SS -149.3 ps (top to slice ingress), func FF hold -18.4 ps (inside the slice), shift untimed behind clock gates | 16 |
+| Scan shift simulation, final netlists | every chain | 54 of 54 chains | 16 |
+| Four-state reset simulation, final netlists | no unknown control output | pass | 16 |
+| Slice cells (plan 19,000) | | 20,620 after placement, 23,229 after the tree | 17 |
+| Queueing partition cells (plan 22,000) | | 24,426 after placement, 26,656 after the tree | 17 |
+| SLVT share | at most 35% | top 1.4%; slice 1.2% and queue 1.2% of logic cells, target check on the final databases | 16, 17 |
+| Top utilization | band 68 to 82% | 76.5% routed | 16 |
+| Slice utilization | 53% (routed) | 59.5% routed, target check fails (open) | 17 |
+| Queueing partition utilization | about 47 to 51% base (routed) | 59.8% routed, target check fails (open) | 17 |
+| Channels | at most 12 um | 12.000 um widest | 16 |
+| M7 corridors | a third of the tracks, kept free | 8 corridors of 16 um every 48 um (34.0%); no M7 wire in them after routing | floorplan check, 16 |
+| Scan chains | at most 600 flops, balanced | 54 chains: slice 571 to 572, queue 398 to 399, top 548 to 549 flops | 16, 17 |
+| Static IR drop | 1.0% each partition, 1.5% top | top 34.6% VDD and 5.80% VSS; queue 2.50% VDD and 1.75% VSS; slice 1.42% VDD and 1.34% VSS (east column), 1.42% VDD and 1.28% VSS (west column) (all open) | 16, 17 |
 
 ## Open items
 
-- Neither partition passes sign-off yet (`signoff/pending`, run 14). The
-  slice misses setup by 30.1 ps (command registers to bank 3's write data)
-  and hold by 18.4 ps at FF on scan shift paths between egress flops of
-  different clock gates, and 55 scan enable pins of its ingress rows are
-  over the slew limit. The queueing partition misses setup by 3.6 ps at an
-  input and 9.3 ps at an output, and two D pins are over the slew limit.
-- The post-route repair stage (`eco`) works on the queueing partition, but
-  on the slice its rerouted nets took detours in the crowded egress column
-  and sign-off fell to -327 ps, so the slice keeps its routed block without
-  repair. The stage now keeps whichever block is better. Rerouting after a
-  repair needs to avoid those detours before it can close the slice.
-- Static drop: the queueing partition reads 2.99% (VDD) and 2.74% (VSS)
-  against 1.0%, worst at the first count macro, which reaches the grid
-  through the one or two M5 straps of each net that cross it. The slice reads
-  1.05% with the east column's sources and 1.13% with the west column's,
-  worst 22 um from the west column's first M7 strap (R16).
-  Denser M5 straps over the macros are the candidate fix (review finding
-  R16 for the slice's columns).
-- The slice of runs 12 and 14 was built with every other row running
-  through the banks, because a row holding the placed row flops is not cut
-  around the macros. The floorplan now places the row flops after the taps
-  (commit cf061c3), and its placement passes the floorplan check, but the
-  routed slice was not rebuilt from it.
-- The top has no GDS and no sign-off run. Against the final views its tree
-  put its registers at 645.1 ps and the partitions' registers at 629.7 to
-  662.4 ps, and after global routing and repair it read -86.8 ps and hold
-  -14.1 ps (run 15). The worst paths are port paths of the east column:
-  the reset to the egress valid flops and `egr_ready` to the egress FIFO
-  counters and slot gates. The global router takes no wire over a
-  partition on the top layer itself; the flow works round it with M8 in
-  range at no capacity (run 13).
-- Utilization after routing is above target in both partitions (slice
-  60.4% against 53%, queue 60.4% against about 51%). Most of the slice's
-  3,798 hold buffers after the tree sit on scan shift paths that step
-  between flops of different clock gates; ordering the chains by clock gate
-  would remove most of them.
-- `make signoff` (every level from a clean checkout to GDS, sign-off of
-  each, and the own checks) has not been run end to end on this flow. The
-  target check ran on both partitions' final databases (utilization fails,
-  SLVT share, pin sides and pin order pass); flat timing and the scan shift
-  and four-state reset simulations need the top's final netlist and ran on
-  placed stand-in netlists only, and flat timing in
-  shift mode leaves the registers behind clock gates untimed, because
-  OpenSTA passes no edge through a gate held open by its test enable.
+- No level passes sign-off (`signoff/pending`). The top (run 16) misses
+  setup by 46.5 ps on port paths of the east column (`rst_n` to the egress
+  valid flops, `egr_ready` to the egress FIFO counters), has 124 pins over
+  the slew limit on long top nets from the slices' `egr_lane` outputs
+  (the post-route repair does not buffer), a port-register clock spread of
+  97.4 ps and 212 ps of clock slew on gated ingress leaf nets up to 171 um
+  long, and 3 M6 shorts where top nets reach partition pins at the
+  partitions' edges. The queueing partition (run 17) misses setup by
+  3.1 ps at a scan input in func mode and has two D pins over the slew
+  limit. The rebuilt slice (run 17) misses setup by 3.2 ps and hold by 1.1 ps at FF (one scan input), has 70 scan enable pins of its egress rows over the slew limit and 67.4 ps of clock slew at 9 flops; the rail shorts of run 14 are gone.
+- Static drop: the top reads 34.6% (VDD). Its M5 straps stop 1 um short of
+  each partition, so the rows next to the queue and to u_slice1 reach a
+  strap only at the channels' ends (run 16 has the map). The top grid now has no halo round the partitions, and a floorplan of commit d25262f puts M2 to M5 vias on those rows' rails; the drop needs a top rebuild to measure.
+  The queueing partition reads 2.50% (VDD) and 1.75% (VSS) against 1.0%,
+  down from 2.99% with its macros' own M5 straps, worst now at a clock leaf
+  buffer on its north edge. The rebuilt slice reads 1.42% (VDD) with either column's sources (1.05% east and 1.13% west in run 14), worst at a BUFx12f clock buffer at x 55.2 um rather than near the columns' first straps (R16).
+- Flat timing of the whole hierarchy (run 16, partitions of run 14) reads
+  -149.3 ps at SS on paths from the top's ingress registers into the
+  slices, where the top's timing on the slices' views read -30.6 ps and
+  sign-off -46.5 ps. The cause found so far: a top net of 72 fF from a
+  BUFx3 reaches the slice's `ing_beat[15]` pin with a slew of 1.28 ns,
+  which the views' tables are read at far outside the slews that the
+  partitions see, and no slew limit stands on partition pins at the top,
+  so the top's repair left such nets alone (run 16; candidate fix: a
+  maximum transition on the top's design in its SDC). The top's tree put its registers 78.4 ps from the
+  partitions' register medians after routing (30 allowed), against a spread of 32.7 ps
+  after the tree. The views and the tree's balance need checking against
+  flat timing before the next top build. At FF flat timing shows the
+  run 14 slice's own hold miss (-18.4 ps) in each copy; the rebuilt slice
+  reads -1.1 ps at its own sign-off, and flat timing has not run on it. In shift mode OpenSTA
+  passes no edge through a clock gate held open by its test enable, so
+  27,042 endpoints stay untimed there and the flat shift sessions fail.
+- The top's run 16 came from stage scripts run outside make (stale
+  stamps), and `make signoff` has not been run end to end. The next top
+  build has to start from the rebuilt partitions of run 17, which changes
+  its views.
+- Utilization after routing is above target in both partitions (queue
+  59.8% against about 51%; slice 59.5% against 53%).
 - The top bench has at most twelve runs, so it does not run the
   partitions' directed run `+test=queue`; the partitions' sign-off benches
   run it.
