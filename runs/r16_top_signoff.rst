@@ -148,9 +148,14 @@ Run by hand on the finals of this run (top) and run 14 (partitions), as
        with a slew of 1,279 ps, and the view's setup time (142.1 ps) is read
        at that slew, far outside the slews that the partition's own runs
        see. No slew limit stands on a partition's pins at the top, so the
-       top's repair left that net alone. Candidate fix: a maximum
-       transition on the top's design in its SDC, so that repair buffers
-       nets into partition pins too. Not tried.
+       top's repair left that net alone. Fix: the sign-off's limit of
+       320 ps as a maximum transition on the top's design in its SDC
+       (commit after this run). On a placement of the top against the
+       partitions of run 17 it left 0 of 1,426 partition input pins over
+       320 ps (worst 277.9 ps), where run 15's placement had 190 over
+       (worst 503.3 ps), both read with placement parasitics; the
+       sign-off's sdc, constrained and exceptions checks pass with it on
+       run 16's database. Not yet routed.
    * - Flat timing, func FF
      - hold -18.4 ps (TNS -1,847.7 ps), the slice's own miss of run 14
        (scan step from ``egr_lane[3]`` to ``egress[4].u_egress.row[135]``)

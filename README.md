@@ -105,8 +105,10 @@ partitions from run 17 (commits c17057d to 1c0b92e; run 17 says which).
   BUFx3 reaches the slice's `ing_beat[15]` pin with a slew of 1.28 ns,
   which the views' tables are read at far outside the slews that the
   partitions see, and no slew limit stands on partition pins at the top,
-  so the top's repair left such nets alone (run 16; candidate fix: a
-  maximum transition on the top's design in its SDC). The top's tree put its registers 78.4 ps from the
+  so the top's repair left such nets alone (run 16). The top's SDC now
+  sets the sign-off's 320 ps as the design's maximum transition; on a
+  placement against the partitions of run 17 no partition input pin was
+  left over it (190 in run 15's placement), but no routed top has it yet. The top's tree put its registers 78.4 ps from the
   partitions' register medians after routing (30 allowed), against a spread of 32.7 ps
   after the tree. The views and the tree's balance need checking against
   flat timing before the next top build. At FF flat timing shows the
