@@ -150,7 +150,7 @@ Run by hand on the finals of this run (top) and run 14 (partitions), as
        see. No slew limit stands on a partition's pins at the top, so the
        top's repair left that net alone. Fix: the sign-off's limit of
        320 ps as a maximum transition on the top's design in its SDC
-       (commit after this run). On a placement of the top against the
+       (commit a4ac637). On a placement of the top against the
        partitions of run 17 it left 0 of 1,426 partition input pins over
        320 ps (worst 277.9 ps), where run 15's placement had 190 over
        (worst 503.3 ps), both read with placement parasitics; the
