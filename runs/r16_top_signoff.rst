@@ -27,7 +27,7 @@ their stage scripts, with the same environment and eight threads:
 Post-route repair
 -----------------
 
-A first try (commit 7019f15, stopped by the end of the previous session)
+A first try (commit 7019f15, stopped before its detailed route ended)
 legalised with every cell free: 57 resized cells and one hold buffer moved
 2,220 cells, and 2,563 nets were taken up to be routed again. With the
 unchanged cells locked (commit c17057d), 4 cells moved and 755 nets, all of
@@ -121,8 +121,12 @@ signoff/pending had no top rows during the run; every miss now has one.
 Own checks on the final netlists
 --------------------------------
 
-Run by hand on the finals of this run (top) and run 14 (partitions), as
-``make signoff`` runs them; ``make signoff`` itself was not run.
+Run one by one on the finals of this run (top) and run 14 (partitions):
+``scripts/flat_timing.sh`` (two threads), ``scripts/scan_shift_sim.py`` and
+``scripts/reset_xsim.py`` as ``make signoff`` runs them, and the target
+check by ``openroad scripts/check_targets.tcl`` rather than ``make
+check-targets``, whose stale stamps would have rebuilt the top.
+``make signoff`` itself was not run.
 
 .. list-table::
    :header-rows: 1
