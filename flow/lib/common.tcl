@@ -12,6 +12,7 @@ set_thread_count $::env(THREADS)
 source flow/lib/checks.tcl
 source flow/lib/pins.tcl
 source flow/lib/macros.tcl
+source flow/lib/arrays.tcl
 source flow/$level/setup.tcl
 
 # Read technology, cells, macros and partition views

@@ -26,7 +26,10 @@ foreach net [[ord::get_db_block] getNets] {
 set_global_routing_layers
 pin_access
 # Route globally and count the overflowing edges that remain. A first pass
-# goes on to detailed routing with them and records the count.
+# goes on to detailed routing with them and records the count. The router
+# writes no report when nothing overflows, so an earlier run's report is
+# removed first (run 20 counted a stale one).
+file delete -force $report_dir/congestion.rpt $report_dir/congestion_repair.rpt
 global_route -congestion_report_file $report_dir/congestion.rpt \
   -congestion_iterations 30 -allow_congestion -verbose
 set overflow 0

@@ -1,8 +1,11 @@
 # Queueing partition settings
 
-# Outline of 4815 sites by 182 rows, within 0.15 um of 260 x 49
-set die_width 260.01
-set die_height 49.14
+# Outline of 5260 sites by 208 rows, 284 x 56 um snapped outward to sites
+# and rows: sized for the drop revision, whose cells were priced at 4,000
+# to 4,950 more than run 19's 27,217; the base revision's routed cells and
+# taps of run 19 (4,305 um2) and the macros give 48.3% of it
+set die_width 284.04
+set die_height 56.16
 set core_margin 0.27
 set clock_ports {clk}
 
@@ -12,18 +15,20 @@ set macro_orientations {fakeram_256x64 {R0 MY} fakeregfile_64x64 {R0 MY}}
 set partitions {}
 # The root, free maps, count engines and registers take the west end. The
 # macros' y positions are multiples of 2.16 um, on M4 tracks and rows.
-set root_width 72.0
-# Count macro centres: the first two columns of the top's M7 straps over
-# the partition, 26.56 and 74.56 um from its west edge at the top's place
-# of the partition (the partition's feed points in its sign-off sources)
-set count_centres {26.56 74.56}
-# The pointer banks end 0.39 um under the core's top edge, inside their
+set root_width 88.0
+# Count macro centres on columns of the top's M7 VDD straps over the
+# partition, 39.06 and 87.06 um from its west edge at the top's place of
+# the partition (the partition's feed points in its sign-off sources). The
+# first column over the partition, 7.06 um in, leaves no room for the
+# macros' west pins.
+set count_centres {39.06 87.06}
+# The pointer banks end 0.93 um under the core's top edge, inside their
 # halo, so that no row is left above them: at 4.32 um a strip of rows
 # above them crossed no M6 strap and fed its cells sideways along the M1
 # and M2 rails, and run 17's worst static drop (17.5 mV, 2.50%) was a
 # clock leaf buffer there
-set pointer_y 6.48
-set count_y 10.8
+set pointer_y 12.96
+set count_y 12.96
 set macro_halo 2.0
 # The static drop of run 14 peaked at 2.99% on the first count macro, fed
 # through one or two M5 straps of each net: straps every 1.62 um over the
@@ -39,17 +44,19 @@ set pin_room_min 12.0
 set tap_distance 25
 set grid_script flow/lib/partition_grid.tcl
 
-# Placement and repair. The density follows the netlist, which fills 71%
-# of the core against the 47 to 51% planned.
+# Placement and repair. The density follows run 19's netlist, which filled
+# 71% of the old core's free area.
 set signal_layers M2-M6
 set clock_layers M4-M6
-set place_density 0.80
+set place_density 0.70
 set repair_timing_after_place 1
 set repair_max_utilization 80
 set repair_setup_margin 20
 
 # Targets of the floorplan check
-set utilization_band {44 56}
+# Utilization: the base revision's routed band (about 47%, at most 51%),
+# checked on the placed database too; the drop revision's level has 55%
+set utilization_band {45 51}
 set pin_sides {
   west  {desc_* alloc_* rel_* cfg_*}
   east  {head_* pop_*}
@@ -86,3 +93,9 @@ set eco_setup_margin 15
 
 # Global route with the kit's usual capacity cut
 set route_adjustment 0.25
+
+# Head and pop registers in an array at the east edge (heads.tcl): three
+# columns over the 8 um west of the last micron, beside the east pins
+set head_array_width 8.0
+set head_array_columns 3
+source flow/xbar_queue/heads.tcl

@@ -37,61 +37,14 @@ proc row_flops {prefix} {
   return [lsort -integer -index 0 [lsort -integer -index 2 [lsort -integer -index 1 $found]]]
 }
 
-# Sites for an array of flops: columns from x_low at a pitch, on every other
-# row that spans them, bottom to top, west to east within a row
-proc row_sites {x_low pitch columns} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-  set lines {}
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    lassign [$row getOrigin] x0 y0
-    set left [expr {round($x_low * $dbu)}]
-    set right [expr {round(($x_low + $pitch * $columns) * $dbu)}]
-    if {[$box xMin] <= $left && [$box xMax] >= $right} {
-      lappend lines [list $y0 [$row getOrient] $x0]
-    }
-  }
-  set lines [lsort -integer -index 0 $lines]
-  set sites {}
-  set index 0
-  foreach line $lines {
-    lassign $line y orient x0
-    if {$index % 2 == 0} {
-      for {set column 0} {$column < $columns} {incr column} {
-        set x [expr {round(($x_low + $column * $pitch) * $dbu)}]
-        set x [expr {$x0 + (($x - $x0) / $site_width) * $site_width}]
-        lappend sites [list $x $y $orient]
-      }
-    }
-    incr index
-  }
-  return $sites
-}
-
-# Place one side's row flops and fix them for global placement
+# Place one side's row flops (flow/lib/arrays.tcl) and fix them for global
+# placement
 proc place_row_flops {prefix x_low pitch columns} {
-  set flops [row_flops $prefix]
-  set sites [row_sites $x_low $pitch $columns]
-  if {[llength $flops] == 0} {
-    flow_fail "rows: no row flops named $prefix*"
+  set flops {}
+  foreach flop [row_flops $prefix] {
+    lappend flops [lindex $flop 3]
   }
-  if {[llength $sites] < [llength $flops]} {
-    flow_fail "rows: [llength $flops] $prefix flops but only [llength $sites] sites"
-  }
-  # Spread the flops evenly over the array, keeping their order
-  set step [expr {double([llength $sites]) / [llength $flops]}]
-  set index 0
-  foreach flop $flops {
-    set inst [lindex $flop 3]
-    lassign [lindex $sites [expr {int($index * $step)}]] x y orient
-    $inst setOrient $orient
-    $inst setLocation $x $y
-    $inst setPlacementStatus FIRM
-    incr index
-  }
-  puts "rows: [llength $flops] $prefix row flops fixed in $columns columns from x $x_low um"
+  place_flop_array "$prefix row" $flops $x_low $pitch $columns
 }
 
 # Place the row flops once the taps have cut the rows around the banks: a
@@ -111,16 +64,10 @@ proc after_taps {} {
 }
 
 # Free the row flops after global placement, for legalisation and repair
+proc is_row_flop {name} {
+  return [expr {[row_flop_key $name] ne ""}]
+}
+
 proc after_global_placement {} {
-  set freed 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[$inst getPlacementStatus] eq "FIRM" && [row_flop_key [$inst getName]] ne ""} {
-      $inst setPlacementStatus PLACED
-      incr freed
-    }
-  }
-  puts "rows: $freed row flops freed after global placement"
-  if {$freed == 0} {
-    flow_fail "rows: no fixed row flops found after global placement"
-  }
+  free_flop_arrays row is_row_flop
 }

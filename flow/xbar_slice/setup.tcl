@@ -1,8 +1,10 @@
 # Buffer slice settings
 
-# Outline of 3149 sites by 363 rows, within 0.05 um of 170 x 98
-set die_width 170.046
-set die_height 98.01
+# Outline of 3371 sites by 386 rows, 182 x 104 um snapped outward to sites
+# and rows: run 19's routed cells and taps (4,227 um2) and the banks give
+# 52.5% of it against the target of 53%
+set die_width 182.034
+set die_height 104.22
 set core_margin 0.27
 set clock_ports {clk}
 
@@ -10,16 +12,20 @@ set clock_ports {clk}
 set macro_masters {fakeram_256x128}
 set macro_orientations {fakeram_256x128 {R0 MY}}
 set partitions {}
-# Banks sit 6.48 um above the command edge, a multiple of 2.16 um, so that
-# their M4 pins fall on M4 tracks and their edges on rows
-set bank_y 6.48
+# Banks sit 8.64 um above the command edge, a multiple of 2.16 um, so that
+# their M4 pins fall on M4 tracks and their edges on rows; of the 6.2 um
+# of height that the new outline adds, 2.16 go to the command strip under
+# the banks and the rest to the strip above them
+set bank_y 8.64
 set macro_halo 2.0
 # Room in front of each bank's pins for its write data logic and about
 # five hold buffers an input
 set pin_room_min 12.0
 # Widths of the column west of the first bank (ingress rows and write
 # selects) and of the columns between banks; the east column takes the rest
-set west_column 36.0
+# (38.3 um). Of the 12 um that the new outline adds in x, 4 go to the west
+# column and 8 to the east, whose row array had 0.17 um to spare in run 19.
+set west_column 40.0
 set inner_column 12.3
 
 # Taps and grid
@@ -36,7 +42,9 @@ set repair_max_utilization 70
 set repair_setup_margin 20
 
 # Targets of the floorplan check
-set utilization_band {50 62}
+# Utilization: the routed target of 53%, checked on the placed database
+# too; the lower end flags an outline grown past what the cells need
+set utilization_band {45 53}
 set pin_sides {
   west  {ing_*}
   east  {egr_*}
@@ -72,8 +80,8 @@ set route_adjustment 0.25
 
 # Row flop arrays (rows.tcl): first column and pitch in each outer column
 set row_west_x 1.08
-set row_west_pitch 2.7
-set row_east_pitch 2.3
+set row_west_pitch 3.0
+set row_east_pitch 2.8
 
 # Row flops are freed after global placement
 source flow/xbar_slice/rows.tcl
