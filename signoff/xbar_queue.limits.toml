@@ -24,3 +24,20 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x64 = 2.5, fakeregfile_64x64 = 1.5 }
+
+# Outline at RTL freeze: 284 x 56 um for 55% utilization with the drop
+# revision, snapped outward to sites and rows
+[[goal]]
+figure = "die_width_um"
+min = 283.9
+max = 284.1
+
+[[goal]]
+figure = "die_height_um"
+min = 55.8
+max = 56.2
+
+[[goal]]
+figure = "die_area_um2"
+min = 15840
+max = 15970

@@ -24,3 +24,20 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeram_256x128 = 4.0 }
+
+# Outline at RTL freeze: 182 x 104 um for 53% utilization, snapped outward
+# to sites and rows
+[[goal]]
+figure = "die_width_um"
+min = 181.9
+max = 182.1
+
+[[goal]]
+figure = "die_height_um"
+min = 103.9
+max = 104.3
+
+[[goal]]
+figure = "die_area_um2"
+min = 18890
+max = 19000

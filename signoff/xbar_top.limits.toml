@@ -68,3 +68,19 @@ min = 99.0
 [[goal]]
 figure = "bench_max_idle_latency_cycles"   # FIGURE idle_latency_cycles, over every run
 max = 24
+
+# Outline at RTL freeze: 400 x 312 um (1.28:1), channels at most 12 um
+[[goal]]
+figure = "die_width_um"
+min = 399.8
+max = 400.0
+
+[[goal]]
+figure = "die_height_um"
+min = 311.8
+max = 312.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 124650
+max = 124800
