@@ -1,7 +1,10 @@
 # Top level settings
 
-set die_width 376.0
-set die_height 293.0
+# Outline 400 x 312 um: in x 12 + 182 + 12 + 182 + 12, in y 12 + 104 + 12
+# + 56 + 12 + 104 + 12, with the partitions snapped outward to sites and rows
+# and the channels inward
+set die_width 400.0
+set die_height 312.0
 set core_margin 0.27
 set clock_ports {clk scan_clk}
 
@@ -11,30 +14,35 @@ set partitions {xbar_slice xbar_queue}
 set macro_orientations {xbar_slice {R0 MX} xbar_queue {R0}}
 # Every gap is a channel of 12 um or a little less. The origins sit on the
 # 0.048 um pitch of M4 and M5, so that the partitions' pins land on the
-# top's tracks, also for the slices mirrored about x.
+# top's tracks; a slice mirrored about x has its top edge 0.024 um off that
+# pitch instead, which puts its mirrored M4 pins on the tracks. The queueing
+# partition sits at the die's centre in both directions.
 set partition_places {
-  u_slice0 {12.000 183.024 R0}
-  u_slice1 {193.968 183.024 R0}
-  u_slice2 {12.000 11.982 MX}
-  u_slice3 {193.968 11.982 MX}
-  u_queue  {57.984 121.968 R0}
+  u_slice0 {12.000 195.840 R0}
+  u_slice1 {205.968 195.840 R0}
+  u_slice2 {12.000 11.964 MX}
+  u_slice3 {205.968 11.964 MX}
+  u_queue  {57.984 127.920 R0}
 }
 set channel_max 12.0
 set logic_faces {u_queue {west east}}
 set macro_halo 1.0
 set pin_room_min 0.0
 
-# M7 corridors for the chip's buses, a third of the tracks, symmetric about
-# the die's vertical centre line
-set corridor_offset 12.0
-set corridor_width 16.0
+# M7 corridors for the chip's buses, 34% of the tracks, symmetric about the
+# die's vertical centre line and clear of the channel between the slice
+# columns (194.0 to 206.0 um), which the 31 um gap at the centre holds
+set corridor_offset 23.5
+set corridor_width 17.0
 set corridor_pitch 48.0
-# x of the M7 pair over the queueing partition's middle (the die's centre
-# line, between the corridors at 156 and 204 um)
-set queue_centre_strap 185.5
+# x of the M7 pair over the queueing partition's middle (its VDD strap on
+# the die's centre line, between the corridors that end at 184.5 um and
+# start at 215.5 um)
+set queue_centre_strap 197.5
 
-# Ingress and egress pins face the middle row and its channels
-set port_band {98.0 195.0}
+# Ingress and egress pins face the middle row and its channels, 12 um
+# beyond the channels' outer edges
+set port_band {104.0 208.0}
 
 # Taps and grid
 set tap_distance 25
@@ -78,6 +86,11 @@ set gate_reach 80
 # Hold repair at the fast corner
 set repair_hold_margin 10
 set repair_hold_buffer_percent 30
+# Headroom for the routed wires, as in the partitions: run 18 ended with
+# 151 pins over the slew limit, most of them between 0.32 and 0.42 ns on
+# long top nets that the placement estimate had kept under the limit
+set repair_slew_margin 20
+set eco_setup_margin 15
 
 # Global route with the kit's usual capacity cut, and M8 in range at no
 # capacity so that the router crosses the partitions on M7
