@@ -182,6 +182,19 @@ if {[llength $messages] > 0} {
 }
 puts [format "flat_timing: constraints read, %.0f s" [seconds]]
 
+# Free the scan enable in shift mode. With its case analysis at 1, OpenSTA
+# disables the clock gates' unconditioned CLK to GCLK arc ("disabled by
+# constant"), so no rising edge passes an open gate and 27,042 registers
+# behind gates went untimed. Free, it is timed like the other inputs under
+# the tester, and both the scan and the functional inputs of every scan
+# flop are timed at the scan clock, a superset of the shift paths.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival scan_clk] -max 4000 [get_ports scan_en]
+  set_input_delay {*}[at_mean_arrival scan_clk] -min 0 [get_ports scan_en]
+  puts "flat_timing: scan_en freed and timed against scan_clk"
+}
+
 # Check that every endpoint is constrained
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
