@@ -72,6 +72,12 @@ set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed WS %.1f ps, hold WS %.1f ps" $setup_before $hold_before]
 
 set block [ord::get_db_block]
+set channel [open $report_dir/route.rpt]
+set route_summary [read $channel]
+close $channel
+if {![regexp -line {^drc_violations\s+(\d+)} $route_summary -> routed_violations]} {
+  flow_fail "eco: no violation count in $report_dir/route.rpt"
+}
 set changed_nets 0
 set eco_note "not needed"
 if {$setup_before < 0.0 || $hold_before < 0.0} {
@@ -192,7 +198,7 @@ if {$setup_before < 0.0 || $hold_before < 0.0} {
   }
   set eco_note "$changed_nets nets routed again"
 }
-set violations [detailed_route_num_drvs]
+set violations [expr {$changed_nets > 0 ? [detailed_route_num_drvs] : $routed_violations}]
 write_db $build_dir/5_eco.odb
 
 # Keep the routed block when the repair made it worse. On the slice the
@@ -204,12 +210,24 @@ set hold_after $hold_before
 if {$changed_nets > 0} {
   lassign [routed_slack $build_dir/5_eco.odb $build_dir/5_eco.spef] setup_after hold_after
   puts [format "eco: repaired WS %.1f ps, hold WS %.1f ps" $setup_after $hold_after]
-  if {min($setup_after, $hold_after) < min($setup_before, $hold_before)} {
+  # The router's own count must end at zero: after the neighbours' nets
+  # were routed again on run 18's top, it left 29 violations that sign-off's
+  # check did not show. Such a repair is dropped too.
+  if {$violations > 0} {
+    file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+    set eco_note "$eco_note, $violations routing violations left and dropped"
+    set setup_after $setup_before
+    set hold_after $hold_before
+    set violations $routed_violations
+  } elseif {min($setup_after, $hold_after) < min($setup_before, $hold_before)} {
     file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
     set eco_note "$eco_note, worse than routed and dropped"
     set setup_after $setup_before
     set hold_after $hold_before
   }
+}
+if {$violations > 0} {
+  puts "eco: WARNING the kept block holds $violations routing violations"
 }
 
 # Summary
