@@ -305,121 +305,295 @@ Outlines and utilization
 ------------------------
 
 Utilization counts standard cells and taps (no fill or decap) and macros over
-the core area. The cell areas below use a typical ASAP7 average of 0.112 um2 a
-cell. For scale, a DFFHQNx1 is 0.29 um2 and a NAND2xp5 0.058 um2.
+the core area. A partition's core is its die less one row (0.27 um) at the
+south and north edges. The outlines are derived from the routed areas of run
+19, the last build of both partitions from the frozen base revision, because
+the first outlines, sized from the cell estimates, routed at 59.4% (slice) and
+60.0% (queueing partition).
 
-.. list-table:: Macro share of each partition
+Cell counts
+~~~~~~~~~~~
+
+The cell counts in the Structure table are estimates. They are not targets,
+and no level is padded or cut in function to meet them. The outlines follow
+the measured counts instead.
+
+.. list-table:: Cell counts against the estimates
    :header-rows: 1
 
-   * - Partition
-     - Outline (um)
-     - Area (um2)
-     - Macros
-     - Macro area (um2)
-     - Macro share
-   * - Slice
-     - 170 x 98
-     - 16,660
-     - 4 x 1,404.5
-     - 5,617.9
-     - 33.7%
-   * - Queueing partition
-     - 260 x 49
-     - 12,740
-     - 4 x 702.2 + 2 x 234.1
-     - 3,277.1
-     - 25.7%
-
-The target utilization leaves an area for standard cells, which is compared
-with the estimate at synthesis. The difference is what scan replacement, the
-clock tree, hold buffers at the macro pins, timing repair and taps may add.
-
-.. list-table:: Cells against the targets
-   :header-rows: 1
-
-   * - Partition
-     - Target
-     - Cell area at target (um2)
-     - Cells that fit
+   * - Level
      - Estimate
-     - Estimate area (um2)
-     - Utilization at synthesis
-     - Room for growth
-   * - Slice
-     - 53%
-     - 0.53 x 16,660 - 5,617.9 = 3,211.9
-     - 28,700
+     - Synthesized
+     - Placed
+     - After the tree
+     - Routed
+     - Routed / estimate
+   * - ``xbar_slice`` (run 19)
      - 19,000
-     - 2,128
-     - 46.5%
-     - 51%
-   * - Queue, drop revision
-     - 55%
-     - 0.55 x 12,740 - 3,277.1 = 3,729.9
-     - 33,300
-     - 26,000
-     - 2,912
-     - 48.6%
-     - 28%
-   * - Queue, base revision
-     - 51%
-     - 0.51 x 12,740 - 3,277.1 = 3,220.3
-     - 28,750
+     - 21,421
+     - 20,608
+     - 23,008
+     - 23,330
+     - 1.23
+   * - ``xbar_queue``, base revision (run 19)
      - 22,000
-     - 2,464
-     - 45.1%
-     - 31%
+     - 24,777
+     - 24,434
+     - 26,960
+     - 27,217
+     - 1.24
+   * - ``xbar_queue``, drop revision
+     - 26,000
+     - Not built
+     - Not built
+     - Not built
+     - Not built
+     -
+   * - Top logic (run 18)
+     - 13,000 (9,000 plus about 4,000 for the egress stores)
+     - 17,216
+     - 19,240
+     - 23,858
+     - 25,014
+     - 1.92
+
+Taps are not counted in these figures. The synthesized counts are those that
+the sign-off reads from each level's netlist. The run records account for the
+differences as follows.
+
+.. list-table:: Where the cells came from
+   :header-rows: 1
+   :widths: 20 16 16 48
+
+   * - Step
+     - Slice
+     - Queueing partition
+     - Cause
+   * - Estimate to synthesis
+     - +2,421
+     - +2,777
+     - The slice's flops matched the estimate in run 01 (4,401 against
+       4,440), and run 07 then added 168 pin registers a slice. The queueing
+       partition synthesized with 4,786 flops against about 4,400 (run 03).
+       The rest are cells other than flops, not broken down (not measured).
+   * - Synthesis to placement
+     - -813
+     - -343
+     - Not measured.
+   * - Clock tree and hold repair
+     - +2,400
+     - +2,526
+     - 1,124 and 969 clock buffers (run 19). The rest is hold and repair
+       buffers, which run 19 did not count apart. Run 17 counted 1,257 and
+       997 hold buffers after the tree.
+   * - Global route and post-route repair
+     - +322
+     - +257
+     - Slew, setup and hold repair. Run 19's post-route repair changed 181
+       and 50 cells, and run 17 added 205 hold buffers at the slice's global
+       route. Not broken down further.
+
+The top's synthesized count was 16,555 in run 01, with 5,460 flops against
+about 5,000 in the scan chain estimate. The rest of its difference from the
+estimate, and the 7,798 cells that its placement, tree and repairs added in
+run 18, were not broken down in the records (not measured).
+
+Each cell is also larger than assumed. The estimates priced a cell at
+0.112 um2, a typical ASAP7 average. Run 19's routed cells average 0.176 um2 in
+the slice and 0.155 um2 in the queueing partition (the sign-off's cell area
+of 4,113 and 4,231 um2 over the routed counts), or 0.181 and 0.158 um2 with
+the taps. The records do not split the larger average among scan flops,
+clock and hold buffers or drive strengths, so its cause is not measured.
+Count and size together put the routed cell area at 1.93 times the
+estimate's 2,128 um2 in the slice and 1.72 times the 2,464 um2 in the
+queueing partition, where the first outlines (170 x 98 um and 260 x 49 um)
+had left room for 51% and, in the base revision, 31% of growth.
+
+Partition outlines
+~~~~~~~~~~~~~~~~~~
+
+Each outline is its nominal size (182 x 104 um for the slice, 284 x 56 um
+for the queueing partition) snapped outward to whole sites of 0.054 um and
+rows of 0.27 um.
+
+.. list-table:: Partition outlines
+   :header-rows: 1
+
+   * - Partition
+     - Die (um)
+     - Sites by rows
+     - Die area (um2)
+     - Core area (um2)
+     - Macro area (um2)
+     - Macro share of the core
+   * - Slice
+     - 182.034 x 104.22
+     - 3,371 x 386
+     - 18,971.6
+     - 182.034 x 103.68 = 18,873.3
+     - 4 x 1,404.5 = 5,617.9
+     - 29.8%
+   * - Queueing partition
+     - 284.04 x 56.16
+     - 5,260 x 208
+     - 15,951.7
+     - 284.04 x 55.62 = 15,798.3
+     - 4 x 702.2 + 2 x 234.1 = 3,277.1
+     - 20.7%
+
+Run 19's routed cells and taps are taken from its utilization, less the
+macros. Its cores were 170.046 x 97.47 um (16,574.4 um2) for the slice and
+260.01 x 48.6 um (12,636.5 um2) for the queueing partition. Over the new
+cores these areas give 52.2% and 48.0% as they stand, and the taps that the
+larger cores add bring them to the predictions below. Fill the last column
+from the routed databases of the first runs on the new outlines.
+
+.. list-table:: Utilization of the new outlines
+   :header-rows: 1
+   :widths: 18 30 16 16 20
+
+   * - Partition
+     - Cells and taps (um2)
+     - Predicted from run 19
+     - Target
+     - Routed on the new outline
+   * - Slice
+     - 0.594 x 16,574.4 - 5,617.9 = 4,227
+     - 52.5%
+     - 53%
+     - Not run yet
+   * - Queue, base revision
+     - 0.600 x 12,636.5 - 3,277.1 = 4,305
+     - 48.3%
+     - About 47%, at most 51%
+     - Not run yet
+   * - Queue, drop revision
+     - 4,305 + 620 to 769 (estimate)
+     - 52.3 to 53.2% (from the estimate)
+     - 55%
+     - Not built
+
+The predicted 52.5% leaves the slice 94 um2 under its target, about 535
+cells at 0.176 um2. At 182 x 103 um it would have landed at 52.95 to 53.10%
+(predicted), a margin of about 55 cells, which is less than hold and repair
+buffering change from one run to the next (R20).
 
 The queueing partition is sized for the drop revision, since both revisions
-share one floorplan. The base revision then lands at about 47 to 51% once it
-has grown by 10 to 30% from synthesis.
+share one floorplan. The drop revision's 4,000 cells over the base revision
+are an estimate (26,000 against 22,000). Because the routed counts of both
+partitions came in at 1.23 and 1.24 times their estimates, the addition is
+taken as 4,000 to 4,950 cells at run 19's 0.155 um2 a cell (620 to 769 um2).
+This predicts 52.3 to 53.2%, which leaves 1.8 to 2.7 points under 55%. The
+base revision then sits at 48.3% against about 47%, because the outline
+cannot change between revisions, and stays under 51%. The drop revision is
+synthesized and placed in this outline before the top is rebuilt, so that a
+miss shows while the outline can still move (R19).
 
-The top's cells (13,000 x 0.112 = 1,456 um2) would fill 32% of the two top
-logic areas of 46 x 49 um (4,508 um2). The channels add 26,280 um2 for
-repeaters and pipeline registers. The die is 376 x 293 um (110,168 um2, aspect
-1.28:1).
+The die is 400 x 312 um (124,800 um2, aspect 1.28:1). The top logic columns
+beside the queueing partition are 45.984 x 56.16 um (west) and
+45.976 x 56.16 um (east), 5,164 um2 together, and the channels add
+27,798 um2 for repeaters and pipeline registers. The top's utilization
+counts its cells and taps with the partitions as blocks over its core of
+400 x 311.46 um (124,584 um2). Run 18's routed top cells and taps
+(4,384 um2) and the new partitions (91,838 um2) give (4,384 + 91,838) /
+124,584 = 77.2%, predicted from run 18 with its taps not scaled, against the
+target check's band of 68 to 82%.
 
 Floorplan
 ---------
 
 .. list-table:: Rows, from north to south
    :header-rows: 1
-   :widths: 18 12 70
+   :widths: 18 20 62
 
    * - Row
      - y (um)
      - Contents
    * - North strip
-     - 281 to 293
+     - 300.060 to 312.000
      - Ingress lanes of ``u_slice1``
    * - North row
-     - 183 to 281
+     - 195.840 to 300.060
      - ``u_slice0`` (west), ``u_slice1`` (east)
    * - Upper channel
-     - 171 to 183
+     - 184.080 to 195.840
      - Egress lanes of ``u_slice0``, command words of the north row
    * - Middle row
-     - 122 to 171
-     - West top logic (x 12 to 58: scheduler, configuration decoder,
-       ingress port control), ``u_queue`` (x 58 to 318), east top logic
-       (x 318 to 364: egress arbiters, egress ports and stores)
+     - 127.920 to 184.080
+     - West top logic (x 12.000 to 57.984: scheduler, configuration
+       decoder, ingress port control), ``u_queue`` (x 57.984 to 342.024),
+       east top logic (x 342.024 to 388.000: egress arbiters, egress ports
+       and stores)
    * - Lower channel
-     - 110 to 122
+     - 116.184 to 127.920
      - Egress lanes of ``u_slice2``, command words of the south row
    * - South row
-     - 12 to 110
+     - 11.964 to 116.184
      - ``u_slice2`` (west), ``u_slice3`` (east), both placed MX
    * - South strip
-     - 0 to 12
+     - 0 to 11.964
      - Ingress lanes of ``u_slice3``
 
-In x the die is 12 + 170 + 12 + 170 + 12 = 376 um (west strip, slice, channel
-between the slices, slice, east strip), and in y it is 12 + 98 + 12 + 49 + 12
-+ 98 + 12 = 293 um. Partition origins are (12, 183) and (194, 183) for
-``u_slice0`` and ``u_slice1``, (12, 12) and (194, 12) for ``u_slice2`` and
-``u_slice3``, and (58, 122) for ``u_queue``. The flow moves each origin by
-less than 0.05 um onto the 0.048 um pitch of the M4 and M5 tracks, so that
-the partition pins land on the top's tracks.
+In x the die is 12 + 182 + 12 + 182 + 12 = 400 um (west strip, slice, channel
+between the slices, slice, east strip), and in y it is 12 + 104 + 12 + 56 +
+12 + 104 + 12 = 312 um. The partitions are snapped outward to whole sites and
+rows and the channels inward, so that no channel is wider than 12.000 um. The
+queueing partition is centred on the die in both directions.
+
+.. list-table:: Partition places
+   :header-rows: 1
+
+   * - Instance
+     - Lower-left corner (um)
+     - Orientation
+   * - ``u_slice0``
+     - (12.000, 195.840)
+     - R0
+   * - ``u_slice1``
+     - (205.968, 195.840)
+     - R0
+   * - ``u_slice2``
+     - (12.000, 11.964)
+     - MX
+   * - ``u_slice3``
+     - (205.968, 11.964)
+     - MX
+   * - ``u_queue``
+     - (57.984, 127.920)
+     - R0
+
+The R0 origins lie on the 0.048 um pitch of the M4 and M5 tracks, so that the
+partition pins land on the top's tracks. A slice mirrored about x has its top
+edge 0.024 um off that pitch instead, which puts its mirrored M4 pins on the
+tracks.
+
+.. list-table:: Channels
+   :header-rows: 1
+
+   * - Channel
+     - Extent (um)
+     - Width (um)
+   * - West strip
+     - x 0 to 12.000
+     - 12.000
+   * - Between the slice columns
+     - x 194.034 to 205.968
+     - 11.934
+   * - East strip
+     - x 388.002 to 400.000
+     - 11.998
+   * - South strip
+     - y 0 to 11.964
+     - 11.964
+   * - Lower channel
+     - y 116.184 to 127.920
+     - 11.736
+   * - Upper channel
+     - y 184.080 to 195.840
+     - 11.760
+   * - North strip
+     - y 300.060 to 312.000
+     - 11.940
 
 .. list-table:: Partition pins
    :header-rows: 1
@@ -450,77 +624,103 @@ the partition pins land on the top's tracks.
 The ingress control pins sit on the west edge with the lanes that they
 enable, which keeps 40 wires a slice out of the channels beside the middle
 row. The south slices are mirrored about the x axis so that their command
-edge faces the middle row as well. Each slice has its four banks in a row
-with their pins west. The ingress rows and the four banks' write selects lie
-in a 36 um column west of the first bank, and the egress rows with their
-read selects in the column east of the last, so that only the four selected
-write rows and the four banks' read data cross the banks on M6. The 12.3 um
-columns between the banks are left to buffers. Pointer macros lie along the
-queue, each near the logic of its output pair, and the count macros near the
-root.
+edge faces the middle row as well.
+
+Each slice has its four banks in a row at y 8.64 um, with their pins west.
+That height is a multiple of 2.16 um, so the banks' M4 pins fall on tracks.
+The ingress rows and the four banks' write selects lie in a 40.0 um column
+west of the first bank, and the egress rows with their read selects in the
+38.25 um column east of the last, so that only the four selected write rows
+and the four banks' read data cross the banks on M6. The floorplan places
+the row flops in arrays, the ingress rows in 12 columns at a 3.0 um pitch
+from x 1.08 um and the egress rows in 12 columns at 2.8 um from 2.5 um east
+of the last bank (R18). The 12.3 um columns between the banks are left to
+buffers.
+
+In the queueing partition the root area takes the west 88 um. The two count
+macros sit in it at y 12.96 um, centred 39.06 and 87.06 um from the west
+edge, on columns of the top's M7 VDD straps. The four pointer banks stand
+east of the root area in five equal gaps of 25.83 um, each near the logic of
+its output pair. They are placed at y 12.96 um and end 0.93 um under the
+core's top edge, inside their halo, so that no row is left above them. The
+160 head registers and 16 pop registers are placed in an array at the east
+edge, 8 um wide in three columns, in the order of their pins.
 
 The partitions use M1 to M6 (signals on M2 to M6). The top routes M2 to M7,
 and M7 runs vertically, so no top wire crosses a partition from west to east.
 All west-east traffic therefore uses the four channels that span the die,
 which are the north strip, the upper and lower channels beside the middle row
-and the south strip. One third of the M7 tracks is left to the chip as
-corridors of 16 um every 48 um, placed symmetrically about the vertical centre
-line of the die and written into the top floorplan as M7 routing
-obstructions.
+and the south strip. The chip gets 34% of the M7 tracks as eight corridors of
+17 um every 48 um from x 23.5 um (136 um in all), placed symmetrically about
+the die's vertical centre line at x 200 um and written into the top
+floorplan as M7 routing obstructions. The 31 um gap between the corridors at
+the centre (x 184.5 to 215.5 um) holds the channel between the slice columns.
 
 Channel loads
 ~~~~~~~~~~~~~
 
-A 12 um channel running west to east has 12 / 0.048 = 250 tracks on M4 and
-12 / 0.064 = 187.5 on M6 (the pitches of the platform's track setup). After
-the 25% capacity cut of the platform's global route setting, 0.75 x 437.5 =
-328 tracks remain. M2 is not counted and stays as reserve.
+A west-east channel of width w has w / 0.048 tracks on M4 and w / 0.064 on
+M6 (the pitches of the platform's track setup), and 75% of them remain after
+the 25% capacity cut of the platform's global route setting. The lower
+channel, the narrowest at 11.736 um, has 244.5 + 183.4 = 427.9 tracks and
+320.9 after the cut. M2 is not counted and stays as reserve.
 
 .. list-table:: West-east loads at the busiest section of each channel
    :header-rows: 1
-   :widths: 22 48 10 20
+   :widths: 16 10 10 40 10 14
 
    * - Channel
+     - Width (um)
+     - Tracks after the cut
      - Crossing wires
      - Wires
-     - Share of 328
+     - Share
    * - North strip
+     - 11.940
+     - 326.5
      - Ingress lanes (128) and ingress control (40) of ``u_slice1``
      - 168
      - 51%
    * - Upper channel
+     - 11.760
+     - 321.6
      - Egress lanes of ``u_slice0`` (128), scheduler command fields (96),
        shift command fields (40)
      - 264
-     - 80%
+     - 82%
    * - Lower channel
+     - 11.736
+     - 320.9
      - The same for ``u_slice2`` and the south row
      - 264
-     - 80%
+     - 82%
    * - South strip
+     - 11.964
+     - 327.1
      - Ingress lanes and ingress control of ``u_slice3``
      - 168
      - 51%
 
-The 128 data lanes alone take 39% of a channel. The scheduler's command
+The 128 data lanes alone take 39 to 40% of a channel. The scheduler's command
 fields (``cmd_valid`` to ``cmd_load_buf``) start in the west and the shift
 fields (``cmd_shift``, ``cmd_shift_buf``, ``cmd_shift_beat``) start at the
 egress ports in the east. Both pass the egress lanes of the west slice near
-x = 188 um, between the two slices, where the load is highest.
+x = 200 um, between the two slice columns, where the load is highest.
 
 The two top logic areas also exchange about 155 wires: read requests (8 x 12),
 read grants (8) and configuration replies (51). In the channels beside the
-middle row they would raise the load to 342 (104%), and they must take the
+middle row they would raise the load to 342 (106%), and they must take the
 north and south strips, which then carry 168 + 78 = 246 wires (75%). These
 paths are register to register inside the top with a full cycle for the wire.
 
-Vertical channels have 12 / 0.036 = 333 tracks on M3 and 250 on M5, 437
-after the cut, and the top can also use M7 over the partitions outside the
-corridors. The ingress and egress pins lie in a band beside the middle row,
-so the busiest vertical section is the west strip at the south corner of
-``u_slice0``. There the lanes and ingress control of both north slices go up,
-2 x 168 = 336 wires or 77% before any M7. The same holds at the north corner
-of ``u_slice2``. The east strip carries only the 128 egress lanes of
+A vertical channel has w / 0.036 tracks on M3 and w / 0.048 on M5, which
+gives 437.5 after the cut in the 12.000 um west strip, and the top can also
+use M7 over the partitions outside the corridors. The ingress and egress pins
+lie in a band beside the middle row, so the busiest vertical section is the
+west strip at the south corner of ``u_slice0``. There the lanes and ingress
+control of both north slices go up, 2 x 168 = 336 wires or 77% before any
+M7. The same holds at the north corner of ``u_slice2``. The east strip
+(11.998 um, 437.4 tracks after the cut) carries only the 128 egress lanes of
 ``u_slice1`` or ``u_slice3`` (29%).
 
 Throughput
@@ -838,11 +1038,13 @@ Revisions
      - Reserved, read 0
      - Threshold and drop counter of each queue
    * - ``xbar_queue`` cells
-     - 22,000
-     - 26,000
+     - 22,000 estimated, 24,777 synthesized and 27,217 routed (run 19)
+     - 26,000 estimated, or 4,000 to 4,950 routed cells over the base
+       revision (estimate)
    * - ``xbar_queue`` flops
-     - About 4,400
-     - 400 to 650 more
+     - About 4,400 estimated, 4,786 synthesized in run 03 (before the RTL
+       freeze)
+     - 400 to 650 more (estimate)
 
 In the drop revision each leaf publishes a registered over-threshold flag for
 each of its queues. The root marks the copies to prune from those flags, and
@@ -857,7 +1059,9 @@ this bound against its node depths.
 
 Both revisions keep the same ports, pins and floorplan, which the drop
 revision's frozen check compares. The queueing partition's outline, its 12
-scan chains and the top's 54 scan bits are all sized for the drop revision.
+scan chains and the top's 54 scan bits are all sized for the drop revision,
+whose utilization in that outline is predicted at 52.3 to 53.2% (see
+Outlines and utilization).
 
 Verification
 ------------
