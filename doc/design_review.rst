@@ -60,6 +60,12 @@ must be 1,024.
      - The bank count and the cell count of each level
    * - Placement runs
      - Utilization and slack of each level after placement
+   * - Target check
+     - Utilization of a level's routed database against its target, SLVT
+       share, pin sides and order, and at the top also the channel widths,
+       the M7 corridors and the clock skew across levels
+   * - Sign-off goals
+     - Die width, height and area of each level against its locked limits
    * - Floorplan check
      - Channel widths, M7 corridors, pin sides, macro orientation and scan
        chains
@@ -282,6 +288,47 @@ Findings
      - Slice global route without overflow. Run 12: no overflow, detailed
        route 0 violations.
      - Closed
+
+   * - R19
+     - Serious
+     - At 284 x 54 um the queueing partition priced the drop revision at
+       4,000 cells of 0.155 um2. Routed counts have come in at 1.23 and 1.24
+       times their estimates in the two partitions, so the drop revision adds
+       nearer 4,950 cells (769 um2). It would land at 55.2% with no room
+       left, and the base revision at 50.1% against about 47% (both
+       predicted from run 19). The drop
+       revision must be built inside this outline, so a miss cannot be
+       mended later.
+     - ``u_queue`` at 284 x 56 um, predicted from run 19 at 48.3% for the
+       base revision and 52.3 to 53.2% for the drop revision. The drop
+       revision is synthesized and placed in the outline early, before the
+       top is rebuilt.
+     - Utilization of the routed database of both revisions by the target
+       check.
+     - Open, to be shown by the first runs on the new outlines, the drop
+       part pending the drop revision
+   * - R20
+     - Serious
+     - At 182 x 103 um the slice would land at 52.95 to 53.10% (predicted
+       from run 19) once its taps grow with the core. That is a margin of
+       about 55 cells under 53%, less than hold and repair buffering change
+       from one run to the next.
+     - The slice at 182 x 104 um, 52.5% predicted from run 19.
+     - Routed utilization by the target check.
+     - Open, to be shown by the first runs on the new outlines
+   * - R21
+     - Serious
+     - A goal on die area alone, with a band of a few percent, admits a slice
+       at 54.7%, a queueing partition whose drop revision passes 55%, a top
+       2% wider with channels of 14.7 um, and other shapes of the same area.
+       It would also let the drop revision move an edge. Every channel is at
+       12 um already, so an edge snapped outward breaks the channel limit.
+     - The locked limits hold the die width and height of each level within
+       one row and a few sites. Partitions are snapped outward and channels
+       inward, so that no channel is wider than 12.000 um.
+     - Sign-off goals on die width, height and area at every level. The
+       floorplan check's channel widths.
+     - Open, to be shown by the first runs on the new outlines
 
 A failed test or run keeps its finding open, and the failure is recorded with
 the run. When you change a finding's status, change this table together with
