@@ -1,7 +1,7 @@
 Tangram-XBAR integration notes
 ==============================
 
-Tangram-XBAR is delivered as a hard macro of 376 x 293 um for a chip that
+Tangram-XBAR is delivered as a hard macro of 400 x 312 um for a chip that
 places sixteen copies of it. In functional operation each copy is one clock
 domain with one synchronous reset. Its ingress ports are on the west edge, its
 egress ports on the east edge, and its clock, reset and scan pins on the south
@@ -11,7 +11,8 @@ buses. Port behaviour is given in the Tangram-XBAR interface.
 Outline and layers
 ------------------
 
-The die is 376 x 293 um, with the core area equal to the die and no I/O ring.
+The die is 400 x 312 um (124,800 um2). The core runs one row (0.27 um) in
+from the south and north edges, and there is no I/O ring.
 The core uses M1 to M7, and M7 runs vertically. M8 and M9 are yours, and your
 M8 power straps must cross the core (see Power).
 
@@ -24,12 +25,12 @@ mirror.
 M7 corridors
 ~~~~~~~~~~~~
 
-Corridors of 16 um every 48 um run north to south across the whole core and
-hold one third of its M7 tracks. The core puts no wire, strap or via on M7
-inside a corridor, so your buses can cross the core on M7 there. Corridor k
-spans x = 12 + 48k to 28 + 48k um from the west edge, for k = 0 to 7. The
-last one ends at 364 um, so the eight corridors lie symmetrically about the
-centre line at 188 um.
+Eight corridors of 17 um every 48 um run north to south across the whole
+core and hold 34% of its M7 tracks (136 um of 400 um). The core puts no wire,
+strap or via on M7 inside a corridor, so your buses can cross the core on M7
+there. Corridor k spans x = 23.5 + 48k to 40.5 + 48k um from the west edge,
+for k = 0 to 7. The last one ends at 376.5 um, so the corridors lie
+symmetrically about the centre line at 200 um.
 
 Copies in one column, at the same x, have their corridors in the same places.
 Copies in different columns line up only if their x origins differ by a
@@ -47,19 +48,19 @@ Pins
      - Order
    * - West
      - ``ing_valid``, ``ing_ready``, ``ing_data`` (528 pins on M4,
-       y = 98 to 195 um)
+       y = 104 to 208 um)
      - From south to north, port 0 to port 7. Each port's group runs
        ``ing_valid[p]``, ``ing_ready[p]``, then ``ing_data[64p]`` to
        ``ing_data[64p+63]``.
    * - East
      - ``egr_valid``, ``egr_ready``, ``egr_data`` (528 pins on M4,
-       y = 98 to 195 um)
+       y = 104 to 208 um)
      - As on the west edge, with ``egr_valid[p]``, ``egr_ready[p]`` and
        ``egr_data``
    * - South
      - ``clk``, ``scan_clk``, ``rst_n``, ``scan_mode``, ``scan_en``,
        ``scan_in[53:0]``, ``scan_out[53:0]`` (113 pins on M5,
-       x = 168 to 208 um)
+       x = 180 to 220 um)
      - From west to east, ``scan_in[0]`` to ``scan_in[53]``, ``scan_en``,
        ``scan_mode``, ``scan_clk``, ``clk``, ``rst_n``, ``scan_out[0]`` to
        ``scan_out[53]``
@@ -67,20 +68,24 @@ Pins
      - None
      -
 
-The ingress and egress pins lie in a band of 97 um beside the middle of the
-core, where its ingress and egress logic sits, and each port's group takes
-about 12 um of it. ``clk`` is near the centre of the south edge. The pin order
-deliverable gives the position of each pin. Place the logic of a port beside
-its group, because the ingress budget assumes port logic next to the core and
-the egress budget a channel between them.
+The ingress and egress pins lie in a band of 104 um beside the middle of the
+core, where its ingress and egress logic sits. The band reaches about 12 um
+beyond the channels on either side of the middle row, and each port's group
+takes about 13 um of it. ``clk`` is near the centre of the south edge. The
+pin order deliverable gives the position of each pin. Place the logic of a
+port beside its group, because the ingress budget assumes port logic next to
+the core and the egress budget a channel between them.
 
 Power
 -----
 
 The supply nets are ``VDD`` and ``VSS``. The top level of the core carries
-M7 straps outside the corridors, a ``VDD`` and ``VSS`` pair 6 um and another
-22 um into each 32 um gap between corridors. These straps are the supply pins,
-and you feed them through vias where your M8 straps cross them.
+M7 strap pairs outside the corridors, each a ``VSS`` strap and a ``VDD`` strap
+of 0.544 um, 2.0 um apart. The pairs lie at x = 14.5 + 48k and 46.5 + 48k um
+(the ``VSS`` strap), 6 and 22 um into each 31 um gap between corridors. One
+more pair stands in the gap at the centre with its ``VDD`` strap on the
+centre line (``VSS`` at 197.5 um). These straps are the supply pins, and you
+feed them through vias where your M8 straps cross them.
 
 The core is signed off under the following assumption, which your grid must
 meet. Your M8 straps run west to east, with one ``VDD`` and one ``VSS`` strap
