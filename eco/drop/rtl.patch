@@ -1,14 +1,15 @@
 diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
 --- a/rtl/xbar_queue.sv
 +++ b/rtl/xbar_queue.sv
-@@ -91,6 +91,18 @@
+@@ -91,6 +91,19 @@
      cfg_wdata_q  <= cfg_wdata;
    end
  
-+  // Drop counters wrap at 16 bits. A queue passes its threshold by at most
-+  // 10 pointers: 6 descriptors in the root, 2 entries in the middle node and
-+  // 2 in the leaf, and one push while the flag is registered, on top of a
-+  // depth one below the threshold.
++  // Drop counters wrap at 16 bits. A queue can pass its threshold by at most
++  // 10 pointers, the copies already past the root's marks when its flag
++  // rises: 6 descriptors in the root, 2 entries in the middle node, 2 in the
++  // leaf and one push while the flag is registered, on a depth of one below
++  // the threshold.
 +  localparam int DROP_COUNT_BITS = 16;
 +  localparam int DROP_OVERSHOOT = 10;
 +
@@ -20,7 +21,7 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
    // Root
    localparam int TAG_BITS = $clog2(DESC_CREDITS);
  
-@@ -107,7 +119,10 @@
+@@ -107,7 +120,10 @@
    logic [1:0]                               node_copy_valid;
    logic [1:0][CELL_BITS-1:0]                node_copy_cell;
    logic [1:0][3:0]                          node_copy_residue;
@@ -31,7 +32,7 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
  
    xbar_queue_root #(
      .TAG_BITS (TAG_BITS)
-@@ -127,10 +142,14 @@
+@@ -127,10 +143,14 @@
      .init_idle     (init_idle),
      .written_valid (written_valid),
      .written_tag   (written_tag),
@@ -46,7 +47,7 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
      .copy_multi    (node_copy_multi)
    );
  
-@@ -139,6 +158,7 @@
+@@ -139,6 +159,7 @@
    logic [3:0]                      leaf_copy_valid;
    logic [3:0][CELL_BITS-1:0]       leaf_copy_cell;
    logic [3:0][1:0]                 leaf_copy_residue;
@@ -54,7 +55,7 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
    logic [3:0]                      leaf_copy_multi;
  
    for (genvar n = 0; n < 2; n++) begin : middle
-@@ -148,38 +168,47 @@
+@@ -148,39 +169,47 @@
        .in_valid     (node_copy_valid[n]),
        .in_cell      (node_copy_cell[n]),
        .in_residue   (node_copy_residue[n]),
@@ -103,20 +104,21 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
  
    // Pointer banks, bank p holding queues 4p to 4p+3
 -  logic [NUM_QUEUES-1:0][DEPTH_BITS-1:0] queue_depth;
- 
+-
    xbar_pointer_bank u_pointer_bank0 (
      .clk         (clk),
+     .reset_n     (reset_n),
 @@ -323,13 +352,29 @@
        alloc_prefer <= count_pending[1] < count_pending[0];
    end
  
 -  // Free maps: port 0 takes unicast releases, port 1 the count engine
 +  // Free maps: port 0 takes unicast releases and the cells that the root
-+  // frees without survivors, port 1 the count engine. A descriptor reaches
-+  // the pins with the write of its cell from the top's command register, and
-+  // that register reads nothing from the same bank in that cycle, so a free
-+  // from the root never meets a release of its bank. For the same reason the
-+  // two root lanes of a cycle free cells of different banks.
++  // frees without survivors, port 1 the count engine. A descriptor comes
++  // from the top's command register with the write of its cell, and that
++  // register reads nothing from the same bank in that cycle, so a free from
++  // the root never meets a release of its bank. The two root lanes of a
++  // cycle name different banks for the same reason.
    logic [NUM_BANKS-1:0][1:0]                    map_free_valid;
    logic [NUM_BANKS-1:0][1:0][ROW_ADDR_BITS-1:0] map_free_row;
 +  logic [DESC_LANES-1:0][NUM_BANKS-1:0]         root_free_bank;
@@ -417,7 +419,7 @@ diff -ruN a/rtl/xbar_queue_leaf.sv b/rtl/xbar_queue_leaf.sv
 +    assert property (@(posedge clk) disable iff (!reset_n)
 +                     armed[q] |-> (DEPTH_BITS+1)'(depth[q])
 +                                  <= (DEPTH_BITS+1)'(threshold[q]) + (DEPTH_BITS+1)'(DROP_OVERSHOOT))
-+      else $error("queue %0d is %0d over its threshold of %0d", q, depth[q] - threshold[q], threshold[q]);
++      else $error("local queue %0d holds %0d pointers against a threshold of %0d", q, depth[q], threshold[q]);
 +  end
 +
 +  assert property (@(posedge clk) disable iff (!reset_n) in_valid |-> (in_prune & ~in_residue) == '0)
