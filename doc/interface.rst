@@ -152,6 +152,34 @@ egress pin register every egress port has a store of six beats, and the slices
 send a beat only when that store has room for it, so no beat is lost when
 ``egr_ready`` falls at any beat of a cell.
 
+Dropping (drop revision)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+This subsection applies only to the drop revision, which reads 1 in ``ID``
+bits 7:0. Each queue q has a threshold, ``DROP_THRESHOLD[q]``, counted in
+pointers. When a cell is stored, each of its copies whose queue holds at least
+its threshold is dropped, and the other copies are delivered as usual. The
+queue of a copy follows the cell's bitmap as it arrived, so a multicast cell
+that keeps a single copy still leaves through the multicast queue of that
+output. A threshold of 0, the reset value, turns dropping off for its queue.
+With every threshold at 0 nothing is dropped and the drop revision behaves as
+the base revision.
+
+A cell whose copies are all dropped is freed at once and is never read. Each
+dropped copy is counted in ``DROP_COUNT[q]`` of its queue once it has passed
+the replication tree, which can be some cycles after the cell was stored, so
+you should read the counters after the traffic has settled. Holding works as
+in the base revision, and a queue that reaches 384 pointers still stops the
+writes.
+
+The depth that decides a drop is a few cycles old, and copies that were already
+accepted when a queue reached its threshold are still delivered. A queue can
+therefore pass its threshold T, but ``QUEUE_DEPTH[q]`` never exceeds T + 10
+once T has held for two cycles and the queue has held T pointers or fewer at
+some cycle since. The bound is derived in the Tangram-XBAR plan, section
+Revisions. A threshold lowered below the depth of its queue applies to every
+new cell at once, and the bound holds again after the queue has drained to it.
+
 Reset
 ~~~~~
 
@@ -255,7 +283,7 @@ effect, and the reply then carries the register's unchanged value.
    * - 0x00
      - ``ID``
      - RO
-     - 0x58420100
+     - 0x58420100 (base), 0x58420101 (drop)
      - Bits 31:16 0x5842, bits 15:8 version 1, bits 7:0 revision (0 base, 1 drop)
    * - 0x01
      - ``SCRATCH``
@@ -280,14 +308,17 @@ effect, and the reply then carries the register's unchanged value.
      - Pointers held by queue q (q = 2o for unicast, 2o+1 for multicast to output o)
    * - 0x20 + q
      - ``DROP_THRESHOLD[q]``
-     - RW in the drop revision
+     - RW (drop revision)
      - 0
-     - Reserved in the base revision: reads 0, writes are ignored
+     - Drop threshold of queue q in pointers, in bits 9:0 (bits 31:10 read 0).
+       0 turns dropping off. Reserved in the base revision, where it reads 0
+       and writes are ignored
    * - 0x30 + q
      - ``DROP_COUNT[q]``
-     - RO in the drop revision
+     - RO (drop revision)
      - 0
-     - Reserved in the base revision: reads 0
+     - Copies to queue q dropped, 16 bits, wrapping. Reserved in the base
+       revision, where it reads 0
    * - other
      - reserved
      - RO
@@ -561,6 +592,13 @@ is odd.
 * Configuration. The top sends a request only when the previous one has been
   answered. The answer comes within 4 cycles. Addresses 0x08 to 0x0F are the
   top's own and never reach the queueing partition.
+* Drops (drop revision). A descriptor at the pins in cycle n drops its copy to
+  queue q when the queue held at least ``DROP_THRESHOLD[q]`` pointers in cycle
+  n-1, against the threshold as it stood in that cycle. A write of the
+  threshold at the ``cfg_`` pins in cycle w changes it from cycle w+2 on. A
+  multicast descriptor's count is the number of its surviving copies, and a
+  descriptor without survivors frees its cell as a unicast release at the
+  pins in cycle n would.
 
 Requests that meet
 ------------------

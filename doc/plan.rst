@@ -849,11 +849,23 @@ each of its queues. The root marks the copies to prune from those flags, and
 the leaves drop the marked copies instead of pushing them. The root writes the
 count with the number of surviving copies and frees a cell with no survivor at
 once. A count is therefore not written with copies that a leaf
-drops later (R8). A queue can still pass its threshold by the copies that
-were already below the root when its flag rose. That is at most the copies
-that the middle node and the leaf hold (4 each), plus 2 a cycle for the
-flag's one cycle of delay, 10 pointers in all. The drop revision must confirm
-this bound against its node depths.
+drops later (R8). The root marks a descriptor's copies as it enters, since the
+count must be written before any copy leaves, so a queue can still pass its
+threshold by the copies that were already past the marks when its flag rose.
+For one queue these are at most:
+
+* 6 copies in the root, one for each descriptor credit, the descriptor being
+  marked included,
+* 2 in the middle node and 2 in the leaf, whose copy buffers hold two cells
+  each, with at most one copy of a cell for a given queue,
+* 1 pushed in the cycle in which the leaf registers the flag, since a queue
+  takes one push a cycle.
+
+The last copy that passes was marked while the queue held at most T - 1
+pointers for a threshold T, so the queue holds at most T - 1 + 11 = T + 10
+pointers. The total matches the first estimate of 10, which had counted 4
+copies each in the node and the leaf, 2 for the flag's delay and none in the
+root.
 
 Both revisions keep the same ports, pins and floorplan, which the drop
 revision's frozen check compares. The queueing partition's outline, its 12

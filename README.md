@@ -171,8 +171,11 @@ from run 19 (commit 9c6136f) and of the queueing partition from run 19
 - The top bench has at most twelve runs, so it does not run the
   partitions' directed run `+test=queue`; the partitions' sign-off benches
   run it.
-- The drop revision is not started. Its configuration addresses and scan
-  chain count are already in the base revision.
+- The drop revision exists only as a patch on the frozen RTL, with its apply
+  script and notes in `eco/drop`. Its queueing partition synthesizes to
+  28,092 cells and 5,318 flops (base 24,783 and 4,786), and the 12 bench
+  runs pass on it with every threshold at 0 once the bench expects its `ID`.
+  No drop test exists yet, and it has not been placed.
 
 ## Layout of the repository
 
