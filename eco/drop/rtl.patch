@@ -362,7 +362,7 @@ diff -ruN a/rtl/xbar_queue_leaf.sv b/rtl/xbar_queue_leaf.sv
      .push_data (in_cell),
      .push_mask (queue_mask),
      .accept    (accept),
-@@ -38,4 +50,63 @@
+@@ -38,4 +50,64 @@
      .out_data  (push_cell)
    );
  
@@ -393,7 +393,7 @@ diff -ruN a/rtl/xbar_queue_leaf.sv b/rtl/xbar_queue_leaf.sv
 +
 +  // Checks. A threshold is judged once it has held for two cycles, which is
 +  // when the root's marks first follow it, and once the queue has been within
-+  // it since.
++  // it since. A change of the threshold ends the judgement at once.
 +  logic [3:0][DEPTH_BITS-1:0] last_threshold;
 +  logic [3:0]                 steady;
 +  logic [3:0]                 armed;
@@ -417,8 +417,9 @@ diff -ruN a/rtl/xbar_queue_leaf.sv b/rtl/xbar_queue_leaf.sv
 +
 +  for (genvar q = 0; q < 4; q++) begin : overshoot_check
 +    assert property (@(posedge clk) disable iff (!reset_n)
-+                     armed[q] |-> (DEPTH_BITS+1)'(depth[q])
-+                                  <= (DEPTH_BITS+1)'(threshold[q]) + (DEPTH_BITS+1)'(DROP_OVERSHOOT))
++                     armed[q] && threshold[q] == last_threshold[q]
++                     |-> (DEPTH_BITS+1)'(depth[q])
++                         <= (DEPTH_BITS+1)'(threshold[q]) + (DEPTH_BITS+1)'(DROP_OVERSHOOT))
 +      else $error("local queue %0d holds %0d pointers against a threshold of %0d", q, depth[q], threshold[q]);
 +  end
 +

@@ -116,9 +116,9 @@ under the same build, line for line. No RTL assertion fired in either set.
 
 ## Not done
 
-- No run drops cells on purpose, so the drop path is unverified apart from
-  the `reset` run above. The overshoot check was seen to fire on a copy whose
-  bound was tightened below the threshold.
+- No test in the repository drops cells on purpose, so the drop path is
+  unverified there apart from the `reset` run above. The overshoot check was
+  seen to fire on a copy whose bound was tightened below the threshold.
 - The marking logic sits between the `desc_fanout` pins and the root's entry
   registers, on an input path that had no logic before. Its timing against
   the 266.6 ps inside the partition has not been checked.
