@@ -174,8 +174,8 @@ from run 19 (commit 9c6136f) and of the queueing partition from run 19
 - The drop revision exists only as a patch on the frozen RTL, with its apply
   script and notes in `eco/drop`. Its queueing partition synthesizes to
   28,092 cells and 5,318 flops (base 24,783 and 4,786), and the 12 bench
-  runs pass on it with every threshold at 0 once the bench expects its `ID`.
-  No drop test exists yet, and it has not been placed.
+  runs pass on it once the bench expects its `ID` and leaves every threshold
+  at 0. No drop test exists yet, and it has not been placed.
 
 ## Layout of the repository
 
