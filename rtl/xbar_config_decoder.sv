@@ -148,10 +148,16 @@ module xbar_config_decoder
   assign hold_full = (held >= 2'd2);
   assign hold_last = (held == 2'd1);
 
-  // Offer the next answered reply. The word is that of the reply taken last,
-  // which egress port 0 reads three cycles after taking it.
+  // offer the next answered reply
   assign reply_valid = entry_valid[offer] & entry_answered[offer] & ~entry_taken[offer];
-  assign reply_word = {entry_value[~offer], entry_tag[~offer], entry_addr[~offer], 1'b1, 6'b0, entry_write[~offer], 8'b0};
+
+  // Register the offered entry's word rather than the taken one's, so that
+  // this register and egress port 0's copy across the die add no latency.
+  // The register samples the entry in the cycle of reply_take, before offer
+  // moves on, and the port sends that sample as beat 0 two cycles later.
+  always_ff @(posedge clk) begin
+    reply_word <= {entry_value[offer], entry_tag[offer], entry_addr[offer], 1'b1, 6'b0, entry_write[offer], 8'b0};
+  end
 
   // check the order of requests and answers
   a_tail_free: assert property (@(posedge clk) disable iff (!core_rst_n)
@@ -182,5 +188,13 @@ module xbar_config_decoder
 
   a_sent_taken: assert property (@(posedge clk) disable iff (!core_rst_n)
     reply_sent |-> entry_valid[head] && entry_taken[head]);
+
+  // compare the word sent with the taken entry, for the checks only
+  logic [BEAT_BITS-1:0] taken_word;
+
+  assign taken_word = {entry_value[~offer], entry_tag[~offer], entry_addr[~offer], 1'b1, 6'b0, entry_write[~offer], 8'b0};
+
+  a_word_taken: assert property (@(posedge clk) disable iff (!core_rst_n)
+    reply_take |=> reply_word == taken_word);
 
 endmodule

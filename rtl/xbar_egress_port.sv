@@ -108,14 +108,15 @@ module xbar_egress_port
   logic [BEAT_BITS-1:0] arriving;
 
   if (REPLY_PORT) begin : g_reply
-    logic                reply_first;
-    logic [1:0]          stage_reply;
-    logic [1:0]          stage_first;
-    logic [USE_BITS-1:0] reply_left;
-    logic                reply_last;
+    logic                 reply_first;
+    logic [1:0]           stage_reply;
+    logic [1:0]           stage_first;
+    logic [USE_BITS-1:0]  reply_left;
+    logic                 reply_last;
+    logic [BEAT_BITS-1:0] reply_held;
 
     // Register the decoder's flag on this side of the die. The decoder keeps
-    // the word of a taken reply until the whole reply has left the pins.
+    // a taken entry until the whole reply has left the pins.
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         reply_ready <= 1'b0;
@@ -134,7 +135,16 @@ module xbar_egress_port
       stage_first <= {stage_first[0], reply_first};
     end
 
-    assign arriving = !stage_reply[1] ? slice_data : (stage_first[1] ? reply_word : '0);
+    // Register the word again in this column, so that no path runs from the
+    // decoder to the slots. A reply issued in cycle i is taken in i+1, the
+    // decoder samples the taken entry's word at the end of i+1, this register
+    // at the end of i+2, and beat 0 reaches the mux in i+3. The entry was
+    // answered before reply_ready rose, so its word is final by then.
+    always_ff @(posedge clk) begin
+      reply_held <= reply_word;
+    end
+
+    assign arriving = !stage_reply[1] ? slice_data : (stage_first[1] ? reply_held : '0);
 
     // Count down the beats that leave up to the reply's beat 7. The decoder
     // keeps the reply until then.
@@ -156,6 +166,14 @@ module xbar_egress_port
 
     a_one_reply_counted: assert property (@(posedge clk) disable iff (!core_rst_n)
       reply_last |-> reply_left == '0);
+
+    // Beat 0 carries the decoder's word of the cycle after the take, which
+    // a_word_taken in the decoder ties to the taken entry.
+    a_reply_on_time: assert property (@(posedge clk) disable iff (!core_rst_n)
+      (stage_reply[1] && stage_first[1]) == $past(reply_take, 2));
+
+    a_reply_word_used: assert property (@(posedge clk) disable iff (!core_rst_n)
+      stage_reply[1] && stage_first[1] |-> arriving == $past(reply_word));
   end else begin : g_data
     logic unused_reply;
 

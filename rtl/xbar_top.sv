@@ -99,7 +99,7 @@ module xbar_top
   logic                     cfg_rvalid;
   logic [CFG_DATA_BITS-1:0] cfg_rdata;
   logic                     reply_valid;
-  logic [BEAT_BITS-1:0]     reply_word;
+  logic [BEAT_BITS-1:0]     config_reply_word;
   logic                     reply_take;
   logic                     reply_sent;
 
@@ -122,7 +122,7 @@ module xbar_top
     .cfg_rvalid    (cfg_rvalid & partition_live),
     .cfg_rdata     (cfg_rdata),
     .reply_valid   (reply_valid),
-    .reply_word    (reply_word),
+    .reply_word    (config_reply_word),
     .reply_take    (reply_take),
     .reply_sent    (reply_sent)
   );
@@ -224,7 +224,7 @@ module xbar_top
       .shift_beat  (cmd_shift_beat[port]),
       .slice_data  (slice_data[port]),
       .reply_valid (reply_valid),
-      .reply_word  (reply_word),
+      .reply_word  (config_reply_word),
       .reply_take  (port_reply_take[port]),
       .reply_sent  (port_reply_sent[port]),
       .egr_valid   (egr_valid[port]),
