@@ -13,18 +13,18 @@ xbar_queue,synth_cells,24777
 xbar_queue,timed_endpoints,21084
 xbar_queue,wire_length_um,173934
 xbar_slice,bench_port_rate_pct,99.9
-xbar_slice,cell_area_um2,4113.24
-xbar_slice,core_area_um2,16574.4
-xbar_slice,die_area_um2,16666.2
+xbar_slice,cell_area_um2,4078.99
+xbar_slice,core_area_um2,18873.3
+xbar_slice,die_area_um2,18971.6
 xbar_slice,excepted_endpoints,0
 xbar_slice,exceptions,2
-xbar_slice,hold_slack_ns,-0.001684
+xbar_slice,hold_slack_ns,0.001799
 xbar_slice,period_ns,0.8888
-xbar_slice,power_mw,39.3842
-xbar_slice,setup_slack_ns,0.000322
+xbar_slice,power_mw,38.8022
+xbar_slice,setup_slack_ns,0.017707
 xbar_slice,synth_cells,21421
 xbar_slice,timed_endpoints,19956
-xbar_slice,wire_length_um,369581
+xbar_slice,wire_length_um,318364
 xbar_top,bench_idle_latency_cycles,20
 xbar_top,bench_port_rate_pct,99.9
 xbar_top,cell_area_um2,4177.71
