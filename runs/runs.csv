@@ -81,3 +81,16 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 20,1de9093,xbar_top,placement,-7.2,-7.2,not run,not run,not run,3726.3,19224,on run-19 views; scan enable leaves by place; utilization 75.7%
 20,1de9093,xbar_top,clock tree,2.8,0.0,8.7,not run,not run,,23485,32 of 64 gates moved earlier; registers' spread 50.1 ps after balancing (93.6 in run 18); utilization 76.1%
 20,1de9093,xbar_top,global route,-89.1,,-14.2,0,not run,,,after repair; -269.4 and hold -39.9 before; 506656 um; no overflow in the router's final table (the stage's count of 9 read a report left from an earlier run); stopped before detailed routing
+21,97b4525,xbar_slice,placement,22.9,0.0,not run,not run,not run,3809.0,20561,182 x 104 um outline; utilization 49.9% (49.4% at floorplan)
+21,97b4525,xbar_slice,clock tree,11.4,0.0,9.4,not run,not run,,22874,balance converged in 6 steps (spread 31.9 ps); utilization 51.9%
+21,97b4525,xbar_slice,global route,11.2,,3.8,0,not run,,,after repair; -34.1 and hold -1.2 before
+21,97b4525,xbar_slice,detailed route,,,,0,0,,,2535 s at 7 threads
+21,97b4525,xbar_slice,post-route repair,15.1,,9.8,0,0,,,routed -7.9 and hold 6.7; 29 nets routed again; 938 s
+21,97b4525,xbar_slice,sign-off,17.7,0.0,1.8,,0,4079.0,22956,SIGNOFF PASS (28 checks); utilization 52.0%; IR 0.73%; clock slew 58.65 ps; 38.8 mW
+21,97b4525,xbar_queue,placement,21.7,0.0,not run,not run,not run,3899.9,24480,284 x 56 um outline; head and pop registers in an east array; utilization 45.4% (44.8% at floorplan)
+21,97b4525,xbar_queue,clock tree,5.6,0.0,6.7,not run,not run,,26754,balance converged in 9 steps (spread 61.3 ps); utilization 47.8%
+21,97b4525,xbar_queue,global route,-80.5,,-20.6,0,not run,,,after repair (-35.4 and hold -20.4 before); pop registers in the east array to pointer bank 1
+21,97b4525,xbar_queue,detailed route,,,,0,0,,,2070 s at 7 threads
+21,97b4525,xbar_queue,post-route repair,15.9,,2.4,0,0,,,routed -0.1 and hold 2.9; 113 nets routed again; 1058 s
+21,97b4525,xbar_queue,sign-off,11.3,0.0,5.2,,0,4210.3,27004,not recorded; fails clocks at pop_q: port skew 47.0 ps and clock slew 105.5 ps (TT); utilization 47.9%; IR 0.94%; 47.4 mW
+21,97b4525,xbar_queue drop revision,placement,-111.9,-1516.1,not run,not run,not run,4356.0,27769,drop patch in the base outline; utilization 48.3% (47.6% at floorplan); desc_fanout to u_root.entry_kept
