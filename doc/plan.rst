@@ -1018,6 +1018,14 @@ the gate-level failure of the queueing partition was a testbench fault. From her
 change needs a reason from a report, a review finding or a failing test, and
 its commit names that reason.
 
+One change has been made since, at commit 1087f08. Run 20's worst path
+after global routing (-89.1 ps) ran from the reply stage of egress port 0
+in the east column through the reply mux, whose word came combinationally
+from the configuration decoder in the west column, into the egress FIFO
+slots. The decoder now registers the offered entry's word, and egress port
+0 registers it again beside its FIFO. The reply leaves the pins in the
+same cycle as before, and the change adds 98 flops to the top.
+
 Revisions
 ---------
 
