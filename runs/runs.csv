@@ -94,3 +94,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 21,97b4525,xbar_queue,post-route repair,15.9,,2.4,0,0,,,routed -0.1 and hold 2.9; 113 nets routed again; 1058 s
 21,97b4525,xbar_queue,sign-off,11.3,0.0,5.2,,0,4210.3,27004,not recorded; fails clocks at pop_q: port skew 47.0 ps and clock slew 105.5 ps (TT); utilization 47.9%; IR 0.94%; 47.4 mW
 21,97b4525,xbar_queue drop revision,placement,-111.9,-1516.1,not run,not run,not run,4356.0,27769,drop patch in the base outline; utilization 48.3% (47.6% at floorplan); desc_fanout to u_root.entry_kept
+22,3f55aeb,xbar_top,floorplan,,,,,,,,400 x 312 um; widest channel 12.000 um; 8 corridors of 17 um (34%); utilization 76.5%
+22,3f55aeb,xbar_top,placement,-4.8,-20.0,not run,not run,not run,3953.0,20737,on run 21's first views; reply registered; utilization 76.9%
+22,3f55aeb,xbar_top,clock tree,-50.9,-1524.3,8.3,not run,not run,,25058,balance converged in 8 steps (spread 49.4 ps); utilization 77.3%
+22,3f55aeb,xbar_top,global route,-132.6,,-0.5,0,not run,,,after repair; -189.7 and hold -51.6 before; rst_n to egr_valid through a shared reset gate at x 120 um; stopped
+22,3f55aeb,xbar_top trial A,global route,-81.9,,-4.4,0,not run,,,old RTL and run 19 views; rst_n to ing_ready and scheduler read arbitration across the die
+22,3f55aeb,xbar_top trial B,global route,-113.8,,-21.1,0,not run,,,scheduler read request registers fixed west: scheduler paths gone
+22,3f55aeb,xbar_top trial C,global route,-64.6,,-17.6,0,not run,,,B and core_rst_n register fixed on the centre line; arbiter pulled west
+22,3f55aeb,xbar_top trial D,global route,-139.8,,-17.9,0,not run,,,C and arbiter registers fixed east; reset gate moved again
