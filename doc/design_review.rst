@@ -305,8 +305,9 @@ Findings
        top is rebuilt.
      - Utilization of the routed database of both revisions by the target
        check.
-     - Open, to be shown by the first runs on the new outlines, the drop
-       part pending the drop revision
+     - Base revision covered: 48.1% routed by the target check (run 21).
+       Drop revision pending: placed in the outline at 48.3% (run 21), not
+       routed, and its timing is not met
    * - R20
      - Serious
      - At 182 x 103 um the slice would land at 52.95 to 53.10% (predicted
@@ -315,7 +316,8 @@ Findings
        from one run to the next.
      - The slice at 182 x 104 um, 52.5% predicted from run 19.
      - Routed utilization by the target check.
-     - Open, to be shown by the first runs on the new outlines
+     - Covered: 52.0% routed by the target check, and the slice signs off
+       (run 21)
    * - R21
      - Serious
      - A goal on die area alone, with a band of a few percent, admits a slice
@@ -328,7 +330,10 @@ Findings
        inward, so that no channel is wider than 12.000 um.
      - Sign-off goals on die width, height and area at every level. The
        floorplan check's channel widths.
-     - Open, to be shown by the first runs on the new outlines
+     - Partitions covered: the goals pass in the slice's and the queueing
+       partition's sign-off runs (run 21). Top open: its floorplan has a
+       widest channel of 12.000 um (run 22), but no sign-off run on the
+       new outline exists
 
 A failed test or run keeps its finding open, and the failure is recorded with
 the run. When you change a finding's status, change this table together with

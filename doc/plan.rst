@@ -445,8 +445,8 @@ Run 19's routed cells and taps are taken from its utilization, less the
 macros. Its cores were 170.046 x 97.47 um (16,574.4 um2) for the slice and
 260.01 x 48.6 um (12,636.5 um2) for the queueing partition. Over the new
 cores these areas give 52.2% and 48.0% as they stand, and the taps that the
-larger cores add bring them to the predictions below. Fill the last column
-from the routed databases of the first runs on the new outlines.
+larger cores add bring them to the predictions below. The last column is
+measured on the routed databases of run 21, by the target check.
 
 .. list-table:: Utilization of the new outlines
    :header-rows: 1
@@ -461,17 +461,17 @@ from the routed databases of the first runs on the new outlines.
      - 0.594 x 16,574.4 - 5,617.9 = 4,227
      - 52.5%
      - 53%
-     - Not run yet
+     - 52.0% (run 21)
    * - Queue, base revision
      - 0.600 x 12,636.5 - 3,277.1 = 4,305
      - 48.3%
      - About 47%, at most 51%
-     - Not run yet
+     - 47.9% and 48.1% (run 21, two builds)
    * - Queue, drop revision
      - 4,305 + 620 to 769 (estimate)
      - 52.3 to 53.2% (from the estimate)
      - 55%
-     - Not built
+     - Not routed; 48.3% after placement (run 21), about 51% expected
 
 The predicted 52.5% leaves the slice 94 um2 under its target, about 535
 cells at 0.176 um2. At 182 x 103 um it would have landed at 52.95 to 53.10%

@@ -21,7 +21,13 @@ the narrowest 11.736 um (below the queue). Eight M7 corridors of 17 um
 every 48 um from x 23.5 um reserve 34% of the M7 tracks, symmetric about
 x = 200 um, and the 31 um gap at the centre holds the channel between the
 slice columns. The floorplan stage reads 76.5% for the top's own cells;
-the picture ``xbar_top_place_r22.png`` shows the placement.
+the picture ``xbar_top_place_r22.png`` shows the placement. The floorplan
+check (``scripts/check_floorplan.tcl``, run directly on run 22's placed
+database, since the queue's views changed after it was built) passes
+every item: utilization 76.9% (band 68 to 82%), every macro on its grid
+and halo, 28 channel widths from 11.736 to 12.000 um, eight corridors on
+the pitch at full height (34.0%), pin sides, routing layers, and 10 scan
+chains of 558 flops.
 
 Results
 -------
