@@ -151,9 +151,48 @@ east edge (the head registers hang on their queues' gated clocks). The
 tree put ``pop_q[6]`` to ``pop_q[8]`` on a leaf with eight FIFO registers
 of the tree 100 um to the west (x 176.6 to 277.7 um), and the balance
 step then drove that net through a BUFx4 (``clock_balance_2_412680``) at
-105 ps of slew. The pop registers are free again in the rebuild that
-follows (commit after this record); at global routing it read -3.6 ps,
-hold -0.5 ps, with the balance stopping after 10 steps.
+105 ps of slew. Commit f3ca635 frees the pop registers again.
+
+The queueing partition was then built a second time, the same way, with
+the pop registers free (its stamps are fresh at f3ca635):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queueing partition, second build
+     - Figures
+   * - Utilization after placement; tree; routed
+     - 45.4%; 48.0%; 48.1%
+   * - Cells after placement; after the tree; routed
+     - 24,462; 27,125; 27,294
+   * - Tree
+     - +13.7 ps, hold +1.0 ps (balance stopped after 10 steps)
+   * - Global route
+     - -11.0 ps, hold -10.3 ps before repair; -3.6 ps, hold -0.5 ps after
+   * - Detailed route
+     - 0 violations, 1,573 s
+   * - Post-route repair
+     - not needed: routed +19.5 ps, hold +0.1 ps
+
+With the run-19 setup rows removed from ``signoff/pending``, the full run
+with ``--record`` failed only the clock slew at TT::
+
+    fail slew/func/TT: 67.499 ps (at most 60), u_pointer_bank0.read_row[3]$_SDFF_PN0_/CLK; 22 of 4786 pins over
+
+The pins sit on the tree's leaf net ``clknet_leaf_29_clk``: a BUFx8 drives
+25 sinks (pointer bank 0's row pointers and clock gates, the root's order
+registers) spread over 67 um (x 69.8 to 136.5 um), although the leaf
+clusters are set to 30 um. At SS the same pins read 88.4 ps; the slice's
+worst register clock pin reads 78.9 ps at SS and 58.65 ps at TT. With the
+miss pending, the run with ``--record`` ended::
+
+    SIGNOFF OPEN xbar_queue (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=4239.4 wire_length_um=1.7543e+05 power_mw=47.438 period_ns=0.8888 setup_slack_ns=0.01816 hold_slack_ns=0.000109 timed_endpoints=21084
+
+Setup +18.2 ps, hold +0.1 ps (no margin), static drop 0.97% (6.8 mV),
+port skew 35.1 ps, lines 99.36%, branches 99.19%, mutants 29 of 30 and 18
+of 20. The target check passes: utilization 48.1% (band 47 to 51%), SLVT
+0.7%, pin sides and order.
 
 Drop revision in the new outline
 --------------------------------
@@ -188,9 +227,11 @@ copies' marking sits between the ``desc_fanout`` pins and the root's
 entry registers, on an input path that had no gates before. That is the
 drop revision's to fix before its own runs.
 
+The slice's west column sources (``-D column=west --only power,ir``) give
+a static drop of 0.65% (4.6 mV).
+
 Not run
 -------
 
-The queueing partition's full sign-off with ``--record``, and its target
-check, wait for the rebuild with the pop registers free. The slice's west
-column drop runs separately (``-D column=west --only power,ir``).
+Flat timing, the scan shift and reset simulations on the new partitions
+(they need a finished top). The drop revision beyond placement.

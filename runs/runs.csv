@@ -102,3 +102,5 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 22,3f55aeb,xbar_top trial B,global route,-113.8,,-21.1,0,not run,,,scheduler read request registers fixed west: scheduler paths gone
 22,3f55aeb,xbar_top trial C,global route,-64.6,,-17.6,0,not run,,,B and core_rst_n register fixed on the centre line; arbiter pulled west
 22,3f55aeb,xbar_top trial D,global route,-139.8,,-17.9,0,not run,,,C and arbiter registers fixed east; reset gate moved again
+21,f3ca635,xbar_queue,global route,-3.6,,-0.5,0,not run,,,second build with the pop registers free; -11.0 and hold -10.3 before repair
+21,f3ca635,xbar_queue,sign-off,18.2,0.0,0.1,,0,4239.4,27294,SIGNOFF OPEN (27 checks); clock slew 67.5 ps at TT on a 67 um leaf; utilization 48.1%; IR 0.97%; 47.4 mW
