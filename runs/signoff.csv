@@ -1,17 +1,17 @@
 name,figure,value
 xbar_queue,bench_port_rate_pct,99.9
-xbar_queue,cell_area_um2,4239.41
+xbar_queue,cell_area_um2,4230.01
 xbar_queue,core_area_um2,15798.3
 xbar_queue,die_area_um2,15951.7
 xbar_queue,excepted_endpoints,0
 xbar_queue,exceptions,2
-xbar_queue,hold_slack_ns,0.000109
+xbar_queue,hold_slack_ns,0.001277
 xbar_queue,period_ns,0.8888
-xbar_queue,power_mw,47.4382
-xbar_queue,setup_slack_ns,0.01816
+xbar_queue,power_mw,48.0912
+xbar_queue,setup_slack_ns,0.012067
 xbar_queue,synth_cells,24777
 xbar_queue,timed_endpoints,21084
-xbar_queue,wire_length_um,175429
+xbar_queue,wire_length_um,175169
 xbar_slice,bench_port_rate_pct,99.9
 xbar_slice,cell_area_um2,4078.99
 xbar_slice,core_area_um2,18873.3

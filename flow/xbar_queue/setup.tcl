@@ -69,7 +69,9 @@ set scan_chain_limit 600
 # Clock tree from LVT buffers, like the flops
 set cts_root_buffer BUFx16f_ASAP7_75t_L
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set cts_cluster_size 24
+# Leaf clusters of at most 16 sinks: at 24 (run 21), a leaf buffer drove
+# 25 sinks over 67 um at 67.5 ps of clock slew (TT), against 60
+set cts_cluster_size 16
 # Leaf clusters of 30 um: with the count macros on the feed columns and
 # the pointer banks at the top edge, clusters of 40 um left a leaf net of
 # 24 sinks over 142 um (78 fF, 137 ps of slew), and the registers' arrivals
