@@ -1,6 +1,10 @@
 Run 21: both partitions on the outlines from the frozen design
 ================================================================
 
+Both partitions sign off on their new outlines: the slice in its first
+build, the queueing partition in its third.
+
+
 Both partitions were built by make from synthesis to their views at 7
 threads each, side by side (``make abstract LEVEL=xbar_slice THREADS=7``
 and ``LEVEL=xbar_queue``). The runs started at commit 44e83b2; the stage
@@ -193,6 +197,72 @@ Setup +18.2 ps, hold +0.1 ps (no margin), static drop 0.97% (6.8 mV),
 port skew 35.1 ps, lines 99.36%, branches 99.19%, mutants 29 of 30 and 18
 of 20. The target check passes: utilization 48.1% (band 47 to 51%), SLVT
 0.7%, pin sides and order.
+
+Third build: leaf clusters of 16 sinks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tree builder's leaf clusters are set to 30 um, but the leaf above
+spanned 67 um, so the cluster size was cut from 24 to 16 sinks (commit
+c69aaa8) and the queueing partition built a third time:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queueing partition
+     - Second build (24 sinks)
+     - Third build (16 sinks)
+   * - Utilization after the tree; routed
+     - 48.0%; 48.1%
+     - 47.9%; 48.0%
+   * - Cells after the tree; routed
+     - 27,125; 27,294
+     - 26,881; 26,975
+   * - Tree
+     - +13.7 ps, hold +1.0 ps
+     - +10.6 ps, hold +8.1 ps (balance stopped after 10 steps)
+   * - Global route, after repair
+     - -3.6 ps, hold -0.5 ps
+     - -6.7 ps, hold -5.5 ps
+   * - Routed (flow extraction); post-route repair
+     - +19.5 ps, hold +0.1 ps; not needed
+     - +5.3 ps, hold +1.3 ps; not needed
+   * - Worst register clock pin slew, SS
+     - 88.4 ps (``clknet_leaf_29_clk``)
+     - 77.2 ps (a balance net)
+
+With the clock slew row removed from ``signoff/pending``, the full run
+with ``--record`` (at 7 threads) ended::
+
+    SIGNOFF PASS xbar_queue: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    figures: ... cell_area_um2=4230 wire_length_um=1.7517e+05 power_mw=48.091 period_ns=0.8888 setup_slack_ns=0.012067 hold_slack_ns=0.001277 timed_endpoints=21084
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queueing partition sign-off item
+     - Run 19
+     - Run 21, third build
+   * - Setup, SS; hold, FF
+     - -5.0 ps; +10.0 ps
+     - +12.1 ps; +1.3 ps
+   * - Output setup
+     - -3.2 ps at ``head_cell[18]``
+     - passes
+   * - Clock slew, TT; port skew, SS
+     - 52.6 ps; 34.9 ps
+     - 56.4 ps; 34.7 ps
+   * - Static drop
+     - 0.999%
+     - 0.95% (6.6 mV)
+   * - Power
+     - 47.4 mW
+     - 48.1 mW
+   * - Utilization, routed
+     - 60.0%
+     - 48.0%
+
+The target check passes (utilization 48.0%, SLVT 0.7%, pin sides and
+order). Hold (+1.3 ps) and the static drop (0.95%) leave little margin.
 
 Drop revision in the new outline
 --------------------------------

@@ -104,3 +104,7 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 22,3f55aeb,xbar_top trial D,global route,-139.8,,-17.9,0,not run,,,C and arbiter registers fixed east; reset gate moved again
 21,f3ca635,xbar_queue,global route,-3.6,,-0.5,0,not run,,,second build with the pop registers free; -11.0 and hold -10.3 before repair
 21,f3ca635,xbar_queue,sign-off,18.2,0.0,0.1,,0,4239.4,27294,SIGNOFF OPEN (27 checks); clock slew 67.5 ps at TT on a 67 um leaf; utilization 48.1%; IR 0.97%; 47.4 mW
+21,c69aaa8,xbar_queue,clock tree,10.6,0.0,8.1,not run,not run,,26881,third build; leaf clusters of 16 sinks; balance stopped after 10 steps; utilization 47.9%
+21,c69aaa8,xbar_queue,global route,-6.7,,-5.5,0,not run,,,after repair; -22.3 and hold -1.7 before
+21,c69aaa8,xbar_queue,detailed route,,,,0,0,,,1508 s at 7 threads; routed 5.3 and hold 1.3; post-route repair not needed
+21,c69aaa8,xbar_queue,sign-off,12.1,0.0,1.3,,0,4230.0,26975,SIGNOFF PASS (28 checks); clock slew 56.4 ps; utilization 48.0%; IR 0.95%; 48.1 mW
