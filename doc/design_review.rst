@@ -305,7 +305,7 @@ Findings
        top is rebuilt.
      - Utilization of the routed database of both revisions by the target
        check.
-     - Base revision covered: 48.1% routed by the target check (run 21).
+     - Base revision covered: 48.0% routed by the target check (run 21).
        Drop revision pending: placed in the outline at 48.3% (run 21), not
        routed, and its timing is not met
    * - R20

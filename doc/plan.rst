@@ -466,7 +466,7 @@ measured on the routed databases of run 21, by the target check.
      - 0.600 x 12,636.5 - 3,277.1 = 4,305
      - 48.3%
      - About 47%, at most 51%
-     - 47.9% and 48.1% (run 21, two builds)
+     - 48.0% (run 21)
    * - Queue, drop revision
      - 4,305 + 620 to 769 (estimate)
      - 52.3 to 53.2% (from the estimate)

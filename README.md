@@ -28,11 +28,10 @@ with one change since, at commit 1087f08 (the configuration reply is
 registered at the decoder and again in egress port 0, for run 20's worst
 path; see the plan, section RTL freeze).
 
-- The slice signs off: `signoff run` ends SIGNOFF PASS with 28 checks
-  (run 21, commit 97b4525's flow), 52.0% routed against 53%.
-- The queueing partition is open (run 21): every check passes but the
-  clock slew at TT, 67.5 ps against 60 at 22 registers on one leaf net of
-  the tree; it routes at 48.1% against about 47 to 51%.
+- Both partitions sign off: `signoff run` ends SIGNOFF PASS with 28
+  checks for the slice (run 21, 52.0% routed against 53%) and for the
+  queueing partition (run 21, third build, 48.0% routed against about 47
+  to 51%).
 - The top has not been signed off on the new outline. Run 22 took it to
   global routing on run 21's first partition views and stopped at -132.6 ps
   after repair: the reset input and the scheduler's read arbitration cross
@@ -53,7 +52,7 @@ own checks, has not been run end to end (about six hours on this machine).
 
 The layout figures of the partitions come from run 21 (the slice built at
 commit 44e83b2 with the stage changes up to 97b4525, its sign-off at
-d07db63; the queue's second build at f3ca635), those of the top from run 22
+d07db63; the queue's third build at c69aaa8), those of the top from run 22
 (commit 3f55aeb). The testbench, top-level coverage and mutant figures
 come from a clean-clone run of the landing checks at commit 3105b5b, which
 includes the registered reply; the partitions' coverage and mutants from
@@ -76,8 +75,8 @@ their sign-off runs of run 21.
 | Top outline | 399.8 to 400.0 by 311.8 to 312.0 um | 400.0 x 312.0 um (floorplan; no sign-off run on it) | 22 |
 | Slice sign-off, both modes | SIGNOFF PASS | PASS, 28 checks: setup +17.7 ps, hold +1.8 ps, clock slew 58.65 ps (TT), port skew 24.8 ps, IR 0.73% (east column), 0 routing violations | 21 |
 | Slice power | | 38.8 mW | 21 |
-| Queueing partition sign-off, both modes | SIGNOFF PASS | OPEN: clock slew 67.5 ps at TT (60 allowed) at 22 registers, pending; setup +18.2 ps, hold +0.1 ps, IR 0.97%, port skew 35.1 ps, 0 routing violations | 21 |
-| Queueing partition power | | 47.4 mW | 21 |
+| Queueing partition sign-off, both modes | SIGNOFF PASS | PASS, 28 checks: setup +12.1 ps, hold +1.3 ps, clock slew 56.4 ps (TT), port skew 34.7 ps, IR 0.95%, 0 routing violations | 21 |
+| Queueing partition power | | 48.1 mW | 21 |
 | Slice static drop, west column's sources | 1.0% | 0.65% | 21 |
 | Top sign-off, both modes | SIGNOFF PASS | not run on the new outline; run 18 on the old one: OPEN, setup -15.5 ps, 151 pins over the slew limit, port clock spread 87.6 ps, 1 M6 short, IR 5.97% at the queue's node | 18 |
 | Top global route | no overflow | none; -132.6 ps, hold -0.5 ps after repair | 22 |
@@ -87,16 +86,16 @@ their sign-off runs of run 21.
 | Scan shift simulation, final netlists | every chain | 54 of 54 chains | 18 |
 | Four-state reset simulation, final netlists | no unknown control output | pass | 18 |
 | Slice cells (plan 19,000) | | 20,561 after placement, 22,874 after the tree, 22,956 routed | 21 |
-| Queueing partition cells (plan 22,000) | | 24,462 after placement, 27,125 after the tree, 27,294 routed | 21 |
+| Queueing partition cells (plan 22,000) | | 24,462 after placement, 26,881 after the tree, 26,975 routed | 21 |
 | SLVT share | at most 35% | slice 1.2%, queue 0.7% of logic cells (target check); top 1.6% (run 18) | 21, 18 |
 | Slice utilization | 53% (routed) | 52.0% (target check passes) | 21 |
-| Queueing partition utilization | about 47 to 51% base (routed) | 48.1% (target check passes) | 21 |
+| Queueing partition utilization | about 47 to 51% base (routed) | 48.0% (target check passes) | 21 |
 | Queueing partition utilization, drop revision | 55% | 48.3% after placement, not routed | 21 |
 | Top utilization | band 68 to 82% | 76.9% after placement | 22 |
 | Channels | at most 12 um | 11.736 to 12.000 um (floorplan check) | 22 |
 | M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check); routed wires not checked on the new outline | 22 |
 | Scan chains | at most 600 flops, balanced | top 10 chains of 558 flops (run 22); slice 571 to 572, queue 398 to 399 (run 18/19) | 22, 19 |
-| Static IR drop | 1.0% each partition, 1.5% top | queue 0.97%; slice 0.73% (east column) and 0.65% (west column); top 5.97% at the queue's node on the old outline (open) | 21, 18 |
+| Static IR drop | 1.0% each partition, 1.5% top | queue 0.95%; slice 0.73% (east column) and 0.65% (west column); top 5.97% at the queue's node on the old outline (open) | 21, 18 |
 
 ## Open items
 
@@ -119,11 +118,9 @@ their sign-off runs of run 21.
   outline. The partitions' views now carry an 80 ps limit on input slew,
   which the top's repair buffers to, and the top repairs slew with a 20%
   margin at global routing; neither has reached a routed top yet.
-- The queueing partition's clock slew (67.5 ps at TT on a leaf net of 25
-  sinks over 67 um, run 21) and its hold margin (+0.1 ps) are open.
-- The queue's first build of run 21 put its pop registers in the east array
-  with the head registers; they shared a 100 um clock leaf with distant
-  registers (105 ps of clock slew). The second build leaves them free.
+- The partitions pass with little margin in places: the queue's hold
+  (+1.3 ps) and static drop (0.95%), the slice's hold (+1.8 ps) and clock
+  slew (58.65 ps against 60).
 - Flat timing: in shift mode the scan enable is now freed in the own
   check, so that open clock gates pass the scan clock (27,042 endpoints
   were untimed). Func SS on run 18 read -160.4 ps into the slices; it has
