@@ -372,8 +372,9 @@ Common ports
      - 8 (slice), 12 (queue)
      - Scan chain outputs
 
-The top's own logic is reset from the register that samples ``rst_n`` at the
-pin. Two more registers carry it to every partition's ``rst_n`` pin, where a
+Each logic column of the top is reset from its own register that samples
+``rst_n`` at the pin, and one more such register starts the partitions' reset.
+Two more registers carry it to every partition's ``rst_n`` pin, where a
 third samples it, so every partition leaves reset two cycles after the top.
 
 ``xbar_slice``

@@ -26,9 +26,11 @@ module xbar_top
 
   // build the clock root and reset
   logic core_clk;
-  logic core_rst_n;
+  logic west_rst_n;
+  logic east_rst_n;
   logic partition_rst_n;
-  logic partition_live;
+  logic west_live;
+  logic east_live;
 
   xbar_clock_mux u_clock_mux (
     .clk       (clk),
@@ -40,9 +42,11 @@ module xbar_top
   xbar_reset_pipe u_reset_pipe (
     .clk             (core_clk),
     .rst_n           (rst_n),
-    .core_rst_n      (core_rst_n),
+    .west_rst_n      (west_rst_n),
+    .east_rst_n      (east_rst_n),
     .partition_rst_n (partition_rst_n),
-    .partition_live  (partition_live)
+    .west_live       (west_live),
+    .east_live       (east_live)
   );
 
   // hold the top's own chains low until stitched
@@ -70,7 +74,7 @@ module xbar_top
     xbar_ingress_port u_ingress (
       .clk             (core_clk),
       .rst_n           (rst_n),
-      .core_rst_n      (core_rst_n),
+      .core_rst_n      (west_rst_n),
       .scan_en         (scan_en),
       .ing_valid       (ing_valid[port]),
       .ing_ready       (ing_ready[port]),
@@ -105,7 +109,7 @@ module xbar_top
 
   xbar_config_decoder u_config_decoder (
     .clk           (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (west_rst_n),
     .lane_valid    (lane_valid[0]),
     .lane_beat     (lane_beat[0]),
     .lane_write    (lane_data[0][8]),
@@ -119,7 +123,7 @@ module xbar_top
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
-    .cfg_rvalid    (cfg_rvalid & partition_live),
+    .cfg_rvalid    (cfg_rvalid & west_live),
     .cfg_rdata     (cfg_rdata),
     .reply_valid   (reply_valid),
     .reply_word    (config_reply_word),
@@ -153,7 +157,7 @@ module xbar_top
 
   xbar_bank_scheduler u_scheduler (
     .clk                  (core_clk),
-    .core_rst_n           (core_rst_n),
+    .core_rst_n           (west_rst_n),
     .write_request        (write_request),
     .write_request_buf    (write_request_buf),
     .write_request_multi  (write_request_multi),
@@ -174,8 +178,8 @@ module xbar_top
     .desc_valid           (desc_valid),
     .desc_cell            (desc_cell),
     .desc_fanout          (desc_fanout),
-    .desc_credit          (desc_credit & {DESC_LANES{partition_live}}),
-    .alloc_valid          (alloc_valid & {NUM_BANKS{partition_live}}),
+    .desc_credit          (desc_credit & {DESC_LANES{west_live}}),
+    .alloc_valid          (alloc_valid & {NUM_BANKS{west_live}}),
     .alloc_row            (alloc_row),
     .alloc_take           (alloc_take),
     .alloc_prefer         (alloc_prefer),
@@ -199,8 +203,8 @@ module xbar_top
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_egress
     xbar_egress_arbiter u_arbiter (
       .clk           (core_clk),
-      .core_rst_n    (core_rst_n),
-      .head_valid    (head_valid[2*port +: 2] & {2{partition_live}}),
+      .core_rst_n    (east_rst_n),
+      .head_valid    (head_valid[2*port +: 2] & {2{east_live}}),
       .head_cell     (head_cell[2*port +: 2]),
       .pop_valid     (pop_valid[2*port +: 2]),
       .request_valid (read_request[port]),
@@ -215,7 +219,7 @@ module xbar_top
     ) u_egress (
       .clk         (core_clk),
       .rst_n       (rst_n),
-      .core_rst_n  (core_rst_n),
+      .core_rst_n  (east_rst_n),
       .scan_en     (scan_en),
       .read_grant  (read_grant[port]),
       .row_done    (row_done[port]),
