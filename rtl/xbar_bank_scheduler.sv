@@ -40,30 +40,10 @@ module xbar_bank_scheduler
   output logic [NUM_BANKS-1:0][COPY_BITS-1:0]     rel_copies
 );
 
-  // hold read requests until served
-  logic [NUM_PORTS-1:0]                pending_read;
-  logic [NUM_PORTS-1:0][CELL_BITS-1:0] pending_cell;
-  logic [NUM_PORTS-1:0]                pending_multi;
-  logic [NUM_PORTS-1:0]                read_served;
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
-      pending_read <= '0;
-    end else begin
-      pending_read <= (pending_read & ~read_served) | read_request;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int port = 0; port < NUM_PORTS; port++) begin
-      if (read_request[port]) begin
-        pending_cell[port] <= read_request_cell[port];
-        pending_multi[port] <= read_request_multi[port];
-      end
-    end
-  end
-
-  // arbitrate reads per bank
+  // Arbitrate reads per bank. The east column runs its own copy on the same
+  // requests for the grants, so read_grant here only feeds the check that
+  // both copies agree.
+  logic [NUM_PORTS-1:0]                    read_served;
   logic [NUM_BANKS-1:0]                    read_valid;
   logic [NUM_BANKS-1:0][ROW_ADDR_BITS-1:0] read_row;
   logic [NUM_BANKS-1:0]                    read_multi;
@@ -73,15 +53,16 @@ module xbar_bank_scheduler
   xbar_sched_read u_read (
     .clk           (clk),
     .core_rst_n    (core_rst_n),
-    .request_valid (pending_read),
-    .request_cell  (pending_cell),
-    .request_multi (pending_multi),
+    .request_valid (read_request),
+    .request_cell  (read_request_cell),
+    .request_multi (read_request_multi),
     .read_valid    (read_valid),
     .read_row      (read_row),
     .read_multi    (read_multi),
     .read_mask     (read_mask),
     .read_copies   (read_copies),
-    .read_served   (read_served)
+    .read_served   (read_served),
+    .read_grant    (read_grant)
   );
 
   // keep free rows per bank
@@ -178,7 +159,6 @@ module xbar_bank_scheduler
       rel_valid <= '0;
       alloc_take <= '0;
       desc_valid <= '0;
-      read_grant <= '0;
       write_grant <= '0;
       load_buf <= '0;
     end else begin
@@ -186,7 +166,6 @@ module xbar_bank_scheduler
       rel_valid <= read_valid;
       alloc_take <= write_bank;
       desc_valid <= {second_valid, first_valid};
-      read_grant <= read_served;
       write_grant <= ({NUM_PORTS{first_valid}} & first_grant) | ({NUM_PORTS{second_valid}} & second_grant);
       load_buf <= load_buf ^ read_served;
     end
@@ -223,9 +202,6 @@ module xbar_bank_scheduler
   a_credits: assert property (@(posedge clk) disable iff (!core_rst_n)
     credits <= CREDIT_BITS'(DESC_CREDITS)
     && CREDIT_BITS'(first_valid) + CREDIT_BITS'(second_valid) <= credits);
-
-  a_one_request: assert property (@(posedge clk) disable iff (!core_rst_n)
-    (read_request & pending_read & ~read_served) == '0);
 
   // Keep a copy count per cell for the checks only. A read must follow the
   // write command and never serve more copies than the fanout holds.

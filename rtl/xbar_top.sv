@@ -135,7 +135,7 @@ module xbar_top
   logic [NUM_PORTS-1:0]                    read_request;
   logic [NUM_PORTS-1:0][CELL_BITS-1:0]     read_request_cell;
   logic [NUM_PORTS-1:0]                    read_request_multi;
-  logic [NUM_PORTS-1:0]                    read_grant;
+  logic [NUM_PORTS-1:0]                    scheduler_grant;
   logic [NUM_BANKS-1:0]                    cmd_valid;
   logic [NUM_BANKS-1:0]                    cmd_write;
   logic [NUM_BANKS-1:0][ROW_ADDR_BITS-1:0] cmd_row;
@@ -167,7 +167,7 @@ module xbar_top
     .read_request         (read_request),
     .read_request_cell    (read_request_cell),
     .read_request_multi   (read_request_multi),
-    .read_grant           (read_grant),
+    .read_grant           (scheduler_grant),
     .cmd_valid            (cmd_valid),
     .cmd_write            (cmd_write),
     .cmd_row              (cmd_row),
@@ -199,6 +199,29 @@ module xbar_top
   logic [NUM_PORTS-1:0][BEAT_BITS-1:0]  slice_data;
   logic [NUM_PORTS-1:0]                 port_reply_take;
   logic [NUM_PORTS-1:0]                 port_reply_sent;
+  logic [NUM_PORTS-1:0]                 read_grant;
+
+  // Arbitrate the reads again in this column, from the same requests as the
+  // scheduler's copy, so that the grants start on this side. A grant reaches
+  // the arbiters and ports in the cycle after the read is served, as the
+  // scheduler's own grant would.
+  xbar_sched_read u_read_grants (
+    .clk           (core_clk),
+    .core_rst_n    (east_rst_n),
+    .request_valid (read_request),
+    .request_cell  (read_request_cell),
+    .request_multi (read_request_multi),
+    .read_valid    (),
+    .read_row      (),
+    .read_multi    (),
+    .read_mask     (),
+    .read_copies   (),
+    .read_served   (),
+    .read_grant    (read_grant)
+  );
+
+  a_grants_agree: assert property (@(posedge core_clk) disable iff (!east_rst_n)
+    read_grant == scheduler_grant);
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_egress
     xbar_egress_arbiter u_arbiter (
