@@ -45,6 +45,21 @@ module xbar_config_decoder
   logic head;
   logic busy;
 
+  // Register egress port 0's take and sent flags on this side of the die.
+  // Each acts one cycle after the port raised it.
+  logic take_seen;
+  logic sent_seen;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      take_seen <= 1'b0;
+      sent_seen <= 1'b0;
+    end else begin
+      take_seen <= reply_take;
+      sent_seen <= reply_sent;
+    end
+  end
+
   // Write beat 0 of every port 0 cell into the free tail entry. Only an empty
   // bitmap at beat 7 makes the entry valid, and port 0 stops before a cell
   // could start with both entries taken.
@@ -102,11 +117,11 @@ module xbar_config_decoder
         entry_answered[current] <= 1'b1;
         current <= ~current;
       end
-      if (reply_take) begin
+      if (take_seen) begin
         entry_taken[offer] <= 1'b1;
         offer <= ~offer;
       end
-      if (reply_sent) begin
+      if (sent_seen) begin
         entry_valid[head] <= 1'b0;
         head <= ~head;
       end
@@ -148,15 +163,33 @@ module xbar_config_decoder
   assign hold_full = (held >= 2'd2);
   assign hold_last = (held == 2'd1);
 
-  // offer the next answered reply
-  assign reply_valid = entry_valid[offer] & entry_answered[offer] & ~entry_taken[offer];
+  // Offer the next answered reply from a register. Egress port 0's copy of
+  // the offer still shows a taken entry for three cycles after the port's
+  // take, but the port starts its next reply no sooner than eight cycles
+  // after the last, so it never takes an entry twice.
+  logic offered;
+
+  assign offered = entry_valid[offer] & entry_answered[offer] & ~entry_taken[offer];
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      reply_valid <= 1'b0;
+    end else begin
+      reply_valid <= offered;
+    end
+  end
 
   // Register the offered entry's word rather than the taken one's, so that
   // this register and egress port 0's copy across the die add no latency.
-  // The register samples the entry in the cycle of reply_take, before offer
-  // moves on, and the port sends that sample as beat 0 two cycles later.
+  // The register samples the entry in the cycle of reply_take, while offer
+  // still points at it, and the port sends that sample as beat 0 two cycles
+  // later.
+  logic [BEAT_BITS-1:0] offered_word;
+
+  assign offered_word = {entry_value[offer], entry_tag[offer], entry_addr[offer], 1'b1, 6'b0, entry_write[offer], 8'b0};
+
   always_ff @(posedge clk) begin
-    reply_word <= {entry_value[offer], entry_tag[offer], entry_addr[offer], 1'b1, 6'b0, entry_write[offer], 8'b0};
+    reply_word <= offered_word;
   end
 
   // check the order of requests and answers
@@ -184,17 +217,18 @@ module xbar_config_decoder
     busy && !cfg_valid && answer_age >= 3'd3 |-> cfg_rvalid);
 
   a_take_answered: assert property (@(posedge clk) disable iff (!core_rst_n)
-    reply_take |-> reply_valid);
+    take_seen |-> offered);
+
+  a_take_spacing: assert property (@(posedge clk) disable iff (!core_rst_n)
+    take_seen |-> $past(take_seen, 1) == 1'b0 && $past(take_seen, 2) == 1'b0
+                  && $past(take_seen, 3) == 1'b0 && $past(take_seen, 4) == 1'b0);
 
   a_sent_taken: assert property (@(posedge clk) disable iff (!core_rst_n)
-    reply_sent |-> entry_valid[head] && entry_taken[head]);
+    sent_seen |-> entry_valid[head] && entry_taken[head]);
 
-  // compare the word sent with the taken entry, for the checks only
-  logic [BEAT_BITS-1:0] taken_word;
-
-  assign taken_word = {entry_value[~offer], entry_tag[~offer], entry_addr[~offer], 1'b1, 6'b0, entry_write[~offer], 8'b0};
-
+  // Egress port 0 sends the word of the cycle after its take, which must
+  // still be the taken entry's.
   a_word_taken: assert property (@(posedge clk) disable iff (!core_rst_n)
-    reply_take |=> reply_word == taken_word);
+    take_seen |-> reply_word == offered_word);
 
 endmodule

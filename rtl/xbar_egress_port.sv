@@ -136,10 +136,12 @@ module xbar_egress_port
     end
 
     // Register the word again in this column, so that no path runs from the
-    // decoder to the slots. A reply issued in cycle i is taken in i+1, the
-    // decoder samples the taken entry's word at the end of i+1, this register
-    // at the end of i+2, and beat 0 reaches the mux in i+3. The entry was
-    // answered before reply_ready rose, so its word is final by then.
+    // decoder to the slots. A reply issued in cycle i is taken in i+1, and
+    // the decoder moves its offer on only after registering the take in i+2.
+    // Its word register samples the taken entry at the end of i+1, this
+    // register at the end of i+2, and beat 0 reaches the mux in i+3. The
+    // entry was answered before reply_ready rose, so its word is final by
+    // then.
     always_ff @(posedge clk) begin
       reply_held <= reply_word;
     end
