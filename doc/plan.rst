@@ -707,11 +707,45 @@ fields (``cmd_shift``, ``cmd_shift_buf``, ``cmd_shift_beat``) start at the
 egress ports in the east. Both pass the egress lanes of the west slice near
 x = 200 um, between the two slice columns, where the load is highest.
 
-The two top logic areas also exchange about 155 wires: read requests (8 x 12),
-read grants (8) and configuration replies (51). In the channels beside the
-middle row they would raise the load to 342 (106%), and they must take the
-north and south strips, which then carry 168 + 78 = 246 wires (75%). These
-paths are register to register inside the top with a full cycle for the wire.
+The two top logic areas also exchange 148 wires, listed below. In the channels
+beside the middle row they would raise the load to 338 (105%), and they must
+take the north and south strips, which then carry 168 + 74 = 242 wires (74%).
+Every one of them leaves a register at the edge of one area and enters a
+register in the other, with a full cycle for the wire. The read grants do not
+cross, because the east area arbitrates the reads again from the same
+registered requests (``u_read_grants``) and gets the scheduler's grants in the
+same cycle. Each area also samples ``rst_n`` and keeps ``partition_live`` in
+registers of its own.
+
+.. list-table:: Wires between the west and east top logic
+   :header-rows: 1
+   :widths: 30 30 30 10
+
+   * - Signal
+     - Sent from
+     - Received in
+     - Wires
+   * - ``read_request``, ``read_request_cell``, ``read_request_multi``
+     - Request registers of the egress arbiters
+     - ``request_new``, ``held_cell``, ``held_multi`` of the scheduler's read
+       arbitration
+     - 96
+   * - ``reply_valid``
+     - Offer register of the configuration decoder
+     - ``reply_ready`` of egress port 0
+     - 1
+   * - ``config_reply_word`` (bits that are not constant)
+     - Word register of the configuration decoder
+     - ``reply_held`` of egress port 0
+     - 49
+   * - ``reply_take``, ``reply_sent``
+     - Registers of egress port 0
+     - ``take_seen``, ``sent_seen`` of the configuration decoder
+     - 2
+
+The valid bits are received through the receiving area's synchronous reset,
+one gate beside the register, so that a request or flag sent just before a
+one-cycle reset is not taken after it.
 
 A vertical channel has w / 0.036 tracks on M3 and w / 0.048 on M5, which
 gives 437.5 after the cut in the 12.000 um west strip, and the top can also
@@ -866,8 +900,9 @@ partitions.
 It is balanced against each partition's insertion delay as given by that
 partition's Liberty view.
 
-``rst_n`` is sampled by one register at the top pin (stage 1), which resets
-the logic of the top level. Two more registers carry it to each partition,
+``rst_n`` is sampled at the top pin (stage 1) by a register in each top logic
+area, which resets that area's logic, and by a third that starts the
+partitions' reset. Two more registers carry it to each partition,
 the second being the register at the partition pin. The partitions therefore
 leave reset two cycles after the top. The reset is synchronous, and all flops
 are clocked on the rising edge of ``clk``. Only control state is reset.
@@ -1025,6 +1060,30 @@ from the configuration decoder in the west column, into the egress FIFO
 slots. The decoder now registers the offered entry's word, and egress port
 0 registers it again beside its FIFO. The reply leaves the pins in the
 same cycle as before, and the change adds 98 flops to the top.
+
+Three more changes followed run 22, whose global-route repair ended at
+-132.6 ps (``rst_n`` to ``g_egress[3].u_egress.egr_valid``) and whose
+trials ranged from -64.6 to -139.8 ps. Those paths crossed between the two
+top logic areas through a gate or register that placement put in a
+different place in each trial: the port flags' shared ``rst_n`` and
+``core_rst_n`` gate, and the scheduler's read arbitration, which fed the
+write bank choice in the west and the arbiters' grants in the east in the
+same cycle. Every signal between the areas is now registered at both ends,
+as the section Channel loads lists.
+
+* Each area samples ``rst_n`` and keeps ``partition_live`` in registers of
+  its own. Synthesis keeps the copies apart.
+* The read requests are registered on arrival in each area, and the east
+  area arbitrates the reads again to form the grants. The scheduler's copy
+  still feeds the write bank choice in the same cycle, so a bank is still
+  never read and written in one cycle.
+* The configuration decoder registers its reply offer and egress port 0's
+  take and sent flags. A reply is offered, taken and freed one cycle later.
+
+The idle latency stays at 20 cycles and the sustained port rate at 99.9%.
+The top synthesizes to 18,152 cells with 5,702 flops, 839 cells and 122
+flops more than before, most of them in the east copy of the read
+arbitration.
 
 Revisions
 ---------

@@ -23,10 +23,11 @@ The levels moved in this revision to outlines derived from the frozen
 design's routed areas (see the plan, section Outlines and utilization): the
 slice is 182.034 x 104.22 um, the queueing partition 284.04 x 56.16 um and
 the top 400 x 312 um, and the locked limits now hold each level's die
-width and height. The base revision's RTL is frozen at commit 9a9434a,
-with one change since, at commit 1087f08 (the configuration reply is
+width and height. The base revision's RTL is frozen at commit 9a9434a.
+It has changed since at commit 1087f08 (the configuration reply is
 registered at the decoder and again in egress port 0, for run 20's worst
-path; see the plan, section RTL freeze).
+path) and after run 22, where every signal between the top's two logic
+columns became registered at both ends (see the plan, section RTL freeze).
 
 - The slice signs off: `signoff run` ends SIGNOFF PASS with 28 checks
   (run 21, commit 97b4525's flow), 52.0% routed against 53%.
@@ -38,7 +39,9 @@ path; see the plan, section RTL freeze).
   after repair: the reset input and the scheduler's read arbitration cross
   between the two logic columns without a register, and their gates land
   wherever placement puts them (four trials ranged from -64.6 to
-  -139.8 ps). Its last full sign-off run is run 18 on the old outline.
+  -139.8 ps). The RTL now registers those crossings, but the top has not
+  been placed with it. Its last full sign-off run is run 18 on the old
+  outline.
 - The drop revision exists as a patch (`eco/drop`). Placed in the base
   revision's queue outline it reads 48.3% (run 21), so the outline holds
   it, but its timing after placement is -111.9 ps and it has not been
@@ -100,16 +103,17 @@ their sign-off runs of run 21.
 
 ## Open items
 
-- The top. Its paths between the two logic columns are not registered at
-  both ends: `rst_n` and `core_rst_n` meet in one gate that clears the port
-  flags of both columns, and the scheduler's read arbitration feeds the
-  write scheduler's bank choice in the same cycle. Wherever placement puts
-  that logic, one side crosses the die (run 22, -132.6 ps after global-route
-  repair; trials with the scheduler's request registers, the reset register
-  and the egress arbiters fixed in place ranged from -64.6 to -139.8 ps).
-  Registering each crossing at both ends, as the plan's section Channel
-  loads asks for the read requests and grants, is the fix these paths
-  point to; it is an RTL change that has not been made. The `egr_ready`
+- The top. In run 22 its paths between the two logic columns were not
+  registered at both ends: `rst_n` and `core_rst_n` met in one gate that
+  cleared the port flags of both columns, and the scheduler's read
+  arbitration fed the write scheduler's bank choice in the same cycle.
+  Wherever placement put that logic, one side crossed the die (-132.6 ps
+  after global-route repair; trials ranged from -64.6 to -139.8 ps). The
+  RTL now registers every crossing at both ends, with a reset register for
+  each column and the read arbitration repeated in the east column for the
+  grants (see the plan, sections Channel loads and RTL freeze). The bench
+  passes on it with the idle latency at 20 cycles, but the top has not been
+  placed or routed with it. The `egr_ready`
   input paths to the egress FIFO counters and slot gates also miss (-21 to
   -52 ps): they carry hold buffers and a capture clock about 97 ps before
   the mean arrival that their budget counts from at SS.
