@@ -1083,7 +1083,11 @@ as the section Channel loads lists.
 The idle latency stays at 20 cycles and the sustained port rate at 99.9%.
 The top synthesizes to 18,152 cells with 5,702 flops, 839 cells and 122
 flops more than before, most of them in the east copy of the read
-arbitration.
+arbitration. The mutant check catches 30 of 30 and 19 of 20. The survivor
+holds ``read_valid`` of bank 3 at 1 in the east copy, which moves only that
+copy's round-robin pointer on idle cycles. The bench contends for one bank
+only in bank 0, so the copies never pick differently at the pins, and the
+assertion that compares their grants is not part of the mutant check.
 
 Revisions
 ---------
