@@ -26,9 +26,11 @@ module xbar_top
 
   // build the clock root and reset
   logic core_clk;
-  logic core_rst_n;
+  logic west_rst_n;
+  logic east_rst_n;
   logic partition_rst_n;
-  logic partition_live;
+  logic west_live;
+  logic east_live;
 
   xbar_clock_mux u_clock_mux (
     .clk       (clk),
@@ -40,9 +42,11 @@ module xbar_top
   xbar_reset_pipe u_reset_pipe (
     .clk             (core_clk),
     .rst_n           (rst_n),
-    .core_rst_n      (core_rst_n),
+    .west_rst_n      (west_rst_n),
+    .east_rst_n      (east_rst_n),
     .partition_rst_n (partition_rst_n),
-    .partition_live  (partition_live)
+    .west_live       (west_live),
+    .east_live       (east_live)
   );
 
   // hold the top's own chains low until stitched
@@ -70,7 +74,7 @@ module xbar_top
     xbar_ingress_port u_ingress (
       .clk             (core_clk),
       .rst_n           (rst_n),
-      .core_rst_n      (core_rst_n),
+      .core_rst_n      (west_rst_n),
       .scan_en         (scan_en),
       .ing_valid       (ing_valid[port]),
       .ing_ready       (ing_ready[port]),
@@ -105,7 +109,7 @@ module xbar_top
 
   xbar_config_decoder u_config_decoder (
     .clk           (core_clk),
-    .core_rst_n    (core_rst_n),
+    .core_rst_n    (west_rst_n),
     .lane_valid    (lane_valid[0]),
     .lane_beat     (lane_beat[0]),
     .lane_write    (lane_data[0][8]),
@@ -119,7 +123,7 @@ module xbar_top
     .cfg_write     (cfg_write),
     .cfg_addr      (cfg_addr),
     .cfg_wdata     (cfg_wdata),
-    .cfg_rvalid    (cfg_rvalid & partition_live),
+    .cfg_rvalid    (cfg_rvalid & west_live),
     .cfg_rdata     (cfg_rdata),
     .reply_valid   (reply_valid),
     .reply_word    (config_reply_word),
@@ -131,7 +135,7 @@ module xbar_top
   logic [NUM_PORTS-1:0]                    read_request;
   logic [NUM_PORTS-1:0][CELL_BITS-1:0]     read_request_cell;
   logic [NUM_PORTS-1:0]                    read_request_multi;
-  logic [NUM_PORTS-1:0]                    read_grant;
+  logic [NUM_PORTS-1:0]                    scheduler_grant;
   logic [NUM_BANKS-1:0]                    cmd_valid;
   logic [NUM_BANKS-1:0]                    cmd_write;
   logic [NUM_BANKS-1:0][ROW_ADDR_BITS-1:0] cmd_row;
@@ -153,7 +157,7 @@ module xbar_top
 
   xbar_bank_scheduler u_scheduler (
     .clk                  (core_clk),
-    .core_rst_n           (core_rst_n),
+    .core_rst_n           (west_rst_n),
     .write_request        (write_request),
     .write_request_buf    (write_request_buf),
     .write_request_multi  (write_request_multi),
@@ -163,7 +167,7 @@ module xbar_top
     .read_request         (read_request),
     .read_request_cell    (read_request_cell),
     .read_request_multi   (read_request_multi),
-    .read_grant           (read_grant),
+    .read_grant           (scheduler_grant),
     .cmd_valid            (cmd_valid),
     .cmd_write            (cmd_write),
     .cmd_row              (cmd_row),
@@ -174,8 +178,8 @@ module xbar_top
     .desc_valid           (desc_valid),
     .desc_cell            (desc_cell),
     .desc_fanout          (desc_fanout),
-    .desc_credit          (desc_credit & {DESC_LANES{partition_live}}),
-    .alloc_valid          (alloc_valid & {NUM_BANKS{partition_live}}),
+    .desc_credit          (desc_credit & {DESC_LANES{west_live}}),
+    .alloc_valid          (alloc_valid & {NUM_BANKS{west_live}}),
     .alloc_row            (alloc_row),
     .alloc_take           (alloc_take),
     .alloc_prefer         (alloc_prefer),
@@ -195,12 +199,35 @@ module xbar_top
   logic [NUM_PORTS-1:0][BEAT_BITS-1:0]  slice_data;
   logic [NUM_PORTS-1:0]                 port_reply_take;
   logic [NUM_PORTS-1:0]                 port_reply_sent;
+  logic [NUM_PORTS-1:0]                 read_grant;
+
+  // Arbitrate the reads again in this column, from the same requests as the
+  // scheduler's copy, so that the grants start on this side. A grant reaches
+  // the arbiters and ports in the cycle after the read is served, as the
+  // scheduler's own grant would.
+  xbar_sched_read u_read_grants (
+    .clk           (core_clk),
+    .core_rst_n    (east_rst_n),
+    .request_valid (read_request),
+    .request_cell  (read_request_cell),
+    .request_multi (read_request_multi),
+    .read_valid    (),
+    .read_row      (),
+    .read_multi    (),
+    .read_mask     (),
+    .read_copies   (),
+    .read_served   (),
+    .read_grant    (read_grant)
+  );
+
+  a_grants_agree: assert property (@(posedge core_clk) disable iff (!east_rst_n)
+    read_grant == scheduler_grant);
 
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_egress
     xbar_egress_arbiter u_arbiter (
       .clk           (core_clk),
-      .core_rst_n    (core_rst_n),
-      .head_valid    (head_valid[2*port +: 2] & {2{partition_live}}),
+      .core_rst_n    (east_rst_n),
+      .head_valid    (head_valid[2*port +: 2] & {2{east_live}}),
       .head_cell     (head_cell[2*port +: 2]),
       .pop_valid     (pop_valid[2*port +: 2]),
       .request_valid (read_request[port]),
@@ -215,7 +242,7 @@ module xbar_top
     ) u_egress (
       .clk         (core_clk),
       .rst_n       (rst_n),
-      .core_rst_n  (core_rst_n),
+      .core_rst_n  (east_rst_n),
       .scan_en     (scan_en),
       .read_grant  (read_grant[port]),
       .row_done    (row_done[port]),
