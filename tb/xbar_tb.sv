@@ -166,6 +166,7 @@ module xbar_tb;
   int long_stall_percent = 10;
   int shake_left[NUM_PORTS];
   int cells_allowed[NUM_PORTS];
+  longint cell_end_cycle[NUM_PORTS];
 
   // departures from one egress port
   bit log_departures = 0;
@@ -241,6 +242,7 @@ module xbar_tb;
       ready_percent[p] = 100;
       shake_left[p] = 0;
       cells_allowed[p] = 0;
+      cell_end_cycle[p] = -1;
       offered_in[p] = 0;
       carried_in[p] = 0;
       offered_out[p] = 0;
@@ -501,6 +503,7 @@ module xbar_tb;
         end
         egress_beat[o]++;
         if (egress_beat[o] == NUM_BEATS) begin
+          cell_end_cycle[o] = cycle;
           if (cells_allowed[o] > 0)
             cells_allowed[o]--;
           if (log_departures && o == departure_port && bitmap_of(egress_cell[o]) != 0) begin
@@ -907,8 +910,107 @@ module xbar_tb;
       model.error($sformatf("latency measured on %0d copies, expected %0d", latency_count, probe_copies));
   endtask
 
-  task automatic test_one_bank();
+  // Release every stalled output in one cycle, either for a number of cells
+  // after which it stalls again, or until the switch is empty. All outputs
+  // then ask one bank in the same cycle, and the bank grants them one a cycle
+  // in turn, starting after the output that it served last.
+  task automatic drain_together(string label, int cells_per_output, int first_served, bit stall_after);
     longint started;
+    int limit;
+    int cycles;
+    int port;
+    int previous;
+    string line;
+    check_offered(label);
+    note($sformatf("%s: %0d cells held, releasing every output together for %0d cells, output %0d served first", label,
+                   model.stored_cells(), cells_per_output, first_served));
+    started = cycle;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      cells_allowed[o] = cells_per_output;
+      ready_mode[o] = stall_after ? READY_COUNTED : READY_ALWAYS;
+    end
+    if (stall_after) begin
+      while (cells_allowed.sum() > 0) begin
+        @(posedge bench_clk);
+        if (cycle - started > STALL_TIMEOUT)
+          report_stuck($sformatf("%s release", label));
+      end
+    end else begin
+      wait_idle($sformatf("%s drain", label));
+    end
+    line = "";
+    for (int o = 0; o < NUM_PORTS; o++)
+      line = {line, $sformatf(" %0d", cell_end_cycle[o] - started)};
+    note($sformatf("%s: %0d cells sent in %0d cycles, last cell of outputs 0 to 7 after%s cycles", label,
+                   cells_per_output * NUM_PORTS, cycle - started, line));
+
+    // The first round of grants takes 8 cycles, and each output then gets
+    // one read per cell time. Allow that round on top of one cell every 8
+    // cycles.
+    limit = (cells_per_output + 1) * NUM_BEATS;
+    for (int o = 0; o < NUM_PORTS; o++) begin
+      cycles = int'(cell_end_cycle[o] - started);
+      if (cell_end_cycle[o] <= started || cycles > limit)
+        model.error($sformatf("%s: egress port %0d took %0d cycles for %0d cells read against seven other ports, %0d allowed",
+                              label, o, cycles, cells_per_output, limit));
+    end
+
+    // Outputs left in the same state differ only in their turn at the bank,
+    // so one served later never finishes earlier.
+    for (int k = 1; k < NUM_PORTS; k++) begin
+      port = (first_served + k) % NUM_PORTS;
+      previous = (first_served + k - 1) % NUM_PORTS;
+      if (cell_end_cycle[port] < cell_end_cycle[previous])
+        model.error($sformatf("%s: egress port %0d finished %0d cycles before port %0d, which the bank serves before it",
+                              label, port, cell_end_cycle[previous] - cell_end_cycle[port], previous));
+    end
+  endtask
+
+  // Fill the banks in turn behind stalled outputs. A write takes the lowest
+  // bank with a free row, so once the first two cells of each output have
+  // gone to its row buffers, cells 2 to 33 of every output are in bank 0,
+  // 34 to 65 in bank 1, 66 to 97 in bank 2 and the rest in bank 3. Each
+  // release then stops with the next cell to read 8 cells into the following
+  // bank, and the next release makes all eight outputs ask that bank at once.
+  task automatic every_bank();
+    int cells;
+    int first_cells;
+    longint release_cycle;
+    int sends[4];
+    cells = 120 * NUM_PORTS;
+    first_cells = 2 * NUM_PORTS;
+    sends = '{40, 32, 32, 16};
+    note($sformatf("one_bank: %0d cells into banks 0 to 3 in turn, every output fed by one ingress port", cells));
+    for (int o = 0; o < NUM_PORTS; o++)
+      ready_mode[o] = READY_NEVER;
+
+    // Send the cells that go straight to the egress row buffers 40 cycles
+    // apart, so that no write meets their reads and takes a higher bank.
+    for (int k = 0; k < first_cells; k++) begin
+      send_data((k + 3) % NUM_PORTS, 8'h01 << (k % NUM_PORTS), cycle);
+      wait_sources_empty("one_bank row buffer cell");
+      wait_cycles(32);
+    end
+
+    // write the rest one every 8 cycles
+    release_cycle = cycle + 8;
+    for (int k = first_cells; k < cells; k++) begin
+      send_data((k + 3) % NUM_PORTS, 8'h01 << (k % NUM_PORTS), release_cycle);
+      release_cycle += NUM_BEATS;
+    end
+    wait_sources_empty("one_bank bank fill");
+    wait_cycles(64);
+
+    // Contend for each bank in turn. Bank 0 read the first cells for outputs
+    // 0 to 7 in turn, and the other banks were first read while all outputs
+    // moved together in that order, so every release serves output 0 first.
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      drain_together($sformatf("one_bank bank %0d of 4", b), sends[b], 0, b < NUM_BANKS - 1);
+      wait_cycles(64);
+    end
+  endtask
+
+  task automatic test_one_bank();
     int cells;
     cells = 96;
     note("one_bank: every output stalled, cells written one at a time 40 cycles apart");
@@ -920,13 +1022,10 @@ module xbar_tb;
       wait_cycles(32);
     end
     wait_cycles(64);
-    check_offered("one_bank");
-    note($sformatf("one_bank: %0d cells held, releasing every output together", model.stored_cells()));
-    started = cycle;
-    for (int o = 0; o < NUM_PORTS; o++)
-      ready_mode[o] = READY_ALWAYS;
-    wait_idle("one_bank drain");
-    note($sformatf("one_bank: %0d cells drained from one bank in %0d cycles", cells, cycle - started));
+
+    // Cell 15, the last one read before the release, is for output 0.
+    drain_together("one_bank", cells / NUM_PORTS, 1, 0);
+    every_bank();
   endtask
 
   // Check the choice between the unicast and the multicast queue of one port
