@@ -28,7 +28,11 @@ must be 1,024.
    * - ``+test=latency``
      - Idle latency of unicast, multicast and broadcast cells on each output
    * - ``+test=one_bank``
-     - All outputs reading cells that were placed in bank 0
+     - All outputs reading cells that were placed in bank 0. Then banks 0 to 3
+       are filled in turn behind stalled outputs, and all eight outputs are
+       released together once for each bank. Every release must keep each
+       output within one cell time of line rate, and an output that the bank
+       serves later in its round-robin turn must not finish earlier
    * - ``+test=multicast``
      - Sustained fanout-2 and sustained broadcast traffic, each at a rate of
        at least 99%. Then all eight ports end a broadcast cell in the same

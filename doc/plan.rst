@@ -794,7 +794,9 @@ takes at most 8 writes and 8 reads.
 
 A single bank gives 8 accesses in 8 cycles, which is exactly what eight
 outputs reading different rows of that bank need. That case has no slack at
-all, and the ``one_bank`` run measures the rate that it reaches.
+all. The ``one_bank`` run releases eight stalled outputs against each bank
+in turn and allows each output one cell time more than line rate, the time
+that the bank takes for its first round of grants.
 
 The descriptor credits follow from the latency list. A credit spent by a grant
 in cycle n returns for a grant in cycle n+4 when the descriptor leaves the
@@ -1083,11 +1085,13 @@ as the section Channel loads lists.
 The idle latency stays at 20 cycles and the sustained port rate at 99.9%.
 The top synthesizes to 18,152 cells with 5,702 flops, 839 cells and 122
 flops more than before, most of them in the east copy of the read
-arbitration. The mutant check catches 30 of 30 and 19 of 20. The survivor
-holds ``read_valid`` of bank 3 at 1 in the east copy, which moves only that
-copy's round-robin pointer on idle cycles. The bench contends for one bank
-only in bank 0, so the copies never pick differently at the pins, and the
-assertion that compares their grants is not part of the mutant check.
+arbitration. The mutant check first caught 30 of 30 and 19 of 20. The
+survivor held ``read_valid`` of bank 3 at 1 in the east copy, which moves only
+that copy's round-robin pointer on idle cycles. The bench then contended for
+bank 0 alone, and the assertion that compares the copies' grants is not part
+of the mutant check. The ``one_bank`` run now releases all outputs against
+each bank in turn and checks the order in which the bank serves them, which
+catches that mutant, so the check catches 30 of 30 and 20 of 20.
 
 Revisions
 ---------
