@@ -7,8 +7,10 @@ with its pop registers in the east array). It includes the registered
 configuration reply (commit 1087f08), the partitions' 80 ps input slew
 limit in their views, and the slew margin of 20% at global-route repair.
 Four trials in checkouts of their own (4 threads, floorplan to global
-route) came before and after it. None went on to detailed routing, since
-every one ended more than 60 ps short after global-route repair.
+route) came before and after it, and a fifth (8 threads) on the RTL that
+registers every crossing between the top's logic columns (merged at
+commit 4ae6b62, from the paths below). None went on to detailed routing,
+since every one ended more than 55 ps short after global-route repair.
 
 Floorplan
 ---------
@@ -67,6 +69,13 @@ Results
      - -2.7 ps
      - -9.1 ps, hold -21.0 ps
      - -130.6 ps; -139.8 ps, hold -17.9 ps
+   * - Trial E
+     - run 22's flow on the RTL of commit a1f15b4 (crossings registered at
+       both ends, a reset copy per column, the read arbitration repeated in
+       the east) and run 21's final partition views
+     - +12.5 ps
+     - +1.9 ps, hold -9.0 ps
+     - -166.6 ps; -59.3 ps, hold -3.8 ps
 
 No run overflowed in global routing. The tree put the registers within
 49.4 ps of each other after balancing in run 22 (8 steps; 52.1 ps in
@@ -149,15 +158,28 @@ Causes read from the paths
   the gates moved earlier, no pessimism removed against the reference
   pin).
 
-The registered configuration reply took its path out of every list. The
-rest shows that the top's logic columns exchange signals combinationally:
+In trial E the reset and ``egr_ready`` groups are gone (``rst_n`` to
+``lane_valid`` -9.7 ps at one endpoint is left) and every remaining miss
+starts at the scheduler's new request registers
+(``u_scheduler.u_read.held_cell``): -59.3 ps (12 endpoints) to the free
+row counters, -58.2 ps to their read indexes, -42.3 ps (19) to the
+descriptor registers and -31.3 ps to the commands. Those registers, meant
+for the west column, were placed at x 344 to 360 um next to the egress
+arbiters that feed them, so the read arbitration behind them again fed the
+write scheduler across the die. With the arbiters now producing their own
+grants in the east, fixing these registers in the west column (as trial B
+did for the old ones) no longer pulls the arbiters west.
+
+The registered configuration reply took its path out of every list. Runs
+22 to D show that the top's logic columns exchanged signals combinationally:
 a gate or register between the columns settles wherever placement puts it
 in each run, so slack swings by 80 ps between runs that differ in one
 fixed register. Registering every crossing between the columns at both
 ends, as the plan's section Channel loads asks for the read requests and
-grants, is the fix these paths point to; it is an RTL change and was not
-made in this run. The trials' placement code was not carried into the
-flow.
+grants, is the fix these paths point to. That RTL change was made after
+run 22 and tried in trial E above. The trials' placement code was not
+carried into the flow; fixing the new request registers in the west
+column is the next step that trial E points to.
 
 Not run
 -------
