@@ -38,9 +38,10 @@ columns became registered at both ends (see the plan, section RTL freeze).
   after repair: the reset input and the scheduler's read arbitration cross
   between the two logic columns without a register, and their gates land
   wherever placement puts them (four trials ranged from -64.6 to
-  -139.8 ps). The RTL now registers those crossings, but the top has not
-  been placed with it. Its last full sign-off run is run 18 on the old
-  outline.
+  -139.8 ps). The RTL now registers those crossings; a trial on it (run
+  22, trial E) reads -59.3 ps after global-route repair, all of it from
+  the scheduler's request registers, which placement put in the east
+  column. Its last full sign-off run is run 18 on the old outline.
 - The drop revision exists as a patch (`eco/drop`). Placed in the base
   revision's queue outline it reads 48.3% (run 21), so the outline holds
   it, but its timing after placement is -111.9 ps and it has not been
@@ -71,7 +72,7 @@ their sign-off runs of run 21.
 | Idle latency, first beat in to first beat out | at most 24 cycles (22 in the specification) | 20 cycles, every output, unicast, multicast and broadcast | landing checks at 3105b5b |
 | Coverage, lines and branches, whole design | at least 90% | 99.66% and 99.63% | landing checks at 3105b5b |
 | Coverage of the queueing partition's branches | at least 90% | 99.19% | 21 |
-| Mutants caught, whole design | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | landing checks at 3105b5b |
+| Mutants caught, whole design | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (mutant 107 of the repeated read arbitration survived until `+test=one_bank` made every bank contend in turn) | commit e83163b |
 | Mutants caught, queueing partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 21 |
 | Slice outline | 181.9 to 182.1 by 103.9 to 104.3 um | 182.034 x 104.22 um | 21 |
 | Queueing partition outline | 283.9 to 284.1 by 55.8 to 56.2 um | 284.04 x 56.16 um | 21 |
@@ -111,11 +112,17 @@ their sign-off runs of run 21.
   RTL now registers every crossing at both ends, with a reset register for
   each column and the read arbitration repeated in the east column for the
   grants (see the plan, sections Channel loads and RTL freeze). The bench
-  passes on it with the idle latency at 20 cycles, but the top has not been
-  placed or routed with it. The `egr_ready`
-  input paths to the egress FIFO counters and slot gates also miss (-21 to
-  -52 ps): they carry hold buffers and a capture clock about 97 ps before
-  the mean arrival that their budget counts from at SS.
+  passes on it with the idle latency at 20 cycles. Trial E of run 22 took
+  it to global routing: the reset and `egr_ready` paths left the list
+  (`rst_n` to `lane_valid` -9.7 ps at one endpoint remains), and every
+  other miss (-59.3 ps, 12 endpoints, down to -2.9 ps) starts at the
+  scheduler's request registers (`u_scheduler.u_read.held_cell`), placed
+  at x 344 to 360 um by the egress arbiters that feed them. Fixing them in
+  the west column during global placement is the next step; it is not in
+  the flow yet. Before the change, the `egr_ready` input paths to the
+  egress FIFO counters and slot gates missed by 21 to 52 ps (hold buffers
+  on the input wire, a capture clock about 97 ps before the mean arrival
+  that their budget counts from at SS).
 - The top's run-18 misses (slew at partition pins and on the scan enable
   tree, port register clock spread, the M6 short at the queue's edge, the
   static drop at the queue's node) have not been measured on the new
