@@ -58,9 +58,9 @@ The layout figures of the partitions come from run 21 (the slice built at
 commit 44e83b2 with the stage changes up to 97b4525, its sign-off at
 d07db63; the queue's third build at c69aaa8), those of the top from run 22
 (commit 3f55aeb). The testbench, top-level coverage and mutant figures
-come from a clean-clone run of the landing checks at commit 3105b5b, which
-includes the registered reply; the partitions' coverage and mutants from
-their sign-off runs of run 21.
+come from a clean-clone run of the landing checks at commit a1f15b4 (5
+passed, 0 failed), which includes the registered crossings; the
+partitions' coverage and mutants from their sign-off runs of run 21.
 
 ![Slice after routing](runs/xbar_slice_route_r21.png)
 
@@ -68,11 +68,11 @@ their sign-off runs of run 21.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Port rate, sustained workload | at least 99% | 99.9% | landing checks at 3105b5b (`+test=workload`) |
-| Idle latency, first beat in to first beat out | at most 24 cycles (22 in the specification) | 20 cycles, every output, unicast, multicast and broadcast | landing checks at 3105b5b |
-| Coverage, lines and branches, whole design | at least 90% | 99.66% and 99.63% | landing checks at 3105b5b |
+| Port rate, sustained workload | at least 99% | 99.9% | landing checks at a1f15b4 (`+test=workload`) |
+| Idle latency, first beat in to first beat out | at most 24 cycles (22 in the specification) | 20 cycles, every output, unicast, multicast and broadcast | landing checks at a1f15b4 |
+| Coverage, lines and branches, whole design | at least 90% | 99.67% and 99.64% | landing checks at a1f15b4 |
 | Coverage of the queueing partition's branches | at least 90% | 99.19% | 21 |
-| Mutants caught, whole design | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (mutant 107 of the repeated read arbitration survived until `+test=one_bank` made every bank contend in turn) | commit e83163b |
+| Mutants caught, whole design | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (mutant 107 of the repeated read arbitration survived until `+test=one_bank` made every bank contend in turn) | landing checks at a1f15b4 |
 | Mutants caught, queueing partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 21 |
 | Slice outline | 181.9 to 182.1 by 103.9 to 104.3 um | 182.034 x 104.22 um | 21 |
 | Queueing partition outline | 283.9 to 284.1 by 55.8 to 56.2 um | 284.04 x 56.16 um | 21 |
