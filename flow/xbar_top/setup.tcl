@@ -96,3 +96,8 @@ set eco_setup_margin 15
 # capacity so that the router crosses the partitions on M7
 set route_adjustment 0.25
 set route_guard_layer M8
+
+# Scheduler's read request registers in the west column (scheduler.tcl):
+# x of the first column, pitch, columns, and the band of y
+set request_array {16.0 4.0 4 140.0 176.0}
+source flow/xbar_top/scheduler.tcl
