@@ -9,8 +9,10 @@ limit in their views, and the slew margin of 20% at global-route repair.
 Four trials in checkouts of their own (4 threads, floorplan to global
 route) came before and after it, and a fifth (8 threads) on the RTL that
 registers every crossing between the top's logic columns (merged at
-commit 4ae6b62, from the paths below). None went on to detailed routing,
-since every one ended more than 55 ps short after global-route repair.
+commit 4ae6b62, from the paths below), and a sixth (6 threads) that adds
+the west column's request registers fixed in place. None went on to
+detailed routing: the best, trial F, ended 31.1 ps short after
+global-route repair.
 
 Floorplan
 ---------
@@ -76,6 +78,13 @@ Results
      - +12.5 ps
      - +1.9 ps, hold -9.0 ps
      - -166.6 ps; -59.3 ps, hold -3.8 ps
+   * - Trial F
+     - E, and the scheduler's 104 request registers
+       (``u_scheduler.u_read``) fixed in the west column during global
+       placement (commit b21de0e)
+     - +52.5 ps
+     - -4.4 ps, hold +8.3 ps
+     - -47.7 ps; -31.1 ps, hold +5.0 ps
 
 No run overflowed in global routing. The tree put the registers within
 49.4 ps of each other after balancing in run 22 (8 steps; 52.1 ps in
@@ -170,6 +179,14 @@ write scheduler across the die. With the arbiters now producing their own
 grants in the east, fixing these registers in the west column (as trial B
 did for the old ones) no longer pulls the arbiters west.
 
+Trial F fixed them there (``flow/xbar_top/scheduler.tcl``). After
+global-route repair only 17 endpoints miss: ``rst_n`` to the west
+column's ``ing_ready`` (-31.1 ps, 8) and ``lane_valid`` (-24.4 ps, 8),
+and ``ing_valid`` to an ingress clock gate's enable (-1.4 ps). The reset
+paths run from the pin at the die's south centre to the west column's
+port flags, which the specification clears in the cycle after the pin
+falls.
+
 The registered configuration reply took its path out of every list. Runs
 22 to D show that the top's logic columns exchanged signals combinationally:
 a gate or register between the columns settles wherever placement puts it
@@ -177,9 +194,9 @@ in each run, so slack swings by 80 ps between runs that differ in one
 fixed register. Registering every crossing between the columns at both
 ends, as the plan's section Channel loads asks for the read requests and
 grants, is the fix these paths point to. That RTL change was made after
-run 22 and tried in trial E above. The trials' placement code was not
-carried into the flow; fixing the new request registers in the west
-column is the next step that trial E points to.
+run 22 and tried in trials E and F above. Of the trials' placement code
+only trial F's, for the new request registers, was carried into the flow
+(commit b21de0e).
 
 Not run
 -------

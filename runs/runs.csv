@@ -109,3 +109,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 21,c69aaa8,xbar_queue,detailed route,,,,0,0,,,1508 s at 7 threads; routed 5.3 and hold 1.3; post-route repair not needed
 21,c69aaa8,xbar_queue,sign-off,12.1,0.0,1.3,,0,4230.0,26975,SIGNOFF PASS (28 checks); clock slew 56.4 ps; utilization 48.0%; IR 0.95%; 48.1 mW
 22,a1f15b4,xbar_top trial E,global route,-59.3,,-3.8,0,not run,,,crossings registered in RTL; reset and egr_ready groups gone; scheduler's held_cell registers placed east
+22,b21de0e,xbar_top trial F,global route,-31.1,,5.0,0,not run,,,E and the scheduler's request registers fixed west; only rst_n to the west port flags (16) and one gate enable miss

@@ -38,10 +38,12 @@ columns became registered at both ends (see the plan, section RTL freeze).
   after repair: the reset input and the scheduler's read arbitration cross
   between the two logic columns without a register, and their gates land
   wherever placement puts them (four trials ranged from -64.6 to
-  -139.8 ps). The RTL now registers those crossings; a trial on it (run
-  22, trial E) reads -59.3 ps after global-route repair, all of it from
-  the scheduler's request registers, which placement put in the east
-  column. Its last full sign-off run is run 18 on the old outline.
+  -139.8 ps). The RTL now registers those crossings, and the flow fixes
+  the scheduler's request registers in the west column during global
+  placement: a trial with both (run 22, trial F) reads -31.1 ps after
+  global-route repair, at 17 endpoints, all but one of them `rst_n` to the
+  west column's port flags. Its last full sign-off run is run 18 on the
+  old outline.
 - The drop revision exists as a patch (`eco/drop`). Placed in the base
   revision's queue outline it reads 48.3% (run 21), so the outline holds
   it, but its timing after placement is -111.9 ps and it has not been
@@ -83,7 +85,7 @@ partitions' coverage and mutants from their sign-off runs of run 21.
 | Queueing partition power | | 48.1 mW | 21 |
 | Slice static drop, west column's sources | 1.0% | 0.65% | 21 |
 | Top sign-off, both modes | SIGNOFF PASS | not run on the new outline; run 18 on the old one: OPEN, setup -15.5 ps, 151 pins over the slew limit, port clock spread 87.6 ps, 1 M6 short, IR 5.97% at the queue's node | 18 |
-| Top global route | no overflow | none; -132.6 ps, hold -0.5 ps after repair | 22 |
+| Top global route | no overflow | none; -132.6 ps, hold -0.5 ps after repair (run 22); -31.1 ps, hold +5.0 ps with the registered crossings and fixed request registers (trial F) | 22 |
 | Top clock tree | | registers within 49.4 ps after balancing (93.6 ps in run 18) | 22 |
 | Top clock tree against the partitions' registers | within 30 ps | 65.9 ps at SS (old outline) | 18 |
 | Flat timing, whole hierarchy | no misses | func SS -160.4 ps, func FF passes (run 18); shift SS times every endpoint once the scan enable is freed (hold +9.0 ps on the finals of runs 18 and 19) | 18 |
@@ -117,9 +119,13 @@ partitions' coverage and mutants from their sign-off runs of run 21.
   (`rst_n` to `lane_valid` -9.7 ps at one endpoint remains), and every
   other miss (-59.3 ps, 12 endpoints, down to -2.9 ps) starts at the
   scheduler's request registers (`u_scheduler.u_read.held_cell`), placed
-  at x 344 to 360 um by the egress arbiters that feed them. Fixing them in
-  the west column during global placement is the next step; it is not in
-  the flow yet. Before the change, the `egr_ready` input paths to the
+  at x 344 to 360 um by the egress arbiters that feed them. Fixed in the
+  west column (trial F, commit b21de0e), they leave the list, and -31.1 ps
+  remains on `rst_n` to the west column's `ing_ready` and `lane_valid`
+  (16 endpoints), an input path from the pin at the south centre that the
+  specification requires to clear the flags in the next cycle. Detailed
+  routing, which read 20 to 45 ps better than global routing in earlier
+  runs, has not been run on it. Before the change, the `egr_ready` input paths to the
   egress FIFO counters and slot gates missed by 21 to 52 ps (hold buffers
   on the input wire, a capture clock about 97 ps before the mean arrival
   that their budget counts from at SS).
