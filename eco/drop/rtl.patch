@@ -21,22 +21,24 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
    // Root
    localparam int TAG_BITS = $clog2(DESC_CREDITS);
  
-@@ -107,7 +120,10 @@
+@@ -107,7 +120,11 @@
    logic [1:0]                               node_copy_valid;
    logic [1:0][CELL_BITS-1:0]                node_copy_cell;
    logic [1:0][3:0]                          node_copy_residue;
 +  logic [1:0][3:0]                          node_copy_prune;
    logic [1:0]                               node_copy_multi;
++  logic [DESC_LANES-1:0]                    root_entry_valid;
 +  logic [DESC_LANES-1:0]                    root_free_valid;
 +  logic [DESC_LANES-1:0][CELL_BITS-1:0]     root_free_cell;
  
    xbar_queue_root #(
      .TAG_BITS (TAG_BITS)
-@@ -127,10 +143,14 @@
+@@ -127,10 +144,15 @@
      .init_idle     (init_idle),
      .written_valid (written_valid),
      .written_tag   (written_tag),
 +    .queue_over    (queue_over),
++    .entry_valid   (root_entry_valid),
 +    .free_valid    (root_free_valid),
 +    .free_cell     (root_free_cell),
      .child_accept  (node_accept),
@@ -47,7 +49,7 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
      .copy_multi    (node_copy_multi)
    );
  
-@@ -139,6 +159,7 @@
+@@ -139,6 +161,7 @@
    logic [3:0]                      leaf_copy_valid;
    logic [3:0][CELL_BITS-1:0]       leaf_copy_cell;
    logic [3:0][1:0]                 leaf_copy_residue;
@@ -55,7 +57,7 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
    logic [3:0]                      leaf_copy_multi;
  
    for (genvar n = 0; n < 2; n++) begin : middle
-@@ -148,39 +169,47 @@
+@@ -148,39 +171,47 @@
        .in_valid     (node_copy_valid[n]),
        .in_cell      (node_copy_cell[n]),
        .in_residue   (node_copy_residue[n]),
@@ -108,7 +110,7 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
    xbar_pointer_bank u_pointer_bank0 (
      .clk         (clk),
      .reset_n     (reset_n),
-@@ -323,13 +352,29 @@
+@@ -323,13 +354,35 @@
        alloc_prefer <= count_pending[1] < count_pending[0];
    end
  
@@ -121,27 +123,33 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
 +  // cycle name different banks for the same reason.
    logic [NUM_BANKS-1:0][1:0]                    map_free_valid;
    logic [NUM_BANKS-1:0][1:0][ROW_ADDR_BITS-1:0] map_free_row;
++  logic [DESC_LANES-1:0][NUM_BANKS-1:0]         root_lane_bank;
 +  logic [DESC_LANES-1:0][NUM_BANKS-1:0]         root_free_bank;
++  logic [NUM_BANKS-1:0]                         unicast_free;
 +
 +  for (genvar l = 0; l < DESC_LANES; l++) begin : root_free_lane
 +    for (genvar b = 0; b < NUM_BANKS; b++) begin : bank
-+      assign root_free_bank[l][b] = root_free_valid[l]
-+                                    && root_free_cell[l][CELL_BITS-1:ROW_ADDR_BITS] == (CELL_BITS-ROW_ADDR_BITS)'(b);
++      assign root_lane_bank[l][b] = root_free_cell[l][CELL_BITS-1:ROW_ADDR_BITS] == (CELL_BITS-ROW_ADDR_BITS)'(b);
++      assign root_free_bank[l][b] = root_free_valid[l] && root_lane_bank[l][b];
 +    end
 +  end
  
++  // Pick the row of port 0 from the release and the lanes' banks alone,
++  // because the root's free flags come late, after the marks. Lane 0 is
++  // taken only when it holds a descriptor of the bank, and a free of the
++  // bank on lane 1 then cannot happen.
    for (genvar b = 0; b < NUM_BANKS; b++) begin : free
 -    assign map_free_valid[b][0] = rel_valid_q[b] && !rel_multi_q[b];
 -    assign map_free_row[b][0]   = rel_row_q[b];
-+    assign map_free_valid[b][0] = (rel_valid_q[b] && !rel_multi_q[b])
-+                                  || root_free_bank[0][b] || root_free_bank[1][b];
-+    assign map_free_row[b][0]   = root_free_bank[0][b] ? root_free_cell[0][ROW_ADDR_BITS-1:0]
-+                                : root_free_bank[1][b] ? root_free_cell[1][ROW_ADDR_BITS-1:0]
-+                                : rel_row_q[b];
++    assign unicast_free[b]      = rel_valid_q[b] && !rel_multi_q[b];
++    assign map_free_valid[b][0] = unicast_free[b] || root_free_bank[0][b] || root_free_bank[1][b];
++    assign map_free_row[b][0]   = unicast_free[b] ? rel_row_q[b]
++                                : root_entry_valid[0] && root_lane_bank[0][b] ? root_free_cell[0][ROW_ADDR_BITS-1:0]
++                                : root_free_cell[1][ROW_ADDR_BITS-1:0];
      if (b % 2 == 0) begin : even_bank
        assign map_free_valid[b][1] = even_free_valid[b/2];
        assign map_free_row[b][1]   = even_free_row;
-@@ -350,9 +395,12 @@
+@@ -350,9 +403,12 @@
    end
  
    // Configuration registers
@@ -155,7 +163,7 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
      .request_valid   (cfg_valid_q),
      .request_write   (cfg_write_q),
      .request_address (cfg_addr_q),
-@@ -361,7 +409,9 @@
+@@ -361,7 +417,9 @@
      .reply_data      (cfg_rdata),
      .row_freed       (map_free_valid),
      .row_taken       (alloc_take_q),
@@ -166,7 +174,7 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
    );
  
    // Checks. Every multicast pointer must find its count written, either
-@@ -398,4 +448,35 @@
+@@ -398,4 +456,39 @@
      end
    end
  
@@ -195,10 +203,14 @@ diff -ruN a/rtl/xbar_queue.sv b/rtl/xbar_queue.sv
 +    end
 +  end
 +
-+  for (genvar b = 0; b < NUM_BANKS; b++) begin : root_free_check
-+    assert property (@(posedge clk) disable iff (!reset_n)
-+                     (root_free_bank[0][b] || root_free_bank[1][b]) |-> !rel_valid_q[b])
-+      else $error("cell freed at the root while its bank is read");
++  // The row of port 0 is steered on the lanes' banks, so no descriptor may
++  // enter while its bank is read, freed or not
++  for (genvar l = 0; l < DESC_LANES; l++) begin : root_free_check
++    for (genvar b = 0; b < NUM_BANKS; b++) begin : bank
++      assert property (@(posedge clk) disable iff (!reset_n)
++                       root_entry_valid[l] && root_lane_bank[l][b] |-> !rel_valid_q[b])
++        else $error("descriptor of bank %0d entered while the bank is read", b);
++    end
 +  end
 +
  endmodule
@@ -480,11 +492,12 @@ diff -ruN a/rtl/xbar_queue_node.sv b/rtl/xbar_queue_node.sv
 diff -ruN a/rtl/xbar_queue_root.sv b/rtl/xbar_queue_root.sv
 --- a/rtl/xbar_queue_root.sv
 +++ b/rtl/xbar_queue_root.sv
-@@ -22,17 +22,22 @@
+@@ -22,17 +22,23 @@
    input  logic [COUNT_MACROS-1:0]                  written_valid,
    input  logic [COUNT_MACROS-1:0][TAG_BITS-1:0]    written_tag,
  
 +  input  logic [NUM_QUEUES-1:0]                    queue_over,
++  output logic [DESC_LANES-1:0]                    entry_valid,
 +  output logic [DESC_LANES-1:0]                    free_valid,
 +  output logic [DESC_LANES-1:0][CELL_BITS-1:0]     free_cell,
 +
@@ -504,46 +517,59 @@ diff -ruN a/rtl/xbar_queue_root.sv b/rtl/xbar_queue_root.sv
  
    if (TAG_BITS < SLOT_BITS) begin : tag_size_check
      $error("a tag must hold a slot number");
-@@ -59,10 +64,30 @@
+@@ -59,10 +65,12 @@
      return pair != '0 || (bits[3:0] != '0 && bits[7:4] != '0);
    endfunction
  
-+  // Mark the copies to queues at their threshold as the descriptors enter.
-+  // The count is written from these marks before any copy leaves, so a
-+  // queue's flag rising later cannot change the survivors of a stored
-+  // descriptor.
-+  logic [DESC_LANES-1:0]                  pin_multi;
-+  logic [DESC_LANES-1:0][FANOUT_BITS-1:0] pin_prune;
-+  logic [DESC_LANES-1:0]                  pin_kept;
-+
-+  always_comb begin
-+    for (int l = 0; l < DESC_LANES; l++) begin
-+      pin_multi[l] = more_than_one(desc_fanout[l]);
-+      for (int o = 0; o < FANOUT_BITS; o++)
-+        pin_prune[l][o] = desc_fanout[l][o] && (pin_multi[l] ? queue_over[2*o+1] : queue_over[2*o]);
-+      pin_kept[l] = (desc_fanout[l] & ~pin_prune[l]) != '0;
-+    end
-+  end
-+
-   // Entry stage at the pins
-   logic [DESC_LANES-1:0]                  entry_valid;
+-  // Entry stage at the pins
+-  logic [DESC_LANES-1:0]                  entry_valid;
++  // Entry stage at the pins. The flags are registered with the descriptor,
++  // so the marks below follow the flags of the cycle in which it was at the
++  // pins, and no gate sits between a pin and its register.
    logic [DESC_LANES-1:0][CELL_BITS-1:0]   entry_cell;
    logic [DESC_LANES-1:0][FANOUT_BITS-1:0] entry_fanout;
-+  logic [DESC_LANES-1:0][FANOUT_BITS-1:0] entry_prune;
-+  logic [DESC_LANES-1:0]                  entry_multi;
-+  logic [DESC_LANES-1:0]                  entry_kept;
++  logic [NUM_QUEUES-1:0]                  entry_over;
  
    always_ff @(posedge clk) begin
      if (!reset_n)
-@@ -74,26 +99,36 @@
+@@ -74,26 +82,62 @@
    always_ff @(posedge clk) begin
      entry_cell   <= desc_cell;
      entry_fanout <= desc_fanout;
-+    entry_prune  <= pin_prune;
-+    entry_multi  <= pin_multi;
-+    entry_kept   <= pin_kept;
++    entry_over   <= queue_over;
++  end
++
++  // Mark the copies to flagged queues. The count is written from these
++  // marks before any copy leaves, so a flag that rises later cannot change
++  // the survivors of a stored descriptor. Both classes are marked in
++  // parallel with the class decode, which then picks one.
++  logic [FANOUT_BITS-1:0]                 unicast_over;
++  logic [FANOUT_BITS-1:0]                 multicast_over;
++  logic [DESC_LANES-1:0]                  entry_multi;
++  logic [DESC_LANES-1:0][FANOUT_BITS-1:0] entry_prune;
++  logic [DESC_LANES-1:0]                  unicast_kept;
++  logic [DESC_LANES-1:0]                  multicast_kept;
++  logic [DESC_LANES-1:0]                  entry_kept;
++  logic [DESC_LANES-1:0]                  entry_counted;
++  logic [DESC_LANES-1:0][FANOUT_BITS-1:0] entry_survivors;
++
++  for (genvar o = 0; o < FANOUT_BITS; o++) begin : output_flags
++    assign unicast_over[o]   = entry_over[2*o];
++    assign multicast_over[o] = entry_over[2*o+1];
    end
  
++  always_comb begin
++    for (int l = 0; l < DESC_LANES; l++) begin
++      entry_multi[l]     = more_than_one(entry_fanout[l]);
++      entry_prune[l]     = entry_fanout[l] & (entry_multi[l] ? multicast_over : unicast_over);
++      unicast_kept[l]    = (entry_fanout[l] & ~unicast_over) != '0;
++      multicast_kept[l]  = (entry_fanout[l] & ~multicast_over) != '0;
++      entry_kept[l]      = entry_multi[l] ? multicast_kept[l] : unicast_kept[l];
++      entry_counted[l]   = entry_multi[l] && multicast_kept[l];
++      entry_survivors[l] = entry_fanout[l] & ~entry_prune[l];
++    end
++  end
++
 +  // Free a cell without survivors at once. Its marked copies still go down
 +  // the tree, where the leaves count them.
 +  assign free_valid = entry_valid & ~entry_kept;
@@ -556,7 +582,6 @@ diff -ruN a/rtl/xbar_queue_root.sv b/rtl/xbar_queue_root.sv
    logic [DESC_LANES-1:0][SLOT_BITS-1:0]    entry_slot;
 -  logic [DESC_LANES-1:0]                   entry_multi;
    logic [DESC_LANES-1:0]                   entry_macro;
-+  logic [DESC_LANES-1:0]                   entry_counted;
  
    always_comb begin
      for (int l = 0; l < DESC_LANES; l++) begin
@@ -568,15 +593,13 @@ diff -ruN a/rtl/xbar_queue_root.sv b/rtl/xbar_queue_root.sv
  
 -  // Request a count for every new multicast descriptor, tagged with its slot
 -  assign init_valid = entry_valid & entry_multi;
-+  assign entry_counted = entry_multi & entry_kept;
-+
 +  // Request a count for every new multicast descriptor with a survivor,
 +  // tagged with its slot
 +  assign init_valid = entry_valid & entry_counted;
    assign init_cell  = entry_cell;
  
    for (genvar l = 0; l < DESC_LANES; l++) begin : tag_lane
-@@ -108,15 +143,16 @@
+@@ -108,15 +152,17 @@
    logic [DESC_LANES-1:0] entry_ready;
  
    always_comb begin
@@ -591,18 +614,21 @@ diff -ruN a/rtl/xbar_queue_root.sv b/rtl/xbar_queue_root.sv
 -  // Store of descriptors: {multi, fanout, cell}, with the children still
 -  // owed a copy and a hold flag that waits for the count. The count
 -  // engines read a slot's cell and fanout when they write the count.
-+  // Store of descriptors: {multi, prune, fanout, cell}, with the children
-+  // still owed a copy and a hold flag that waits for the count. The count
-+  // engines read a slot's cell and surviving fanout when they write the
-+  // count.
++  // Store of descriptors: {multi, prune, survivors, cell}, with the
++  // children still owed a copy and a hold flag that waits for the count.
++  // The count engines read a slot's cell and survivors when they write the
++  // count, so the survivors are stored as such to keep the marks off that
++  // path.
    logic [SLOTS-1:0][ENTRY_BITS-1:0] store;
    logic [SLOTS-1:0][1:0]            owed;
    logic [SLOTS-1:0]                 held;
-@@ -152,11 +188,13 @@
+@@ -151,12 +197,14 @@
+       if (from_store[c]) begin
          sent            = child_accept[c] && !held[store_slot[c]];
          copy_cell[c]    = store[store_slot[c]][CELL_BITS-1:0];
-         copy_residue[c] = store[store_slot[c]][CELL_BITS + 4*c +: 4];
+-        copy_residue[c] = store[store_slot[c]][CELL_BITS + 4*c +: 4];
 +        copy_prune[c]   = store[store_slot[c]][CELL_BITS + FANOUT_BITS + 4*c +: 4];
++        copy_residue[c] = store[store_slot[c]][CELL_BITS + 4*c +: 4] | copy_prune[c];
          copy_multi[c]   = store[store_slot[c]][ENTRY_BITS-1];
        end else begin
          sent            = child_accept[c] && part[c] != '0 && entry_ready[first_lane];
@@ -612,56 +638,28 @@ diff -ruN a/rtl/xbar_queue_root.sv b/rtl/xbar_queue_root.sv
          copy_multi[c]   = entry_multi[first_lane];
        end
        copy_valid[c] = sent;
-@@ -225,12 +263,12 @@
+@@ -225,7 +273,7 @@
      );
  
      always_ff @(posedge gated_clk) begin
 -      value <= {entry_multi[lane], entry_fanout[lane], entry_cell[lane]};
-+      value <= {entry_multi[lane], entry_prune[lane], entry_fanout[lane], entry_cell[lane]};
++      value <= {entry_multi[lane], entry_prune[lane], entry_survivors[lane], entry_cell[lane]};
      end
  
      assign store[i]       = value;
-     assign slot_cell[i]   = value[CELL_BITS-1:0];
--    assign slot_fanout[i] = value[CELL_BITS +: FANOUT_BITS];
-+    assign slot_fanout[i] = value[CELL_BITS +: FANOUT_BITS] & ~value[CELL_BITS + FANOUT_BITS +: FANOUT_BITS];
- 
-     // Clear a child's claim when it takes the copy, and the hold when the
-     // count of this slot is reported written. A descriptor that does not
-@@ -289,13 +327,38 @@
-     end
-   end
- 
--  // Checks
-+  // Checks. A copy is marked exactly when its queue's flag was up as the
-+  // descriptor entered.
-+  logic [NUM_QUEUES-1:0] entry_over;
-+
-+  always_ff @(posedge clk) begin
-+    entry_over <= queue_over;
-+  end
-+
+@@ -293,9 +341,17 @@
    for (genvar l = 0; l < DESC_LANES; l++) begin : entry_check
      assert property (@(posedge clk) disable iff (!reset_n) entry_valid[l] |-> entry_fanout[l] != '0)
        else $error("descriptor with an empty fanout");
 +    assert property (@(posedge clk) disable iff (!reset_n)
-+                     entry_valid[l] |-> entry_multi[l] == more_than_one(entry_fanout[l]))
-+      else $error("descriptor entered with the wrong class");
-+    assert property (@(posedge clk) disable iff (!reset_n)
 +                     init_valid[l] |-> (entry_fanout[l] & ~entry_prune[l]) != '0)
 +      else $error("count requested for a descriptor without survivors");
-+
-+    for (genvar o = 0; o < FANOUT_BITS; o++) begin : mark
-+      assert property (@(posedge clk) disable iff (!reset_n)
-+                       entry_valid[l] |-> entry_prune[l][o]
-+                                          == (entry_fanout[l][o] && entry_over[2*o + int'(entry_multi[l])]))
-+        else $error("copy to output %0d marked against its queue's flag", o);
-+    end
    end
  
    assert property (@(posedge clk) disable iff (!reset_n)
-+                   free_valid == 2'b11 |-> free_cell[0][CELL_BITS-1:ROW_ADDR_BITS]
-+                                           != free_cell[1][CELL_BITS-1:ROW_ADDR_BITS])
-+    else $error("two cells of one bank freed at the root in one cycle");
++                   entry_valid == 2'b11 |-> entry_cell[0][CELL_BITS-1:ROW_ADDR_BITS]
++                                            != entry_cell[1][CELL_BITS-1:ROW_ADDR_BITS])
++    else $error("two descriptors of one bank in one cycle");
 +
 +  assert property (@(posedge clk) disable iff (!reset_n)
                     (COUNT_BITS+1)'(stored) + (COUNT_BITS+1)'(entry_valid[0]) + (COUNT_BITS+1)'(entry_valid[1])
