@@ -1122,14 +1122,16 @@ Revisions
      - 400 to 650 more (estimate)
 
 In the drop revision each leaf publishes a registered over-threshold flag for
-each of its queues. The root marks the copies to prune from those flags, and
-the leaves drop the marked copies instead of pushing them. The root writes the
-count with the number of surviving copies and frees a cell with no survivor at
-once. A count is therefore not written with copies that a leaf
-drops later (R8). The root marks a descriptor's copies as it enters, since the
-count must be written before any copy leaves, so a queue can still pass its
-threshold by the copies that were already past the marks when its flag rose.
-For one queue these are at most:
+each of its queues. The root registers the flags beside each descriptor, which
+it takes from the pins into registers as in the base revision, and marks the
+copies to prune in its entry stage, so a descriptor is judged by the flags of
+the cycle in which it was at the pins. The leaves drop the marked copies
+instead of pushing them. The root writes the count with the number of
+surviving copies and frees a cell with no survivor at once. A count is
+therefore not written with copies that a leaf drops later (R8). The root marks
+a descriptor's copies as it enters, since the count must be written before any
+copy leaves, so a queue can still pass its threshold by the copies that were
+already past the marks when its flag rose. For one queue these are at most:
 
 * 6 copies in the root, one for each descriptor credit, the descriptor being
   marked included,
