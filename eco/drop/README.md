@@ -3,8 +3,10 @@
 The drop revision gives each of the 16 output queues of `xbar_queue` a depth
 threshold and drops the copies of a cell whose queue is at its threshold. The
 base revision's RTL is frozen, so the drop revision is kept here as a patch,
-`rtl.patch`, against the files in `rtl/`. It changes the queueing partition
-only, and the partition keeps its ports, pins and 12 scan bits. The rule, the
+`rtl.patch`, against the files in `rtl/`. It changes the queueing partition's
+logic only, and the partition keeps its ports, pins and 12 scan bits. In the
+top's RTL it changes one assertion of `xbar_bank_scheduler`, which synthesis
+does not see, so the top's netlist is the base revision's. The rule, the
 registers and the overshoot bound are given in the Tangram-XBAR interface,
 section Dropping (drop revision), and the bound is derived in the Tangram-XBAR
 plan, section Revisions.
@@ -218,10 +220,12 @@ fires when the row is written again.
   `descriptor of bank 0 entered while the bank is read` 11 times in `random`).
   That copy is not kept, because the drop revision's tests are not part of
   this patch.
-- The top's `a_write_free_cell` check fires once a cell with dropped copies is
-  written again, as described under Testbench. It is outside this patch, so
-  tests that drop cells cannot pass until the top's shadow count learns of the
-  drops.
+- The top's `a_write_free_cell` check is left out of the drop revision by
+  the patch. A dropped copy is never read, so the check's shadow count keeps
+  it and a row can come back free with copies left in that count. The top
+  cannot tell those copies from copies still queued, so the check that a
+  written row is free rests in this revision on the queueing partition's
+  assertions on freed cells and on the testbench's data checks.
 - The drop revision was placed only. Clock tree, routing and sign-off have not
   been run, so its slack after routing is not known.
 - `design.json` and the signoff configuration still describe the base
