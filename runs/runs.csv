@@ -110,3 +110,13 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 21,c69aaa8,xbar_queue,sign-off,12.1,0.0,1.3,,0,4230.0,26975,SIGNOFF PASS (28 checks); clock slew 56.4 ps; utilization 48.0%; IR 0.95%; 48.1 mW
 22,a1f15b4,xbar_top trial E,global route,-59.3,,-3.8,0,not run,,,crossings registered in RTL; reset and egr_ready groups gone; scheduler's held_cell registers placed east
 22,b21de0e,xbar_top trial F,global route,-31.1,,5.0,0,not run,,,E and the scheduler's request registers fixed west; only rst_n to the west port flags (16) and one gate enable miss
+23,2a56e6a,xbar_slice,global route,-0.9,,4.1,0,not run,,,make signoff on a clean clone on a new machine; after repair; -54.1 and hold -4.1 before
+23,2a56e6a,xbar_slice,detailed route,,,,0,0,,,5874 s at 7 threads; routed -2.9 and hold 6.0
+23,2a56e6a,xbar_slice,post-route repair,15.8,,9.7,0,0,,,11 cells changed; 22 nets routed again; 1860 s
+23,2a56e6a,xbar_slice,sign-off,20.5,0.0,-0.3,,0,4080.0,22972,SIGNOFF FAIL (27 of 28 checks); hold -0.26 ps at FF on scan_in[2] to the first flop of chain 2; clock slew 59.59 ps; utilization 52.0%; IR 0.73%; 38.8 mW
+23,2a56e6a,xbar_queue,global route,-6.7,,-5.5,0,not run,,,after repair; -22.3 and hold -1.7 before; as run 21's third build
+23,2a56e6a,xbar_queue,detailed route,,,,0,0,,,4424 s at 7 threads; routed 5.3 and hold 1.3; post-route repair not needed
+23,2a56e6a,xbar_queue,sign-off,12.1,0.0,1.3,,0,4230.0,26975,SIGNOFF PASS (28 checks); utilization 48.0%; 48.1 mW
+23,2a56e6a,xbar_top,placement,51.3,0.0,not run,not run,not run,,,on run 23's views; utilization 77.0%
+23,2a56e6a,xbar_top,clock tree,4.2,0.0,6.7,not run,not run,,,utilization 77.5%
+23,2a56e6a,xbar_top,global route,-31.6,,2.1,0,not run,,,after repair; -72.2 and hold -25.5 before
