@@ -48,13 +48,20 @@ release of its bank.
 
 ## Applying the patch
 
-    eco/drop/apply.sh OUT        # writes OUT/rtl
+    eco/drop/apply.sh OUT        # writes OUT/rtl, OUT/tb and OUT/model
+    eco/drop/test_apply.sh       # the script against the base and three changed copies
 
-The script copies `rtl/` and applies the patch with no fuzz. It fails when
-`OUT/rtl` exists, when a hunk does not apply and when a hunk applies only at
-moved lines, which shows that `rtl/` is not the frozen base. On a copy with
-one changed line in `rtl/xbar_queue_node.sv` it stopped with
-`Hunk #2 FAILED at 16` and left no `OUT/rtl`.
+The script copies `rtl/` and applies `rtl.patch`, then copies `tb/` and
+`model/` and applies `tb.patch`, both with no fuzz. It fails when `OUT/rtl`,
+`OUT/tb` or `OUT/model` exists, when a hunk does not apply and when a hunk
+applies only at moved lines, which shows that the copied folder is not the
+frozen base. It writes nothing into `OUT` unless both patches apply. On a copy
+with one changed line in `rtl/xbar_queue_node.sv` it stopped with
+`Hunk #2 FAILED at 16` and left no `OUT/rtl`. `test_apply.sh` keeps three such
+cases: a changed line in the testbench (`Hunk #1 FAILED at 8`), a line added
+at the top of the model (hunks at an offset) and an `OUT/tb` in the way. With
+the offset check taken out of a copy of `apply.sh`, it reported the second
+case as failed.
 
 To synthesize the drop revision, run the level's script on the patched files.
 The script puts `rtl/xbar_pkg.sv` first by that name, so you pass the package
@@ -93,35 +100,183 @@ revision's.
 
 ## Testbench
 
-The top testbench was built with Verilator (`--assert`) from the files of the
-bench in `design.json`, with the patched RTL in place of `rtl/`, and run with
-all 12 plusargs. The base testbench writes `DROP_THRESHOLD` in its `config`
-and random traffic and expects 0 back, and it expects `ID` 0x58420100. On the
-drop revision it fails in 6 runs for those reasons alone:
+The drop revision's testbench and transaction model are a second patch,
+`tb.patch`, against `tb/xbar_tb.sv` and `model/xbar_model.sv`.
+`designs/xbar_top_drop.json` describes the drop revision for the sign-off. It
+is `design.json` with the RTL, the bench and the model taken from the patched
+copies under `build/drop/src`, with the runs below, and with 15 seconds a run
+in place of 5, because `drop_wrap` alone takes 10 to 13 seconds here. You
+must write the copies before the sign-off reads the file:
 
-| Run | Result | Errors |
+    rm -rf build/drop/src
+    eco/drop/apply.sh build/drop/src
+
+To build and run the bench by hand, write models of the three kit cells that
+the RTL instantiates and compile the files that the description lists:
+
+    python3 scripts/models/asap7_models.py --two-state --out build/drop/cells.v \
+      build/drop/src/rtl/xbar_clock_gate.sv build/drop/src/rtl/xbar_clock_mux.sv
+    files=$(python3 -c 'import json; d = json.load(open("designs/xbar_top_drop.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+    verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+      --top-module xbar_tb -j 4 --Mdir build/drop/sim -o sim build/drop/cells.v macros/*.v $files
+    build/drop/sim/sim +test=stalls,drop_burst +period_ns=0.8888
+
+The build takes about 14 minutes on this machine, most of it in the
+testbench's own C++.
+
+### Runs
+
+A run names one test or several, separated by commas. They run in that
+order, and the switch and the bench are reset for 10 cycles between them.
+The sign-off takes at most twelve runs, so each drop test runs behind one of
+the twelve base runs, which come first and are unchanged. Every test ends on
+an idle switch and reads `FREE_COUNT`, which must be 1,024, and every
+`DROP_COUNT[q]`, which must equal the copies offered to queue q that did not
+leave, modulo 65,536.
+
+| Run | Drop test |
+|---|---|
+| `+test=workload` | none |
+| `+test=latency` | none |
+| `+test=one_bank` | none |
+| `+test=multicast,drop_multicast` | Egress ports 4 to 7 stalled, thresholds 3 to 6 on their multicast queues. 40 cells one at a time keep their copies to ports 0 to 3 and lose those to full queues. 24 cells one at a time and 112 back to back have every copy pruned, and `FREE_COUNT` must not move. 112 cells back to back are pruned in part. A cell to ports 3 and 7 whose copy to 7 is pruned waits in the multicast queue of port 3 (`QUEUE_DEPTH[7]` 4, `[6]` 3) |
+| `+test=stalls,drop_burst` | Queue 4 gets 24 cells one at a time under threshold 12 behind stalled port 2: 14 leave, `QUEUE_DEPTH[4]` reads 12 and `DROP_COUNT[4]` 10. Then 56 multicast cells back to back from seven ports reach queue 5 under threshold 20 in mid-burst: its depth must be 20 to 30 and equal the copies that leave later, and every port keeps only its first cells. Then 168 cells against an output that takes one beat in four |
+| `+test=full,drop_r8` | Queue 15 at threshold 2 behind stalled port 7. 28 cells to ports 0 and 7 back to back: the copy to 0 is read while the copy to 7 is pruned, and that read must free the cell (`FREE_COUNT` back to its value before). 16 cells to ports 0, 3 and 7 with port 3 stalled must stay held, 14 of them, until port 3 reads them. The buffer is then filled to `FREE_COUNT` 0 behind five more stalled ports, so a row freed early would show as a wrong payload on port 3 |
+| `+test=discard,drop_wrap` | Ports 1 to 7 stalled, threshold 1 on every multicast queue, 65,594 broadcast cells. `DROP_COUNT[3]` is read exactly every 8,192 cells, just before the wrap (65,501) and after it (58), and `DROP_COUNT[1]`, `[3]`, `[15]` and `QUEUE_DEPTH[1]` are polled throughout |
+| `+test=config,drop_threshold` | Queue 10 behind stalled port 5 holds 18 under threshold 40. The threshold is lowered to 8 in mid-burst, and every copy stored after its reply must drop. The queue is drained to 5, filled to exactly 8, drained under new bursts at a quarter of the rate, refilled under 8, raised to 30 and filled to exactly 30, then set to 0, which keeps everything. Last, threshold 1,000 drops nothing and a full queue of 384 still holds the senders |
+| `+test=reset,drop_reset` | Queue 4 at threshold 6 behind stalled port 2, and 40 cells back to back for it among random traffic. `rst_n` falls for one cycle once 12 of them have dropped. In the first cycle after reset port 0 offers a write of 3 to `DROP_THRESHOLD[6]`, then reads `DROP_COUNT[6]` and `DROP_THRESHOLD[2]`. Every threshold but queue 6's and every counter must read 0, and queue 6 then keeps exactly 3 |
+| `+test=random,drop_random +seed=1` | Thresholds of 2 to 24 on eight queues, random traffic with gaps, stalls and a reset, and port 0 writing small thresholds and reading counters and depths |
+| `+test=random,drop_random +seed=2` | The same with another seed |
+| `+test=scan` | none |
+
+The base tests now expect `ID` 0x58420101, read back what they write to
+`DROP_THRESHOLD` (bits 9:0, so 0xFFFFFFFF reads 0x3FF), and `config` writes and
+reads a different threshold for each of the 16 queues.
+
+### How the model judges drops
+
+The model books every copy of a stored cell to its queue. The specification
+lets the depth that decides a drop be a few cycles old, so the model checks
+what it guarantees rather than the RTL's cycle:
+
+- A written threshold may be in force from the write's request to its reply,
+  and so may the one before it. A copy must leave if every threshold that may
+  be in force for its queue is 0.
+- A copy may drop only if its queue could have held such a threshold, either
+  in the 16 cycles before the cell was stored or later, until another copy of
+  the same cell leaves. The copies owed to the queue, plus one, bound its
+  depth.
+- A copy that may have dropped counts as dropped once a later copy of the same
+  source and class leaves the same output, or once that output has been ready
+  for 96 cycles with no data beat and no data cell entering.
+- Every delivered copy is compared beat by beat and in order per source, class
+  and output, as in the base revision.
+- A `DROP_COUNT` read must lie between the drops known at its request and every
+  drop possible by its reply, modulo 65,536, and never go back. Read on a
+  settled switch it is exact.
+- A `QUEUE_DEPTH` read must be at most T + 10 once the write of T has been
+  answered and the queue has held T or fewer since, as shown by the copies
+  owed or by an earlier read.
+
+Where the specification leaves no choice, the directed tests give the fate of
+each copy. Cells sent one at a time, 32 cycles or more apart, find the switch
+settled, and a stalled output holds its first two copies in its row buffers,
+so the test knows each queue's depth exactly. A queue at its threshold behind
+a stalled output drops every later copy.
+
+### Results on the current patch
+
+Eight of the twelve runs fail on the current patch, each at the same RTL
+assertion and in its drop test, with no bench error before it:
+
+    %Error: xbar_bank_scheduler.sv:240: Assertion failed in xbar_tb.dut.u_scheduler.g_shadow_check[0].a_write_free_cell: 'assert' failed.
+
+`a_write_free_cell` in `rtl/xbar_bank_scheduler.sv`, which the patch does not
+change, keeps a shadow of each cell's copies, set to the full fanout when the
+cell is written and lowered only by reads. A dropped copy is never read, so
+the shadow of its cell never returns to 0 and the assertion fires when the
+freed row is written again. The check contradicts the dropping that the
+specification requires, so the drop revision must change or narrow it. These
+runs stay listed as misses until it does. In a scratch copy with only that
+assertion removed, all twelve runs pass.
+
+| Run | Current patch | Scheduler check removed |
 |---|---|---|
-| `workload`, `latency`, `one_bank`, `multicast`, `stalls`, `full` | BENCH PASS | 0 |
-| `discard` | BENCH FAIL | `ID` read once, 3 threshold replies |
-| `config` | BENCH FAIL | `ID` read 8 times, 3 threshold replies |
-| `reset` | BENCH FAIL | `ID` read 6 times, 2 threshold replies, then 10 multicast copies to output 5 missing after the bench had set the thresholds of queues 10 and 11 to 8 and 7 |
-| `random +seed=1` | BENCH FAIL | `ID` read 5 times, 1 threshold reply |
-| `random +seed=2` | BENCH FAIL | `ID` read 3 times, 3 threshold replies |
-| `scan` | BENCH FAIL | `ID` read once |
+| `test=workload` | BENCH PASS | BENCH PASS, 1.0 s |
+| `test=latency` | BENCH PASS | BENCH PASS, 1.2 s |
+| `test=one_bank` | BENCH PASS | BENCH PASS, 2.2 s |
+| `test=multicast,drop_multicast` | fails at cycle 15,906 | BENCH PASS, 3.0 s |
+| `test=stalls,drop_burst` | fails at cycle 5,577 | BENCH PASS, 1.5 s |
+| `test=full,drop_r8` | fails at cycle 12,758 | BENCH PASS, 2.4 s |
+| `test=discard,drop_wrap` | fails at cycle 2,664 | BENCH PASS, 13.1 s |
+| `test=config,drop_threshold` | fails at cycle 7,355 | BENCH PASS, 2.4 s |
+| `test=reset,drop_reset` | fails at cycle 6,565 | BENCH PASS, 1.1 s |
+| `test=random,drop_random,seed=1` | fails at cycle 5,021 | BENCH PASS, 1.2 s |
+| `test=random,drop_random,seed=2` | fails at cycle 5,423 | BENCH PASS, 1.3 s |
+| `test=scan` | BENCH PASS | BENCH PASS, 0.3 s |
 
-With a copy of the testbench whose model expects 0x58420101 and which sends
-every write to 0x20 to 0x2F as a read, so that every threshold stays at 0, all
-12 runs end in BENCH PASS. Their output is the same as the base revision's
-under the same build, line for line. No RTL assertion fired in either set.
+The times are for each run, two running at a time, from a Verilator 5.046
+build with its default C++ optimization, on a machine shared with other jobs.
+The twelve runs took 30.7 s together, against the sign-off's 40 s.
+`drop_wrap` needs about 80,000 cycles because a counter wraps only after
+65,536 drops.
+
+With the check removed, the drop tests dropped 146 copies in `drop_burst`,
+640 in `drop_multicast` (136 cells pruned whole), 44 in `drop_r8`, 517,690 in
+`drop_wrap`, 89 in `drop_threshold`, 3 after the reset in `drop_reset`, and 18
+and 273 in the two `drop_random` runs. The overshoot bound was checked on 31,
+90, 607 and 76 depth reads in `drop_burst`, `drop_multicast`, `drop_wrap` and
+`drop_threshold`, and the deepest read was T + 5.
+
+### Faults
+
+Each fault was put by hand into a scratch copy of the patched RTL that also
+had the scheduler check removed, and all twelve runs were made on it.
+
+| Fault | Change | Runs that fail | First error |
+|---|---|---|---|
+| A pruned copy not counted | The leaf counts no drop of its local queue 3, the multicast queues of outputs 1, 3, 5 and 7 | `drop_multicast`, `drop_r8`, `drop_wrap` | `DROP_COUNT[15] read 0, expected 10 to 10` |
+| Threshold off by one | The leaf's flag compares `depth > threshold` | `drop_multicast`, `drop_burst`, `drop_r8`, `drop_wrap`, `drop_threshold`, `drop_reset` | `read of register 14 returned 0000000d, expected 0000000c` |
+| A cell without survivors not freed | The root never frees a cell | `drop_burst`, `drop_multicast`, `drop_threshold`, `drop_reset`, `drop_wrap` | `FREE_COUNT 930 at the end, expected 1024` |
+| A counter that does not wrap | The leaf's counters stop at 0xFFFF | `drop_wrap` | `DROP_COUNT[3] read 65535, expected 58 to 58` |
+
+`drop_wrap` catches the unfreed cells only by its watchdog, after 150,000
+cycles (23 s), because the cells still trickle in. The `drop_random` runs
+caught none of the faults. Their model allows a drop wherever the queue could
+have reached its threshold, so they check the counts, the order and the
+payloads but not the exact depth at which a queue starts to drop.
+
+### Points the specification leaves open
+
+- "A few cycles old" has no number. The model lets a copy drop on the depth of
+  the 16 cycles before its cell was stored, and the tests treat cells sent 32
+  cycles apart as entering a settled switch, as the bank example in the
+  interface does with 30.
+- A dropped copy is counted "some cycles" after its cell was stored, with no
+  bound. The bench reads a counter exactly only after 96 cycles with no data
+  cell moving.
+- The overshoot bound needs the queue to have held T or fewer since T was
+  written, which no register shows at once. The bench takes it from the copies
+  owed or from a `QUEUE_DEPTH` read.
+- "Every new cell" after a lowered threshold is taken as a cell whose last
+  beat arrives after the write's reply.
+- Which queue a stalled output's two row buffers take from, when both hold
+  copies, is not given. The directed tests stall an output behind one queue
+  at a time or fill its row buffers first.
+- The description's "seconds" key is not documented by the sign-off. It is
+  raised to 15 on the assumption that it bounds one run.
 
 ## Not done
 
-- No test in the repository drops cells on purpose, so the drop path is
-  unverified there apart from the `reset` run above. The overshoot check was
-  seen to fire on a copy whose bound was tightened below the threshold.
+- The RTL assertion above fails eight of the twelve runs on the current
+  patch, so the drop revision does not pass its bench yet.
+- The drop revision's scan shift through all chains and its frozen check of
+  ports and pins (R10 in the design review) need its stitched netlist and
+  have not been run.
+- The bench was built and run with Verilator from the patched copies. The
+  sign-off's own bench check has not been run on
+  `designs/xbar_top_drop.json`, and the gate-level runs will be slow on
+  `drop_wrap`'s 80,000 cycles.
 - The marking logic sits between the `desc_fanout` pins and the root's entry
   registers, on an input path that had no logic before. Its timing against
   the 266.6 ps inside the partition has not been checked.
-- `design.json` and the signoff configuration still describe the base
-  revision. The drop revision has not been placed, and its scan shift, frozen
-  check of ports and pins and R8 and R10 runs are still to do.
