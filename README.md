@@ -143,8 +143,9 @@ partitions' coverage and mutants from their sign-off runs of run 21.
   were untimed). Func SS on run 18 read -160.4 ps into the slices; it has
   not been measured with the new views.
 - The drop revision's queue misses setup by 111.9 ps after placement
-  (`desc_fanout` to the root's entry registers, through the copy marking),
-  and has no tests yet.
+  (`desc_fanout` to the root's entry registers, through the copy marking).
+  Its bench (`eco/drop/README.md`) fails 8 of 12 runs at the scheduler's
+  `a_write_free_cell` assertion, which does not allow for dropped copies.
 - The post-route repair now keeps the routed block when its router count
   would end above zero; that guard has not yet met a top run.
 - `make signoff` has not been run end to end (about six hours).

@@ -118,11 +118,12 @@ the RTL instantiates and compile the files that the description lists:
       build/drop/src/rtl/xbar_clock_gate.sv build/drop/src/rtl/xbar_clock_mux.sv
     files=$(python3 -c 'import json; d = json.load(open("designs/xbar_top_drop.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
     verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --top-module xbar_tb -j 4 --Mdir build/drop/sim -o sim build/drop/cells.v macros/*.v $files
+      --top-module xbar_tb -j 4 --Mdir build/drop/sim -o sim \
+      build/drop/cells.v scripts/models/asap7_icg.v macros/*.v $files
     build/drop/sim/sim +test=stalls,drop_burst +period_ns=0.8888
 
-The build takes about 14 minutes on this machine, most of it in the
-testbench's own C++.
+The build took 19 minutes on this machine while other jobs ran, most of it in
+the testbench's own C++.
 
 ### Runs
 
@@ -200,6 +201,12 @@ specification requires, so the drop revision must change or narrow it. These
 runs stay listed as misses until it does. In a scratch copy with only that
 assertion removed, all twelve runs pass.
 
+The sign-off's own checks agree. `signoff run --only design,bench` on a
+configuration that differs from `signoff/xbar_top.toml` only in naming
+`designs/xbar_top_drop.json` gave `PASS design 14 of 14 items passed` and
+`FAIL bench 8 of 16 items passed`, with the same eight runs failing at the
+same assertion. That configuration was a scratch file and is not committed.
+
 | Run | Current patch | Scheduler check removed |
 |---|---|---|
 | `test=workload` | BENCH PASS | BENCH PASS, 1.0 s |
@@ -273,10 +280,8 @@ payloads but not the exact depth at which a queue starts to drop.
 - The drop revision's scan shift through all chains and its frozen check of
   ports and pins (R10 in the design review) need its stitched netlist and
   have not been run.
-- The bench was built and run with Verilator from the patched copies. The
-  sign-off's own bench check has not been run on
-  `designs/xbar_top_drop.json`, and the gate-level runs will be slow on
-  `drop_wrap`'s 80,000 cycles.
+- The gate-level runs, coverage and mutants of the drop revision have not
+  been run. The gate-level runs will be slow on `drop_wrap`'s 80,000 cycles.
 - The marking logic sits between the `desc_fanout` pins and the root's entry
   registers, on an input path that had no logic before. Its timing against
   the 266.6 ps inside the partition has not been checked.
