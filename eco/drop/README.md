@@ -196,11 +196,12 @@ the RTL instantiates and compile the files that the description lists:
       build/drop/src/rtl/xbar_clock_gate.sv build/drop/src/rtl/xbar_clock_mux.sv
     files=$(python3 -c 'import json; d = json.load(open("designs/xbar_top_drop.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
     verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --top-module xbar_tb -j 4 --Mdir build/drop/sim -o sim build/drop/cells.v macros/*.v $files
+      --top-module xbar_tb -j 4 --Mdir build/drop/sim -o sim \
+      build/drop/cells.v scripts/models/asap7_icg.v macros/*.v $files
     build/drop/sim/sim +test=stalls,drop_burst +period_ns=0.8888
 
-The build takes about 14 minutes on this machine, most of it in the
-testbench's own C++.
+The build took 19 minutes on this machine while other jobs ran, most of it in
+the testbench's own C++.
 
 ### Runs
 
@@ -364,10 +365,8 @@ payloads but not the exact depth at which a queue starts to drop.
 - The drop revision's scan shift through all chains and its frozen check of
   ports and pins (R10 in the design review) need its stitched netlist and
   have not been run.
-- The bench was built and run with Verilator from the patched copies. The
-  sign-off's own bench check has not been run on
-  `designs/xbar_top_drop.json`, and the gate-level runs will be slow on
-  `drop_wrap`'s 80,000 cycles.
+- The gate-level runs, coverage and mutants of the drop revision have not
+  been run. The gate-level runs will be slow on `drop_wrap`'s 80,000 cycles.
 - The two bank checks of the root were seen to fire on a scratch copy in
   which lane 1 took lane 0's bank bits and the releases were registered a
   cycle late (`two descriptors of one bank in one cycle` 21 times in
