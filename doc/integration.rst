@@ -200,6 +200,56 @@ core changes no output before that edge. Setup is timed at SS 0.63 V 100 C
 and hold at SS and FF, with 5% OCV, 27 ps of setup uncertainty and 8 ps of
 hold uncertainty on the core's side.
 
+Scan
+----
+
+The core has 54 scan chains, all shifted by ``scan_clk`` while
+``scan_mode`` and ``scan_en`` are 1. Chains 8k to 8k+7 run through
+``u_slice<k>``, chains 32 to 43 through ``u_queue`` and chains 44 to 53
+through the top's own registers, and no chain holds more than 600 flops.
+Each chain inverts, because the kit's scan flop has only an inverted output,
+so your pattern tool must be given the chains' polarity from the netlist.
+``scan_en`` is also the test enable of every clock gate. In functional
+operation hold ``scan_mode`` and ``scan_en`` at 0, and ``scan_in`` carries
+no data. The ``shift`` constraints time every port against ``scan_clk``
+with 4 ns outside and 6 ns inside the core.
+
+Revisions
+---------
+
+Two revisions of the core are built from one floorplan. The base revision
+holds cells in a full output queue. The drop revision drops the copies of a
+cell whose output queue has reached its threshold, as the Tangram-XBAR
+interface, section Dropping (drop revision), describes. Only the queueing
+partition's logic differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Base revision
+     - Drop revision
+   * - ``ID`` bits 7:0
+     - 0
+     - 1
+   * - ``DROP_THRESHOLD[q]``, ``DROP_COUNT[q]``
+     - Reserved, read 0
+     - Threshold per queue (0 turns dropping off) and 16-bit drop counter
+   * - Outline, pins, pin order, M7 corridors, power straps
+     - Same in both
+     - Same in both
+   * - Port timing, latency and reset behaviour
+     - Same in both
+     - Same in both
+   * - Liberty, netlist and parasitics
+     - Own views
+     - Own views
+
+With every threshold at 0, which is the reset value, the drop revision
+behaves as the base revision. Both revisions have the same outline and
+pins, so your floorplan does not depend on the choice, but the chip's
+timing and power sign-off need the views of the revision that you use.
+
 Hand-off
 --------
 
