@@ -203,3 +203,66 @@ ci:
 .PHONY: signoff
 signoff:
 	bash scripts/signoff.sh
+
+# Drop revision: the patched queueing partition and the top around it, built
+# on the base revision's floorplans in a work folder of their own (the
+# stages in flow/drop/stages.mk). The base levels must be built first.
+DROP := build/drop
+DROP_WORK := $(DROP)/work
+DROP_THREADS ?= 4
+DROP_RTL := rtl/xbar_pkg.sv $(patsubst rtl/%,$(DROP)/src/rtl/%,$(filter-out rtl/xbar_pkg.sv,$(RTL_xbar_queue)))
+DROP_MAKE = $(MAKE) --no-print-directory -C $(DROP_WORK) -f $(CURDIR)/flow/drop/stages.mk \
+              LEVEL=$(LEVEL) THREADS=$(DROP_THREADS) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE)
+DROP_STAGES := floorplan place cts groute route eco finish gds abstract check-frozen test-frozen-check check-targets
+# The drop top reads the drop queue's views; DROP_TOP_PRE= skips that step
+DROP_TOP_PRE ?= drop-queue-views
+
+.PHONY: drop drop-src drop-work drop-synth drop-queue-views drop-prep-xbar_queue drop-prep-xbar_top \
+        drop-prep-xbar_slice $(addprefix drop-,$(DROP_STAGES))
+
+drop: $(if $(filter $(LEVEL),xbar_top),drop-gds,drop-abstract)
+
+# Patched RTL. apply.sh refuses to write over an earlier copy, and the
+# synthesis script reads the package from rtl/, which the patch must leave
+# as it is.
+drop-src:
+	@$(STAMP) $(DROP)/stamps/src -l $(DROP)/logs/apply.log \
+	  -i eco/drop/rtl.patch eco/drop/apply.sh $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv)) \
+	  -o $(patsubst rtl/%,$(DROP)/src/rtl/%,$(RTL_xbar_queue)) \
+	  -- sh -c 'rm -rf $(DROP)/src && eco/drop/apply.sh $(DROP)/src && cmp rtl/xbar_pkg.sv $(DROP)/src/rtl/xbar_pkg.sv'
+
+# Work folder: the repository's flow, the patched RTL, and a build folder
+# whose slice is the base revision's
+drop-work:
+	@mkdir -p $(DROP_WORK)/build/xbar_queue $(DROP_WORK)/build/xbar_top
+	@for dir in flow constraints macros scripts tests; do ln -sfn $(CURDIR)/$$dir $(DROP_WORK)/$$dir; done
+	@ln -sfn ../src/rtl $(DROP_WORK)/rtl
+	@ln -sfn $(CURDIR)/build $(DROP_WORK)/base
+	@ln -sfn $(CURDIR)/build/lib $(DROP_WORK)/build/lib
+	@ln -sfn $(CURDIR)/build/xbar_slice $(DROP_WORK)/build/xbar_slice
+
+# Synthesis of the drop queue with the base's script, from the repository's root
+drop-synth: drop-src drop-work libs
+	@$(STAMP) $(DROP_WORK)/build/xbar_queue/stamps/synth -l $(DROP_WORK)/build/xbar_queue/logs/synth.log \
+	  -i design.json flow/synth/synth.tcl $(DROP_RTL) \
+	  -o $(DROP_WORK)/build/xbar_queue/synth.v \
+	  -- env TOP=xbar_queue OUT=$(DROP_WORK)/build/xbar_queue/synth.v RTL_FILES="$(DROP_RTL)" \
+	     yosys -q -l $(DROP_WORK)/build/xbar_queue/logs/synth_full.log -c flow/synth/synth.tcl
+
+drop-queue-views:
+	@$(MAKE) --no-print-directory drop-abstract LEVEL=xbar_queue DROP_THREADS=$(DROP_THREADS)
+
+drop-prep-xbar_queue: drop-synth
+drop-prep-xbar_top: drop-work libs $(DROP_TOP_PRE)
+drop-prep-xbar_slice:
+	@echo "the drop revision has no slice of its own; use LEVEL=xbar_queue or LEVEL=xbar_top"; exit 1
+
+$(addprefix drop-,$(DROP_STAGES)): drop-prep-$(LEVEL)
+	@$(DROP_MAKE) $(@:drop-%=%)
+
+# Hand-off packages of both revisions, from the signed-off top databases
+HANDOFF_THREADS ?= 4
+.PHONY: handoff
+handoff:
+	THREADS=$(HANDOFF_THREADS) FLOW_HOME=$(FLOW_HOME) bash scripts/handoff.sh base .
+	THREADS=$(HANDOFF_THREADS) FLOW_HOME=$(FLOW_HOME) bash scripts/handoff.sh drop $(DROP_WORK)
