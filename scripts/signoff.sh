@@ -65,6 +65,25 @@ for level in xbar_slice xbar_top; do
 done
 run netsim_cases bash tests/netsim/test_bad_inputs.sh
 
+# Drop revision on the base revision's floorplans: the queue, then the top
+# on its views while the queue is signed off. Its stages are stamped at
+# their own thread count.
+drop_threads=${DROP_THREADS:-4}
+run build_drop_xbar_queue make --no-print-directory drop LEVEL=xbar_queue DROP_THREADS="$drop_threads"
+run signoff_xbar_queue_drop signoff run signoff/xbar_queue.drop.toml -j "$threads" --out build/signoff/xbar_queue_drop &
+run build_drop_xbar_top make --no-print-directory drop LEVEL=xbar_top DROP_THREADS="$drop_threads" DROP_TOP_PRE= &
+wait
+run signoff_xbar_top_drop signoff run signoff/xbar_top.drop.toml -j "$threads" --out build/signoff/xbar_top_drop
+
+# Own checks of the drop revision: targets, the frozen floorplan, and the
+# broken copies that the frozen check must catch
+for level in xbar_queue xbar_top; do
+  for check in check-targets check-frozen test-frozen-check; do
+    run "${check}_drop_$level" make --no-print-directory "drop-$check" LEVEL=$level \
+      DROP_THREADS="$drop_threads" DROP_TOP_PRE=
+  done
+done
+
 # Summary
 echo "signoff: results"
 for status in "$out"/*.status; do
