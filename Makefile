@@ -227,7 +227,7 @@ drop: $(if $(filter $(LEVEL),xbar_top),drop-gds,drop-abstract)
 # as it is.
 drop-src:
 	@$(STAMP) $(DROP)/stamps/src -l $(DROP)/logs/apply.log \
-	  -i eco/drop/rtl.patch eco/drop/apply.sh $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv)) \
+	  -i eco/drop/rtl.patch eco/drop/tb.patch eco/drop/apply.sh $(sort $(wildcard rtl/*.sv tb/*.sv model/*.sv)) \
 	  -o $(patsubst rtl/%,$(DROP)/src/rtl/%,$(RTL_xbar_queue)) \
 	  -- sh -c 'rm -rf $(DROP)/src && eco/drop/apply.sh $(DROP)/src && cmp rtl/xbar_pkg.sv $(DROP)/src/rtl/xbar_pkg.sv'
 
@@ -259,10 +259,3 @@ drop-prep-xbar_slice:
 
 $(addprefix drop-,$(DROP_STAGES)): drop-prep-$(LEVEL)
 	@$(DROP_MAKE) $(@:drop-%=%)
-
-# Hand-off packages of both revisions, from the signed-off top databases
-HANDOFF_THREADS ?= 4
-.PHONY: handoff
-handoff:
-	THREADS=$(HANDOFF_THREADS) FLOW_HOME=$(FLOW_HOME) bash scripts/handoff.sh base .
-	THREADS=$(HANDOFF_THREADS) FLOW_HOME=$(FLOW_HOME) bash scripts/handoff.sh drop $(DROP_WORK)

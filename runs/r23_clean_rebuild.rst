@@ -129,7 +129,7 @@ gates, ``u_reset_pipe.core_rst_n`` and ``g_ingress[0].u_ingress.core_rst_n``)
 and 2 in the east (``east_rst_n`` and the gate of the egress flags). A
 reset spine of seven BUFx12f repeaters about 60 um apart along the centre
 channel and the channel below the queueing partition
-(``flow/xbar_top/reset.tcl``, in trial, not yet in the flow) was tried in a
+(``runs/r23_reset_spine.tcl`` with the settings in ``runs/r23_reset_spine_setup.diff``, in trial, not in the flow) was tried in a
 scratch session on the same placed database, with the repair buffers of
 ``rst_n`` taken out and no repair after it. The west branch's last buffer
 then switched at 669.6 ps, against 707.9 ps at the BUFx2 above, with each

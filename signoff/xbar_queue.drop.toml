@@ -1,5 +1,5 @@
 include = ["signoff/xbar_queue.limits.toml", "signoff/xbar_queue.sources.toml"]
-name = "xbar_queue_drop"
+name = "xbar_queue-drop"
 design = "designs/xbar_queue_drop.json"
 
 [vars]

@@ -1,5 +1,5 @@
 include = ["signoff/xbar_top.limits.toml", "signoff/xbar_top.sources.toml"]
-name = "xbar_top_drop"
+name = "xbar_top-drop"
 design = "designs/xbar_top_drop.json"
 
 # The drop build folder holds the drop top and queue, and a link to the
