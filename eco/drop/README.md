@@ -263,49 +263,46 @@ settled, and a stalled output holds its first two copies in its row buffers,
 so the test knows each queue's depth exactly. A queue at its threshold behind
 a stalled output drops every later copy.
 
-### Results on the current patch
+### Results
 
-Eight of the twelve runs fail on the current patch, each at the same RTL
-assertion and in its drop test, with no bench error before it:
+With both patches applied as they stand (`eco/drop/apply.sh build/drop/src`)
+and the bench built by hand as above, all twelve runs end in BENCH PASS, and
+no RTL assertion fires:
 
-    %Error: xbar_bank_scheduler.sv:240: Assertion failed in xbar_tb.dut.u_scheduler.g_shadow_check[0].a_write_free_cell: 'assert' failed.
-
-`a_write_free_cell` in `rtl/xbar_bank_scheduler.sv`, which the patch does not
-change, keeps a shadow of each cell's copies, set to the full fanout when the
-cell is written and lowered only by reads. A dropped copy is never read, so
-the shadow of its cell never returns to 0 and the assertion fires when the
-freed row is written again. The check contradicts the dropping that the
-specification requires, so the drop revision must change or narrow it. These
-runs stay listed as misses until it does. In a scratch copy with only that
-assertion removed, all twelve runs pass.
-
-| Run | Current patch | Scheduler check removed |
+| Run | Result | Time |
 |---|---|---|
-| `test=workload` | BENCH PASS | BENCH PASS, 1.0 s |
-| `test=latency` | BENCH PASS | BENCH PASS, 1.2 s |
-| `test=one_bank` | BENCH PASS | BENCH PASS, 2.2 s |
-| `test=multicast,drop_multicast` | fails at cycle 15,906 | BENCH PASS, 3.0 s |
-| `test=stalls,drop_burst` | fails at cycle 5,577 | BENCH PASS, 1.5 s |
-| `test=full,drop_r8` | fails at cycle 12,758 | BENCH PASS, 2.4 s |
-| `test=discard,drop_wrap` | fails at cycle 2,664 | BENCH PASS, 13.1 s |
-| `test=config,drop_threshold` | fails at cycle 7,355 | BENCH PASS, 2.4 s |
-| `test=reset,drop_reset` | fails at cycle 6,565 | BENCH PASS, 1.1 s |
-| `test=random,drop_random,seed=1` | fails at cycle 5,021 | BENCH PASS, 1.2 s |
-| `test=random,drop_random,seed=2` | fails at cycle 5,423 | BENCH PASS, 1.3 s |
-| `test=scan` | BENCH PASS | BENCH PASS, 0.3 s |
+| `test=workload` | BENCH PASS | 2.2 s |
+| `test=latency` | BENCH PASS | 2.3 s |
+| `test=one_bank` | BENCH PASS | 6.5 s |
+| `test=multicast,drop_multicast` | BENCH PASS | 7.7 s |
+| `test=stalls,drop_burst` | BENCH PASS | 4.8 s |
+| `test=full,drop_r8` | BENCH PASS | 7.4 s |
+| `test=discard,drop_wrap` | BENCH PASS | 33.4 s |
+| `test=config,drop_threshold` | BENCH PASS | 7.7 s |
+| `test=reset,drop_reset` | BENCH PASS | 4.1 s |
+| `test=random,drop_random +seed=1` | BENCH PASS | 3.1 s |
+| `test=random,drop_random +seed=2` | BENCH PASS | 3.4 s |
+| `test=scan` | BENCH PASS | 0.4 s |
 
-The times are for each run, two running at a time, from a Verilator 5.046
-build with its default C++ optimization, on a machine shared with other jobs.
-The twelve runs took 30.7 s together, against the sign-off's 40 s.
-`drop_wrap` needs about 80,000 cycles because a counter wraps only after
-65,536 drops.
+The runs were made one at a time on a machine that was routing two blocks
+at the same time, so the times are long. `drop_wrap` needs about 80,000
+cycles, because a counter wraps only after 65,536 drops, and it took over
+twice the 15 seconds a run that `designs/xbar_top_drop.json` allows the
+sign-off. The sign-off's bench check has not been run on these patches.
 
-With the check removed, the drop tests dropped 146 copies in `drop_burst`,
-640 in `drop_multicast` (136 cells pruned whole), 44 in `drop_r8`, 517,690 in
-`drop_wrap`, 89 in `drop_threshold`, 3 after the reset in `drop_reset`, and 18
-and 273 in the two `drop_random` runs. The overshoot bound was checked on 31,
-90, 607 and 76 depth reads in `drop_burst`, `drop_multicast`, `drop_wrap` and
-`drop_threshold`, and the deepest read was T + 5.
+On the earlier RTL patch, which kept the top's `a_write_free_cell` check,
+eight of the twelve runs stopped at that assertion. The check kept a shadow
+of each cell's copies, set to the full fanout when the cell was written and
+lowered only by reads, so a dropped copy held the shadow above 0 and the
+check fired when the freed row was written again. The RTL patch now leaves
+it out of the drop revision (see the opening section). In the drop tests of those runs,
+with the check removed in a scratch copy, 146 copies dropped in
+`drop_burst`, 640 in `drop_multicast` (136 cells pruned whole), 44 in
+`drop_r8`, 517,690 in `drop_wrap`, 89 in `drop_threshold`, 3 after the
+reset in `drop_reset`, and 18 and 273 in the two `drop_random` runs. The
+overshoot bound was checked on 31, 90, 607 and 76 depth reads in
+`drop_burst`, `drop_multicast`, `drop_wrap` and `drop_threshold`, and the
+deepest read was T + 5.
 
 ### Comparison with the first version
 
