@@ -176,7 +176,10 @@ Findings
        with none at once. The specification bounds the overshoot of a
        threshold.
      - Drop revision runs.
-     - Pending the drop revision
+     - Covered by the drop revision's bench run ``full,drop_r8`` (a copy to
+       output 0 read while the cell's copy to output 7 is pruned, the read
+       freeing the cell), which passes on both patches in a Verilator build
+       made by hand; the sign-off's own bench check has not run it
    * - R9
      - Serious
      - When ``egr_ready`` fell in mid-cell, the stall reached the slice's
