@@ -133,8 +133,26 @@ channel and the channel below the queueing partition
 scratch session on the same placed database, with the repair buffers of
 ``rst_n`` taken out and no repair after it. The west branch's last buffer
 then switched at 669.6 ps, against 707.9 ps at the BUFx2 above, with each
-stage at 32 to 42 ps. A top build with the spine was started to be judged
-at global routing.
+stage at 32 to 42 ps. A top build with the spine (4 threads, otherwise the
+flow of this run) then read, at global routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Top, global route
+     - Run 23
+     - Reset spine trial
+   * - Before repair
+     - -72.2 ps, hold -25.5 ps
+     - -94.8 ps, hold -43.3 ps
+   * - After repair
+     - -31.6 ps, hold +2.1 ps
+     - -58.8 ps, hold -22.3 ps
+
+The spine made the top worse, so it stays out of the flow. Its paths have
+not been read yet; the spine's buffers and nets were dont_touch, which
+keeps repair from sizing or moving them, and the trial ran at another
+thread count, so placement also differs from run 23's.
 
 Not run
 -------

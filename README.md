@@ -127,8 +127,9 @@ sign-off runs of run 21.
   placed database `rst_n` reaches the west column's port flags through a
   BUFx16f at the pin, a BUFx10 at the channels' crossing and one BUFx2
   that drives eleven of the twelve west loads from 170 um away. A reset
-  spine of repeaters along the channels (`runs/r23_reset_spine.tcl`) is in
-  trial and not in the flow (see run 23). Detailed routing, which read
+  spine of repeaters along the channels (`runs/r23_reset_spine.tcl`) read
+  worse in a trial (-58.8 ps, hold -22.3 ps after global-route repair), so
+  it is not in the flow (see run 23). Detailed routing, which read
   20 to 45 ps better than global routing in earlier runs, was still
   running when this revision was written.
 - The top's run-18 misses (slew at partition pins and on the scan enable
