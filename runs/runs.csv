@@ -120,4 +120,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 23,2a56e6a,xbar_top,placement,51.3,0.0,not run,not run,not run,,,on run 23's views; utilization 77.0%
 23,2a56e6a,xbar_top,clock tree,4.2,0.0,6.7,not run,not run,,,utilization 77.5%
 23,2a56e6a,xbar_top,global route,-31.6,,2.1,0,not run,,,after repair; -72.2 and hold -25.5 before
-23,7b0c82f,xbar_top reset spine trial,global route,-58.8,,-22.3,0,not run,,,seven dont_touch BUFx12f repeaters on rst_n at 4 threads; -94.8 and hold -43.3 before repair; worse than run 23
+23,2a56e6a,xbar_top reset spine trial,global route,-58.8,,-22.3,0,not run,,,flow of 2a56e6a with seven dont_touch BUFx12f repeaters on rst_n at 4 threads; -94.8 and hold -43.3 before repair; worse than run 23
