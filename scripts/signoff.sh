@@ -32,20 +32,37 @@ run build_xbar_slice make --no-print-directory abstract LEVEL=xbar_slice THREADS
 run build_xbar_queue make --no-print-directory abstract LEVEL=xbar_queue THREADS="$partition_threads" &
 wait
 
-# The top's build and the partitions' sign-off runs side by side; the top's
+# The drop revision's stages are stamped at their own thread counts: its
+# queue at 4 beside the base top, its top at the base top's count once the
+# base top's cores are free
+drop_threads=${DROP_THREADS:-4}
+drop_top_threads=${DROP_TOP_THREADS:-$top_threads}
+
+# The top's build, the partitions' sign-off runs and the drop queue (built
+# on the base queue's floorplan, then signed off) side by side; the top's
 # own sign-off reads the partitions' verdicts, so it waits for both
 run build_xbar_top make --no-print-directory gds LEVEL=xbar_top THREADS="$top_threads" FLOORPLAN_PRE= &
 run signoff_xbar_slice signoff run signoff/xbar_slice.toml -j "$threads" --out build/signoff/xbar_slice &
 run signoff_xbar_queue signoff run signoff/xbar_queue.toml -j "$threads" --out build/signoff/xbar_queue &
+{
+  run build_drop_xbar_queue make --no-print-directory drop LEVEL=xbar_queue DROP_THREADS="$drop_threads"
+  run signoff_xbar_queue_drop signoff run signoff/xbar_queue.drop.toml -j "$threads" --out build/signoff/xbar_queue_drop
+} &
 wait
+
+# The top's sign-off beside the drop top's build, which starts from the
+# base top's floorplan and the drop queue's views
 run ir_xbar_slice_west signoff run signoff/xbar_slice.toml -D column=west --only power,ir -j "$threads" \
   --out build/signoff_ir/xbar_slice_west &
 run signoff_xbar_top signoff run signoff/xbar_top.toml -j "$threads" --out build/signoff/xbar_top &
+run build_drop_xbar_top make --no-print-directory drop LEVEL=xbar_top DROP_THREADS="$drop_top_threads" DROP_TOP_PRE= &
 wait
+run signoff_xbar_top_drop signoff run signoff/xbar_top.drop.toml -j "$threads" --out build/signoff/xbar_top_drop &
 
-# Own checks on the final netlists and databases
-# Each level with the thread count that built it, and the top without
-# rebuilding the partitions' views, so that make finds every stage fresh
+# Own checks on the final netlists and databases, beside the drop top's
+# sign-off. Each level with the thread count that built it, and the top
+# without rebuilding the partitions' views, so that make finds every stage
+# fresh.
 level_args() {
   case $1 in
     xbar_top) echo "THREADS=$top_threads FLOORPLAN_PRE=" ;;
@@ -65,24 +82,21 @@ for level in xbar_slice xbar_top; do
 done
 run netsim_cases bash tests/netsim/test_bad_inputs.sh
 
-# Drop revision on the base revision's floorplans: the queue, then the top
-# on its views while the queue is signed off. Its stages are stamped at
-# their own thread count.
-drop_threads=${DROP_THREADS:-4}
-run build_drop_xbar_queue make --no-print-directory drop LEVEL=xbar_queue DROP_THREADS="$drop_threads"
-run signoff_xbar_queue_drop signoff run signoff/xbar_queue.drop.toml -j "$threads" --out build/signoff/xbar_queue_drop &
-run build_drop_xbar_top make --no-print-directory drop LEVEL=xbar_top DROP_THREADS="$drop_threads" DROP_TOP_PRE= &
-wait
-run signoff_xbar_top_drop signoff run signoff/xbar_top.drop.toml -j "$threads" --out build/signoff/xbar_top_drop
-
 # Own checks of the drop revision: targets, the frozen floorplan, and the
 # broken copies that the frozen check must catch
+drop_level_threads() {
+  case $1 in
+    xbar_top) echo "$drop_top_threads" ;;
+    *) echo "$drop_threads" ;;
+  esac
+}
 for level in xbar_queue xbar_top; do
   for check in check-targets check-frozen test-frozen-check; do
     run "${check}_drop_$level" make --no-print-directory "drop-$check" LEVEL=$level \
-      DROP_THREADS="$drop_threads" DROP_TOP_PRE=
+      DROP_THREADS="$(drop_level_threads $level)" DROP_TOP_PRE=
   done
 done
+wait
 
 # Summary
 echo "signoff: results"

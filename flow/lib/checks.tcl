@@ -30,6 +30,26 @@ proc read_constraints {path} {
   puts "constraints: $path read clean"
 }
 
+# Read the constraints on a routed block's extracted wires, at each corner
+# loaded. The port budgets count from the register nearest the mean clock
+# arrival, which the constraints measure when they are read; sign-off reads
+# its parasitics first. Read before the wires, the slice's budgets counted
+# from a register 11.6 ps later than sign-off's, and the flow read +11.3 ps
+# of hold at FF on scan_in[2] where sign-off read -0.26 ps (run 23). The
+# wires are read again afterwards, since a net's reduced model, once made
+# for an arrival, would not take a later load.
+proc read_constraints_on_spef {spef} {
+  global sdc_file timing_corners
+  foreach corner $timing_corners {
+    read_spef -corner $corner $spef
+  }
+  read_constraints $sdc_file
+  free_scan_enable
+  foreach corner $timing_corners {
+    read_spef -corner $corner $spef
+  }
+}
+
 proc check_constrained {} {
   global report_dir
   set log $report_dir/check_setup.log

@@ -58,6 +58,7 @@ proc read_timing_libraries {corners} {
   # The typical-only macro views are read once for each corner
   suppress_message STA 1140
   define_corners {*}$corners
+  set ::timing_corners $corners
   foreach corner $corners {
     foreach file [liberty_files $corner] {
       if {![file exists $file]} {

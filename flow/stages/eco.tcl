@@ -44,9 +44,6 @@ proc neighbour_nets {block cells} {
 read_timing_libraries {ss ff}
 read_db $build_dir/5_route.odb
 set_flow_derates
-set ::clock_tree_built 1
-read_constraints $sdc_file
-free_scan_enable
 set_flow_parasitics
 set_flow_dont_use
 
@@ -64,9 +61,8 @@ proc routed_slack {database spef} {
   return [list $setup $hold]
 }
 routed_slack $build_dir/5_route.odb $build_dir/5_route.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/5_route.spef
-}
+set ::clock_tree_built 1
+read_constraints_on_spef $build_dir/5_route.spef
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 puts [format "eco: routed WS %.1f ps, hold WS %.1f ps" $setup_before $hold_before]
@@ -80,7 +76,13 @@ if {![regexp -line {^drc_violations\s+(\d+)} $route_summary -> routed_violations
 }
 set changed_nets 0
 set eco_note "not needed"
-if {$setup_before < 0.0 || $hold_before < 0.0} {
+# Sign-off times each corner in a session of its own, and measures the port
+# budgets from the register nearest the mean arrival at that corner; the
+# flow loads both corners and takes the register nearest both means. On the
+# slice the two registers were 3.9 ps apart (run 23), so hold is repaired
+# here from a margin of a few picoseconds, not from zero.
+set eco_hold_trigger [expr {[info exists eco_hold_trigger] ? $eco_hold_trigger : 5.0}]
+if {$setup_before < 0.0 || $hold_before < $eco_hold_trigger} {
   # Note each cell's place and master, and each net's pin count
   set cells [dict create]
   foreach inst [$block getInsts] {

@@ -4,14 +4,10 @@ source flow/lib/common.tcl
 read_timing_libraries {ss ff}
 read_db $::env(RC_DB)
 set_flow_derates
-set ::clock_tree_built 1
-read_constraints $sdc_file
-free_scan_enable
 set_flow_parasitics
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $::env(RC_SPEF)
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(RC_SPEF)
-}
+set ::clock_tree_built 1
+read_constraints_on_spef $::env(RC_SPEF)
 puts [format "eco_rc: WS %.1f ps, hold WS %.1f ps" \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]

@@ -6,9 +6,6 @@ source flow/lib/common.tcl
 read_timing_libraries {ss ff}
 read_db $build_dir/5_eco.odb
 set_flow_derates
-set ::clock_tree_built 1
-read_constraints $sdc_file
-free_scan_enable
 set_flow_parasitics
 
 # Fill the rows, with a filler of each threshold flavour so that the
@@ -30,9 +27,8 @@ write_spef $build_dir/final.spef
 # Time on the written parasitics, at each corner. Timed on the extraction
 # alone, the slice's report read +37.6 ps where its SPEF and sign-off read
 # -30.1 ps (run 14).
-foreach corner {ss ff} {
-  read_spef -corner $corner $build_dir/final.spef
-}
+set ::clock_tree_built 1
+read_constraints_on_spef $build_dir/final.spef
 set timing_report $report_dir/final_timing.rpt
 tee -file $timing_report -quiet {report_worst_slack -max}
 tee -file $timing_report -append -quiet {report_worst_slack -min}

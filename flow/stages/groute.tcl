@@ -6,12 +6,16 @@ source flow/lib/common.tcl
 read_timing_libraries {ss ff}
 read_db $build_dir/4_cts.odb
 set_flow_derates
-set ::clock_tree_built 1
-read_constraints $sdc_file
-free_scan_enable
 set_flow_parasitics
 set_flow_dont_use
 set_wire_rc -clock -layer M5
+# The port budgets count from the register nearest the mean clock arrival,
+# which the constraints measure when they are read: estimate the wires
+# first, as sign-off reads its parasitics before the constraints
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints $sdc_file
+free_scan_enable
 
 # Take the tree's double-spacing rule off its root nets. The global router
 # gave them up one net per round of 20 iterations on the slice, over half an
