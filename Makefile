@@ -259,3 +259,18 @@ drop-prep-xbar_slice:
 
 $(addprefix drop-,$(DROP_STAGES)): drop-prep-$(LEVEL)
 	@$(DROP_MAKE) $(@:drop-%=%)
+# Hand-off packages of both revisions, from the signed-off top databases
+HANDOFF_THREADS ?= 4
+.PHONY: handoff check-handoff test-handoff-check
+handoff:
+	THREADS=$(HANDOFF_THREADS) FLOW_HOME=$(FLOW_HOME) bash scripts/handoff.sh base .
+	THREADS=$(HANDOFF_THREADS) FLOW_HOME=$(FLOW_HOME) bash scripts/handoff.sh drop $(DROP_WORK)
+	@$(MAKE) --no-print-directory check-handoff
+
+check-handoff:
+	python3 scripts/check_handoff.py build/handoff/base
+	python3 scripts/check_handoff.py build/handoff/drop
+
+# The check must catch every deliberately broken copy of a package
+test-handoff-check:
+	@bash scripts/expect_handoff_failures.sh build/handoff/base $(sort $(wildcard tests/cases/handoff_*.py))

@@ -196,12 +196,24 @@ if {$setup_before < 0.0 || $hold_before < $eco_hold_trigger} {
         incr changed_nets
       }
     }
-    detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1
+    # On the drop queue the second pass stopped on DRT-1231 too (at
+    # drop_count[130]/SE, after 80 minutes); the routed block is kept then
+    if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      puts "eco: detailed route stopped again ($message), routed block kept"
+      set router_stopped $message
+    }
   }
   set eco_note "$changed_nets nets routed again"
 }
-set violations [expr {$changed_nets > 0 ? [detailed_route_num_drvs] : $routed_violations}]
-write_db $build_dir/5_eco.odb
+if {[info exists router_stopped]} {
+  file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
+  set eco_note "router stopped twice ([lindex [split $router_stopped \n] 0]), routed block kept"
+  set changed_nets 0
+  set violations $routed_violations
+} else {
+  set violations [expr {$changed_nets > 0 ? [detailed_route_num_drvs] : $routed_violations}]
+  write_db $build_dir/5_eco.odb
+}
 
 # Keep the routed block when the repair made it worse. On the slice the
 # rerouted nets took detours in the crowded egress column (a 15.5 fF net
