@@ -90,6 +90,11 @@ drop_level_threads() {
     *) echo "$drop_threads" ;;
   esac
 }
+drop_build=build/drop/work/build
+run scan_shift_sim_drop python3 scripts/scan_shift_sim.py \
+  --top $drop_build/xbar_top/final.v --queue $drop_build/xbar_queue/final.v \
+  --top-chains $drop_build/xbar_top/scan_chains.txt --queue-chains $drop_build/xbar_queue/scan_chains.txt \
+  --work build/netsim/scan_shift_drop
 for level in xbar_queue xbar_top; do
   for check in check-targets check-frozen test-frozen-check; do
     run "${check}_drop_$level" make --no-print-directory "drop-$check" LEVEL=$level \
@@ -97,6 +102,11 @@ for level in xbar_queue xbar_top; do
   done
 done
 wait
+
+# Hand-off packages of both revisions, and the broken packages that their
+# check must catch
+run handoff make --no-print-directory handoff
+run handoff_cases make --no-print-directory test-handoff-check
 
 # Summary
 echo "signoff: results"
