@@ -46,21 +46,38 @@ proc balance_register_clocks {tolerance buffer_cell steps} {
       return
     }
 
-    # Buffer each early group at its centre. Explicit names avoid a crash
-    # in insert_buffer's own naming.
+    # Buffer each early group at its centre, in runs of at most
+    # balance_group_max registers along x. One BUFx4 for a whole leaf's 24
+    # early registers, one of them 30 um from the rest, gave the slice's
+    # worst clock slew, 59.59 ps at TT against 60 (run 23). Explicit names
+    # avoid a crash in insert_buffer's own naming.
+    set group_max [expr {[info exists ::balance_group_max] ? $::balance_group_max : 12}]
     set index 0
     dict for {net pins} $early {
-      set x 0
-      set y 0
+      set placed {}
       foreach pin $pins {
         lassign [[sta::sta_to_db_pin $pin] getAvgXY] found pin_x pin_y
-        set x [expr {$x + $pin_x}]
-        set y [expr {$y + $pin_y}]
+        lappend placed [list $pin_x $pin_y $pin]
       }
-      set location [list [expr {$x / [llength $pins] / double($dbu)}] [expr {$y / [llength $pins] / double($dbu)}]]
-      insert_buffer -net $net -load_pins $pins -buffer_cell $buffer_cell -location $location \
-        -buffer_name clock_balance_${step}_$index -net_name clock_balance_net_${step}_$index
-      incr index
+      set placed [lsort -integer -index 0 $placed]
+      set runs [expr {([llength $placed] + $group_max - 1) / $group_max}]
+      set size [expr {([llength $placed] + $runs - 1) / $runs}]
+      for {set first 0} {$first < [llength $placed]} {incr first $size} {
+        set group [lrange $placed $first [expr {$first + $size - 1}]]
+        set x 0
+        set y 0
+        set group_pins {}
+        foreach item $group {
+          lassign $item pin_x pin_y pin
+          set x [expr {$x + $pin_x}]
+          set y [expr {$y + $pin_y}]
+          lappend group_pins $pin
+        }
+        set location [list [expr {$x / [llength $group] / double($dbu)}] [expr {$y / [llength $group] / double($dbu)}]]
+        insert_buffer -net $net -load_pins $group_pins -buffer_cell $buffer_cell -location $location \
+          -buffer_name clock_balance_${step}_$index -net_name clock_balance_net_${step}_$index
+        incr index
+      }
     }
     detailed_placement
   }
