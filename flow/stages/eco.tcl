@@ -107,11 +107,17 @@ if {$setup_before < 0.0 || $hold_before < $eco_hold_trigger} {
   # Sizing and threshold swaps only: on the routed queueing partition buffer
   # removal crashed (stitchTrees), and rebuffering could not build trees from
   # the routes (RSZ-0074)
-  repair_timing -setup -setup_margin [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}] \
+  set eco_setup_target [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
+  repair_timing -setup -setup_margin $eco_setup_target \
     -max_utilization $repair_max_utilization \
     -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
-  repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilization \
-    -max_buffer_percent $repair_hold_buffer_percent
+  # Hold buffers keep the setup margin that the setup repair aims at. A port
+  # input that reaches an early-clocked register has a narrow window: on
+  # the slice, cmd_row[11] to bank[1].u_bank.address[3] went through four
+  # hold buffers, and a fifth from this repair took its setup from about
+  # +29 ps to -0.02 ps at sign-off while its hold at FF stood at +18.7 ps
+  repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $eco_setup_target \
+    -max_utilization $repair_max_utilization -max_buffer_percent $repair_hold_buffer_percent
 
   # Legalise with every cell that kept its place and footprint locked, so
   # that only new and resized cells move. Unlocked, the legaliser moved
