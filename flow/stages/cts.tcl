@@ -83,8 +83,13 @@ puts [format "cts: before repair WS %.1f ps, hold WS %.1f ps" \
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilization \
   -skip_last_gasp
-repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilization \
-  -max_buffer_percent $repair_hold_buffer_percent
+# Hold buffers keep the setup margin that the setup repair aims at. On a
+# port input that reaches an early-clocked register the window is narrow:
+# the slice's cmd_row inputs to the banks' address registers took five hold
+# buffers over the tree and global-route repairs and read -23.6 ps of setup
+# at global routing (run 25's first build), where one fewer still met hold
+repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin \
+  -max_utilization $repair_max_utilization -max_buffer_percent $repair_hold_buffer_percent
 detailed_placement
 optimize_mirroring
 check_placement -verbose -report_file_name $report_dir/check_placement_cts.rpt

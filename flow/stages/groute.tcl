@@ -55,8 +55,9 @@ global_route -start_incremental
 repair_design -slew_margin [expr {[info exists repair_slew_margin] ? $repair_slew_margin : 0}]
 repair_timing -setup -setup_margin $repair_setup_margin -max_utilization $repair_max_utilization \
   -skip_last_gasp
-repair_timing -hold -hold_margin $repair_hold_margin -max_utilization $repair_max_utilization \
-  -max_buffer_percent $repair_hold_buffer_percent
+# Hold buffers keep the setup margin, as in the tree stage
+repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $repair_setup_margin \
+  -max_utilization $repair_max_utilization -max_buffer_percent $repair_hold_buffer_percent
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/congestion_repair.rpt
 restore_routing_layers
