@@ -50,19 +50,17 @@ run signoff_xbar_queue signoff run signoff/xbar_queue.toml -j "$threads" --out b
 } &
 wait
 
-# The top's sign-off beside the drop top's build, which starts from the
-# base top's floorplan and the drop queue's views
+# The top's sign-off beside the own checks of the base revision. The drop
+# top waits for both: a top's detailed routing peaks near 28 GB, and a top
+# route beside two partition routes was stopped by the kernel for memory
+# on this 48 GB machine (run 24)
 run ir_xbar_slice_west signoff run signoff/xbar_slice.toml -D column=west --only power,ir -j "$threads" \
   --out build/signoff_ir/xbar_slice_west &
 run signoff_xbar_top signoff run signoff/xbar_top.toml -j "$threads" --out build/signoff/xbar_top &
-run build_drop_xbar_top make --no-print-directory drop LEVEL=xbar_top DROP_THREADS="$drop_top_threads" DROP_TOP_PRE= &
-wait
-run signoff_xbar_top_drop signoff run signoff/xbar_top.drop.toml -j "$threads" --out build/signoff/xbar_top_drop &
 
-# Own checks on the final netlists and databases, beside the drop top's
-# sign-off. Each level with the thread count that built it, and the top
-# without rebuilding the partitions' views, so that make finds every stage
-# fresh.
+# Own checks on the final netlists and databases. Each level with the
+# thread count that built it, and the top without rebuilding the
+# partitions' views, so that make finds every stage fresh.
 level_args() {
   case $1 in
     xbar_top) echo "THREADS=$top_threads FLOORPLAN_PRE=" ;;
@@ -81,6 +79,12 @@ for level in xbar_slice xbar_top; do
   run "targets_cases_$level" make --no-print-directory test-targets-check LEVEL=$level $(level_args $level)
 done
 run netsim_cases bash tests/netsim/test_bad_inputs.sh
+wait
+
+# The drop top from the base top's floorplan and the drop queue's views,
+# then its sign-off
+run build_drop_xbar_top make --no-print-directory drop LEVEL=xbar_top DROP_THREADS="$drop_top_threads" DROP_TOP_PRE=
+run signoff_xbar_top_drop signoff run signoff/xbar_top.drop.toml -j "$threads" --out build/signoff/xbar_top_drop
 
 # Own checks of the drop revision: targets, the frozen floorplan, and the
 # broken copies that the frozen check must catch
