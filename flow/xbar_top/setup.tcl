@@ -97,6 +97,12 @@ set eco_setup_margin 15
 set route_adjustment 0.25
 set route_guard_layer M8
 
+# Detailed routing: run 23's top left 86 violations at iteration 28 and 82
+# to 83 through iteration 46, each stubborn-tile iteration taking 13 to 18
+# minutes, so the router stops at 30 and the repair passes route the
+# violations' nets again
+set route_end_iter 30
+
 # Scheduler's read request registers in the west column (scheduler.tcl):
 # x of the first column, pitch, columns, and the band of y
 set request_array {16.0 4.0 4 140.0 176.0}
