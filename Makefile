@@ -273,4 +273,5 @@ check-handoff:
 
 # The check must catch every deliberately broken copy of a package
 test-handoff-check:
-	@bash scripts/expect_handoff_failures.sh build/handoff/base $(sort $(wildcard tests/cases/handoff_*.py))
+	@CASE_LOGS=build/handoff/base/logs CHECK_ARGS=build/handoff/base \
+	  bash scripts/expect_failures.sh scripts/check_handoff.py $(sort $(wildcard tests/cases/handoff_*.py))

@@ -101,4 +101,40 @@ iterations taking 13 to 18 minutes each. At iteration 29::
     eolKeepOut           0      9      0
 
 The same global route was routed again with the iterations capped at 30 to
-obtain the router's violation report.
+obtain the router's violation report. That run was stopped by the kernel
+for memory at iteration 27 (95 violations), while two partition routes of
+run 25 and a drop-revision repair shared the machine::
+
+    Out of memory: Killed process 25136 (openroad.bin) total-vm:17240760kB,
+    anon-rss:15416836kB
+
+A top route peaks near 28 GB, a partition route at 12 to 20 GB and a
+post-route repair at 13 GB on this 48 GB machine, so ``make signoff`` now
+builds the drop top only after the base top's sign-off, and no top route
+runs beside two partition routes. The violation report was not obtained;
+the flow instead stops the top's router at iteration 30 and routes the nets
+that the remaining violations name again (``route_end_iter``, repair
+passes in the route stage). Neither has run on a top yet.
+
+Drop revision's queue
+---------------------
+
+``make drop LEVEL=xbar_queue`` (4 threads) on run 23's base floorplan, with
+the restructured RTL patch and the flow of run 23 (the constraints still
+read before the wires):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - Placement
+     - +22.0 ps, 48.2%
+   * - Tree
+     - -1.9 ps, hold +4.7 ps, 51.1%
+   * - Global route
+     - -23.3 ps, hold -6.4 ps before repair; +9.5 ps, hold +2.6 ps after, no overflow
+   * - Detailed route
+     - 0 violations, 4,674 s
+   * - Post-route repair
+     - routed +10.3 ps, hold -1.1 ps; 54 cells changed, 107 nets to route again

@@ -3,18 +3,26 @@
 set -uo pipefail
 check=$1
 shift
-logs=build/$LEVEL/logs
+logs=${CASE_LOGS:-build/$LEVEL/logs}
 mkdir -p "$logs"
 if [ $# -eq 0 ]; then
-  echo "expect_failures: no case for $LEVEL"
+  echo "expect_failures: no case for $check"
   exit 1
 fi
+
+# Tcl checks run in OpenROAD, Python checks on the folder in CHECK_ARGS
+case $check in
+  *.py) runner=(python3 "$check" ${CHECK_ARGS:-}) ;;
+  *) runner=(openroad -exit -no_init -threads "${THREADS:-4}" "$check") ;;
+esac
+
 for case in "$@"; do
   expect=$(sed -n 's/^# expect: //p' "$case")
-  log=$logs/$(basename "$case" .tcl).log
+  name=$(basename "$case")
+  log=$logs/${name%.*}.log
   echo "== $case: expecting FAIL $expect"
-  if CASE=$case openroad -exit -no_init -threads "${THREADS:-4}" "$check" > "$log" 2>&1; then
-    echo "== $case: check passed a broken layout"
+  if CASE=$case "${runner[@]}" > "$log" 2>&1; then
+    echo "== $case: check passed a broken input"
     exit 1
   fi
   if ! grep -q "^FAIL  *$expect" "$log"; then
