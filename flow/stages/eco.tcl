@@ -40,6 +40,22 @@ proc neighbour_nets {block cells} {
   return [dict values $nets]
 }
 
+# Signal nets named in a detailed router's violation report
+proc drc_report_nets {path} {
+  set block [ord::get_db_block]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set nets [dict create]
+  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets $name $net
+    }
+  }
+  return [dict values $nets]
+}
+
 # Load the routed block
 read_timing_libraries {ss ff}
 read_db $build_dir/5_route.odb
@@ -206,6 +222,26 @@ if {$setup_before < 0.0 || $hold_before < $eco_hold_trigger} {
     # drop_count[130]/SE, after 80 minutes); the routed block is kept then
     if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
       puts "eco: detailed route stopped again ($message), routed block kept"
+      set router_stopped $message
+    }
+  }
+
+  # Violations that the router left: take the wires off the nets that they
+  # name and route those again. On run 25's queue, the second pass left 6
+  # violations after rerouting 2,979 nets, and the repair was dropped.
+  for {set pass 1} {$pass <= 2 && ![info exists router_stopped] && [detailed_route_num_drvs] > 0} {incr pass} {
+    set nets [drc_report_nets $report_dir/eco_drc.rpt]
+    if {[llength $nets] == 0} {
+      break
+    }
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    puts "eco: repair pass $pass routes [llength $nets] nets again after [detailed_route_num_drvs] violations"
+    if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
+      puts "eco: detailed route stopped in repair pass $pass ($message), routed block kept"
       set router_stopped $message
     }
   }
