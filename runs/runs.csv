@@ -121,3 +121,22 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 23,2a56e6a,xbar_top,clock tree,4.2,0.0,6.7,not run,not run,,,utilization 77.5%
 23,2a56e6a,xbar_top,global route,-31.6,,2.1,0,not run,,,after repair; -72.2 and hold -25.5 before
 23,2a56e6a,xbar_top reset spine trial,global route,-58.8,,-22.3,0,not run,,,flow of 2a56e6a with seven dont_touch BUFx12f repeaters on rst_n at 4 threads; -94.8 and hold -43.3 before repair; worse than run 23
+24,2a56e6a,xbar_slice trial,sign-off slack,-0.02,,6.7,,0,,,"run 23's routed slice, eco stage with the constraints read after the wires; sign-off --only slack: hold at FF passes, setup -0.02 ps at SS behind five hold buffers"
+24,2a56e6a,xbar_top trial,detailed route,,,,0,95,,,"run 23's global route routed again capped at 30 iterations; stopped by the kernel for memory at iteration 27"
+24,9aa287a,xbar_queue drop trial,placement,22.0,0.0,,,,,,"restructured patch on run 23's base floorplan, flow of run 23, 4 threads; utilization 48.2%"
+24,9aa287a,xbar_queue drop trial,clock tree,-1.9,-2.6,4.7,,,,,utilization 51.1%
+24,9aa287a,xbar_queue drop trial,global route,9.5,,2.6,0,,,,after repair; -23.3 and hold -6.4 before
+24,9aa287a,xbar_queue drop trial,detailed route,,,,,0,,,4674 s
+24,9aa287a,xbar_queue drop trial,post-route repair,12.5,,6.2,,0,,,"routed +10.3, hold -1.1; 107 nets routed again"
+25,1df190a,xbar_slice,placement,22.9,0.0,,,,3809.0,20561,utilization 49.9%; placement and floorplan stamps from the first start of run 25 at 2b6f180 with the same inputs
+25,1df190a,xbar_slice,clock tree,16.2,0.0,0.4,,,,,utilization 52.0%; hold buffers keep 20 ps of setup
+25,1df190a,xbar_slice,global route,2.4,,-4.0,0,,,,after repair; -31.5 and hold -15.0 before
+25,1df190a,xbar_slice,detailed route,,,,,0,,,3524 s
+25,1df190a,xbar_slice,post-route repair,15.1,0.0,3.3,,0,4206.0,23103,"routed -5.0, hold +3.3; 54 nets routed again; utilization 52.1%"
+25,1df190a,xbar_queue,placement,14.3,0.0,,,,3899.6,24462,utilization 45.4%
+25,1df190a,xbar_queue,clock tree,18.2,0.0,4.8,,,,,utilization 48.2%
+25,1df190a,xbar_queue,global route,8.8,,1.0,0,,,,after repair; -38.8 and hold -3.6 before
+25,1df190a,xbar_queue,detailed route,,,,,0,,,3352 s
+25,1df190a,xbar_queue,post-route repair,14.6,0.0,-1.1,,0,4345.8,27358,"routed block kept: the repair read +17.1, hold +9.0 but left 6 router violations after the router stopped once (DRT-1231) and 2,979 nets were routed again; utilization 48.3%"
+25,b9287d2,xbar_top,placement,50.4,0.0,,,,,,utilization 77.0%
+25,b9287d2,xbar_top,clock tree,21.0,0.0,-10.0,,,,,"utilization 77.5%; 1,202 hold endpoints before repair; ingress data ports need about 98 ps at FF against the reference register"

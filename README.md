@@ -29,33 +29,42 @@ again in egress port 0, for run 20's worst path) and after run 22, where
 every signal between the top's two logic columns became registered at both
 ends (see the plan, section RTL freeze).
 
-The build machine was replaced, and `make signoff` was started on a clean
-clone of commit 2a56e6a (run 23). When this revision was written it had
-built and signed off both partitions and taken the top through global
-routing; the top's detailed routing, its sign-off and the own checks were
-still running, so the run has no summary yet.
+`make signoff` has not yet ended on any commit. Run 25 (commit 1df190a on
+a clean clone, see `runs/r25_budgets_rebuild.rst`) is the current build;
+when this revision was written it had built both partitions and was
+signing them off, and the top had reached global routing.
 
-- The queueing partition signs off: SIGNOFF PASS with 28 checks in run 23,
-  with the same figures as run 21's third build (48.0% routed).
-- The slice passed in run 21 (SIGNOFF PASS, 28 checks) but misses in run
-  23 by 0.26 ps of hold at FF on one endpoint (`scan_in[2]` to the first
-  flop of chain 2), with the same flow on this machine. The flow reads
-  +15.2 ps on that path: sign-off's extraction puts the capture clock
-  12.1 ps later and its reference register 3.9 ps earlier. The endpoint
-  stands in `signoff/pending`.
-- The top has not been signed off on the new outline. In run 23 it reads
-  -31.6 ps after global-route repair (hold +2.1 ps, no overflow), as trial
-  F of run 22 did; the worst paths there were `rst_n` to the west column's
-  port flags. Its last full sign-off run is run 18 on the old outline.
-- The drop revision (`eco/drop`) now meets setup after placement in the
-  base's queue outline (+22.0 ps, 48.2%): the root registers the
-  descriptor at the pins as the base does and marks the copies in its
-  entry stage. Its testbench and model are a second patch, with drop tests
-  behind eight of the twelve runs, and the top's `a_write_free_cell`
-  check, which a dropped copy broke, is left out of the drop revision.
-  With both patches, all twelve runs of its bench end in BENCH PASS
-  (Verilator, by hand; the sign-off's bench check has not been run on
-  them). It has not been routed with this patch.
+- Run 24 found why the flow and sign-off disagreed on port paths: every
+  stage from global routing on read the constraints before the wires, so
+  the port budgets counted from a register chosen on a network without
+  parasitics. Read in sign-off's order, the flow's timing of run 23's slice
+  equals sign-off's on its one hold miss (-0.26 ps at FF on `scan_in[2]`),
+  and on run 23's top the budgets move by about 30 ps. The flow now reads
+  the constraints on the wires, and its repairs keep the setup margin when
+  they insert hold buffers, because the port inputs of early-clocked
+  registers have a narrow window between hold at FF and setup at SS.
+- The partitions in run 25: the slice ends at +15.1 ps, hold +3.3 ps on the
+  flow's extraction (52.1%), the queueing partition at +14.6 ps, hold
+  -1.1 ps (48.3%). The queue's post-route repair read +17.1 ps and hold
+  +9.0 ps but left 6 router violations, so the routed block was kept; the
+  repair now routes such nets again before it is judged, which has not run
+  yet. Their sign-off runs of run 25 had not ended when this revision was
+  written; run 23's stand in the targets table below.
+- The top in run 25 meets setup after placement (+50.4 ps, 77.0%) and
+  after the tree (+21.0 ps) but not hold (-10.0 ps), and reads -293.5 ps,
+  hold -260.2 ps after global routing before its repair. On the wires its
+  port registers show the clock spread that run 18's sign-off reported: the
+  ingress data registers are clocked 82 ps after the reference register at
+  FF, so each data input needs about 98 ps of delay there. The top has not
+  been signed off on the new outline, and its detailed routing has not yet
+  run in a flow that stops the router and routes the remaining
+  violations' nets again (run 23's stalled at 82 to 83 violations).
+- The drop revision's queue, built with the restructured patch on run 23's
+  base floorplan with the flow of run 23 (run 24), routes with no
+  violation and ends its post-route repair at +12.5 ps, hold +6.2 ps
+  (flow's extraction). Its bench now carries the drop tests in the
+  partition's runs, and the counter-wrap test, which alone takes about
+  30 s, runs under `make drop-wrap` rather than in the sign-off's bench.
 
 The drop revision's layout is built by `make drop LEVEL=xbar_queue` and
 `make drop LEVEL=xbar_top` after the base levels, in a work folder under
@@ -67,12 +76,13 @@ views. `make drop-check-frozen` compares die, core, macros, pins and grid
 shapes with the base (its broken cases run under `make
 drop-test-frozen-check`), and `signoff/xbar_queue.drop.toml` and
 `signoff/xbar_top.drop.toml` sign the revision off with the same limits and
-a `[frozen]` table against the base. A first build of the drop queue in
-this flow, from the earlier patch, imported the floorplan at 47.6%, placed
-at 48.3% and routed with no violation, at -130.5 ps before its post-route
-repair; it has to be built again with the restructured patch. The
-configurations have been read by `signoff validate` only. `make handoff`
-does not exist yet.
+a `[frozen]` table against the base. `make handoff` writes each
+revision's hand-off package under `build/handoff/` (GDS, physical view with
+the M7 corridors open, Liberty for each corner, netlist with its
+partitions, parasitics for each level and corner, SDC for each mode, pin
+order and a manifest) and checks it, and `make test-handoff-check` runs the
+check on four broken packages. Neither has run yet, because no top has been
+finished on the new outline.
 
 The layout figures of the partitions come from run 23 (commit 2a56e6a) and,
 for the slice's passing run, run 21 (the slice built at commit 44e83b2 with
@@ -123,42 +133,49 @@ sign-off runs of run 21.
 
 ## Open items
 
-- The top. In run 23 it reads -31.6 ps after global-route repair. On the
-  placed database `rst_n` reaches the west column's port flags through a
-  BUFx16f at the pin, a BUFx10 at the channels' crossing and one BUFx2
-  that drives eleven of the twelve west loads from 170 um away. A reset
-  spine of repeaters along the channels (`runs/r23_reset_spine.tcl`) read
-  worse in a trial (-58.8 ps, hold -22.3 ps after global-route repair), so
-  it is not in the flow (see run 23). Detailed routing, which read
-  20 to 45 ps better than global routing in earlier runs, was still
-  running when this revision was written.
-- The top's run-18 misses (slew at partition pins and on the scan enable
-  tree, port register clock spread, the M6 short at the queue's edge, the
-  static drop at the queue's node) have not been measured on the new
-  outline. The partitions' views carry an 80 ps limit on input slew, which
-  the top's repair buffers to, and the top repairs slew with a 20% margin
-  at global routing; neither has reached a routed top yet.
-- The slice's hold at FF on `scan_in[2]` (-0.26 ps in run 23): the flow's
-  hold repair reads 15.5 ps more margin on that path than sign-off does,
-  and its margin of 10 ps does not cover that. The partitions also pass
-  with little margin in places: the queue's hold (+1.3 ps) and static drop
-  (0.95%), the slice's clock slew (59.59 ps against 60).
+- The top's port register clocks. On the wires, the ingress data registers
+  come 82 ps after the reference register at FF, and each data input then
+  needs about 98 ps of hold delay (run 25, after the tree). Run 18's
+  sign-off measured the same class as a port clock spread of 87.6 ps
+  against 44.4 ps. The port registers have to be clocked near the mean
+  arrival (the tree's gated ingress branches), not padded with hold
+  buffers.
+- The top after global routing in run 25 (-293.5 ps, hold -260.2 ps before
+  repair) has not been read yet.
+- The top's detailed routing: run 23's router stalled at 82 to 83
+  violations (mostly M4 shorts) from iteration 29 to 46. The flow now stops
+  the top's router at iteration 30 and routes the nets that the remaining
+  violations name again; neither has run on a top. A capped run to obtain
+  the violation report was stopped by the kernel for memory (run 24).
+- The top's run-18 misses (slew on the scan enable tree and long top nets,
+  the M6 short at the queue's edge, the static drop at the queue's node)
+  have not been measured on the new outline.
+- The partitions' sign-off in run 25 had not ended when this revision was
+  written. The queueing partition's final reads hold -1.1 ps on the flow's
+  extraction, since its post-route repair was dropped over 6 router
+  violations.
+- The slice's hold miss at FF of run 23 (`signoff/pending`) is explained
+  and fixed in the flow (run 24), but no sign-off run has shown it passing
+  yet, so the pending row stays.
 - Flat timing: in shift mode the scan enable is freed in the own check, so
   that open clock gates pass the scan clock (27,042 endpoints were
   untimed). Func SS on run 18 read -160.4 ps into the slices; it has not
   been measured with the new views.
-- The drop revision: not routed with the restructured patch, no sign-off
-  run, no gate-level runs, coverage or mutants of its own, and no scan
-  shift run on its netlist (R10).
-- The post-route repair keeps the routed block when its router count would
-  end above zero; that guard has not yet met a top run.
-- `make signoff` has not ended on any commit. Run 23 took about 2.7 hours
-  for the partitions' builds alone on this machine, so the whole run,
-  with the top's routing and sign-off, takes longer than one working
+- The drop revision: its queue is routed (run 24, with the flow of run 23)
+  and its sign-off run is in progress; its top is not built, and its scan
+  shift through all chains (R10), gate-level runs and hand-off need that
+  top. No release tag exists.
+- `make signoff` has not ended on any commit. On this machine the
+  partitions take about 2.2 hours side by side, the top about 5 hours, and
+  a top route cannot share the machine's 48 GB with two partition routes,
+  so the whole run, with the drop revision, takes longer than one working
   session here.
 - The top bench has at most twelve runs, so it does not run the
   partitions' directed run `+test=queue`; the partitions' sign-off benches
   run it.
+- `flow/stages/route.tcl` and `flow/stages/eco.tcl` each hold the same
+  short procedure that lists a violation report's nets; sharing it in the
+  flow library would rebuild every stage of every level.
 
 ## Layout of the repository
 
