@@ -231,6 +231,30 @@ drop-src:
 	  -o $(patsubst rtl/%,$(DROP)/src/rtl/%,$(RTL_xbar_queue)) \
 	  -- sh -c 'rm -rf $(DROP)/src && eco/drop/apply.sh $(DROP)/src && cmp rtl/xbar_pkg.sv $(DROP)/src/rtl/xbar_pkg.sv'
 
+# Verilator build of the drop testbench on the patched sources, for the runs
+# that the sign-off's bench does not make
+DROP_SIM := $(DROP)/sim
+DROP_SIM_JOBS ?= 2
+DROP_SIM_SOURCES = $(shell python3 -c 'import json; d = json.load(open("designs/xbar_top_drop.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+
+.PHONY: drop-sim drop-wrap test-drop-wrap-check
+
+drop-sim: drop-src
+	@$(STAMP) $(DROP_SIM)/stamps/build -l $(DROP_SIM)/build.log \
+	  -i scripts/build_drop_sim.sh scripts/models/asap7_models.py scripts/models/asap7_icg.v \
+	     $(sort $(wildcard macros/*.v)) $(DROP_SIM_SOURCES) \
+	  -o $(DROP_SIM)/obj/sim \
+	  -- bash scripts/build_drop_sim.sh $(DROP_SIM) $(DROP_SIM_JOBS)
+
+# The drop counters' wrap needs 65,536 drops, about 30 s of simulation, so
+# it runs here instead of in the sign-off's bench
+drop-wrap: drop-sim
+	bash scripts/drop_wrap.sh $(DROP_SIM)/obj/sim +test=discard,drop_wrap
+
+# The wrap check must fail on runs that end badly or never wrap
+test-drop-wrap-check: drop-sim
+	bash tests/drop_wrap/test_bad_inputs.sh $(DROP_SIM)/obj/sim
+
 # Work folder: the repository's flow, the patched RTL, and a build folder
 # whose slice is the base revision's
 drop-work:

@@ -14,7 +14,7 @@
                          "+test=multicast,drop_multicast",
                          "+test=stalls,drop_burst",
                          "+test=full,drop_r8",
-                         "+test=discard,drop_wrap",
+                         "+test=discard",
                          "+test=config,drop_threshold",
                          "+test=reset,drop_reset",
                          "+test=random,drop_random +seed=1",

@@ -86,8 +86,9 @@ wait
 run build_drop_xbar_top make --no-print-directory drop LEVEL=xbar_top DROP_THREADS="$drop_top_threads" DROP_TOP_PRE=
 run signoff_xbar_top_drop signoff run signoff/xbar_top.drop.toml -j "$threads" --out build/signoff/xbar_top_drop
 
-# Own checks of the drop revision: targets, the frozen floorplan, and the
-# broken copies that the frozen check must catch
+# Own checks of the drop revision: the drop counters' wrap, which the
+# sign-off's bench leaves out, targets, the frozen floorplan, and the bad
+# inputs that these checks must catch
 drop_level_threads() {
   case $1 in
     xbar_top) echo "$drop_top_threads" ;;
@@ -99,6 +100,8 @@ run scan_shift_sim_drop python3 scripts/scan_shift_sim.py \
   --top $drop_build/xbar_top/final.v --queue $drop_build/xbar_queue/final.v \
   --top-chains $drop_build/xbar_top/scan_chains.txt --queue-chains $drop_build/xbar_queue/scan_chains.txt \
   --work build/netsim/scan_shift_drop
+run drop_wrap make --no-print-directory drop-wrap
+run drop_wrap_cases make --no-print-directory test-drop-wrap-check
 for level in xbar_queue xbar_top; do
   for check in check-targets check-frozen test-frozen-check; do
     run "${check}_drop_$level" make --no-print-directory "drop-$check" LEVEL=$level \

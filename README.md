@@ -174,7 +174,7 @@ sign-off runs of run 21.
 | `designs/`, `design.json` | Design descriptions of the partitions and the top |
 | `doc/` | Plan (the specification), interface, integration notes, review table |
 | `runs/` | Run table and records |
-| `tests/cases/`, `tests/netsim/` | Broken layouts and netlists that the own checks must catch |
+| `tests/cases/`, `tests/netsim/`, `tests/drop_wrap/` | Broken layouts, netlists and runs that the own checks must catch |
 | `eco/drop/` | The drop revision's RTL patch, its apply script and notes |
 
 ## Tools

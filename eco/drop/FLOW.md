@@ -30,6 +30,9 @@ the base's databases under `build/`. Then run:
 | `drop-check-frozen` | Compares a drop database with the base floorplan (`FROZEN_STAGE`, default `finish`) |
 | `drop-test-frozen-check` | Runs the frozen check on the broken copies in `tests/cases/frozen_LEVEL_*.tcl` |
 | `drop-check-targets` | The base's routed targets check on the drop level |
+| `drop-sim` | Builds the drop testbench with Verilator in `build/drop/sim` (`DROP_SIM_JOBS`, default 2) |
+| `drop-wrap` | Runs `+test=discard,drop_wrap`, the drop counters' wrap, on that build and fails unless it ends in BENCH PASS after the wrap |
+| `test-drop-wrap-check` | Runs the wrap check on the bad runs in `tests/drop_wrap/test_bad_inputs.sh` |
 | `handoff` | Writes `build/handoff/base` and `build/handoff/drop` |
 
 `DROP_THREADS` (default 4) sets the thread count of every drop stage and is

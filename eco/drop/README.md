@@ -179,36 +179,39 @@ revision's.
 ## Testbench
 
 The drop revision's testbench and transaction model are a second patch,
-`tb.patch`, against `tb/xbar_tb.sv` and `model/xbar_model.sv`.
-`designs/xbar_top_drop.json` describes the drop revision for the sign-off. It
-is `design.json` with the RTL, the bench and the model taken from the patched
-copies under `build/drop/src`, with the runs below, and with 15 seconds a run
-in place of 5, because `drop_wrap` alone takes 10 to 13 seconds here. You
-must write the copies before the sign-off reads the file:
+`tb.patch`, against `tb/xbar_tb.sv` and `model/xbar_model.sv`. Two design
+descriptions give them to the sign-off. `designs/xbar_top_drop.json` is
+`design.json` with the RTL, the bench and the model taken from the patched
+copies under `build/drop/src` and with the runs below.
+`designs/xbar_queue_drop.json` is the queueing partition's description on
+the same copies, tested as `dut.u_queue`. You must write the copies before the sign-off
+reads either file, and you must use `--only` with the function checks,
+because the drop levels' frozen start and layout files come from the drop
+flow:
 
-    rm -rf build/drop/src
-    eco/drop/apply.sh build/drop/src
+    make drop-src
+    signoff run signoff/xbar_queue.drop.toml --only design,bench,coverage,mutants -j 2 \
+      --out build/signoff/drop_queue_function
+    signoff run signoff/xbar_top.drop.toml --only design,bench -j 2 --out build/signoff/drop_top_function
 
-To build and run the bench by hand, write models of the three kit cells that
-the RTL instantiates and compile the files that the description lists:
+To build and run the bench by hand, run `make drop-sim`. It writes models
+of the three kit cells that the RTL instantiates and compiles the files
+that the top's description lists with Verilator, assertions on, with
+`DROP_SIM_JOBS` jobs (default 2):
 
-    python3 scripts/models/asap7_models.py --two-state --out build/drop/cells.v \
-      build/drop/src/rtl/xbar_clock_gate.sv build/drop/src/rtl/xbar_clock_mux.sv
-    files=$(python3 -c 'import json; d = json.load(open("designs/xbar_top_drop.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-    verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-      --top-module xbar_tb -j 4 --Mdir build/drop/sim -o sim \
-      build/drop/cells.v scripts/models/asap7_icg.v macros/*.v $files
-    build/drop/sim/sim +test=stalls,drop_burst +period_ns=0.8888
+    make drop-sim
+    build/drop/sim/obj/sim +test=stalls,drop_burst +period_ns=0.8888
 
-The build took 19 minutes on this machine while other jobs ran, most of it in
-the testbench's own C++.
+The build took 13 minutes with 2 jobs on this machine while other jobs
+ran, most of it in the testbench's own C++.
 
 ### Runs
 
 A run names one test or several, separated by commas. They run in that
 order, and the switch and the bench are reset for 10 cycles between them.
 The sign-off takes at most twelve runs, so each drop test runs behind one of
-the twelve base runs, which come first and are unchanged. Every test ends on
+the twelve base runs, which come first and are unchanged. The exception is
+`drop_wrap`, which runs under make (see Counter wrap). Every test ends on
 an idle switch and reads `FREE_COUNT`, which must be 1,024, and every
 `DROP_COUNT[q]`, which must equal the copies offered to queue q that did not
 leave, modulo 65,536.
@@ -221,7 +224,7 @@ leave, modulo 65,536.
 | `+test=multicast,drop_multicast` | Egress ports 4 to 7 stalled, thresholds 3 to 6 on their multicast queues. 40 cells one at a time keep their copies to ports 0 to 3 and lose those to full queues. 24 cells one at a time and 112 back to back have every copy pruned, and `FREE_COUNT` must not move. 112 cells back to back are pruned in part. A cell to ports 3 and 7 whose copy to 7 is pruned waits in the multicast queue of port 3 (`QUEUE_DEPTH[7]` 4, `[6]` 3) |
 | `+test=stalls,drop_burst` | Queue 4 gets 24 cells one at a time under threshold 12 behind stalled port 2: 14 leave, `QUEUE_DEPTH[4]` reads 12 and `DROP_COUNT[4]` 10. Then 56 multicast cells back to back from seven ports reach queue 5 under threshold 20 in mid-burst: its depth must be 20 to 30 and equal the copies that leave later, and every port keeps only its first cells. Then 168 cells against an output that takes one beat in four |
 | `+test=full,drop_r8` | Queue 15 at threshold 2 behind stalled port 7. 28 cells to ports 0 and 7 back to back: the copy to 0 is read while the copy to 7 is pruned, and that read must free the cell (`FREE_COUNT` back to its value before). 16 cells to ports 0, 3 and 7 with port 3 stalled must stay held, 14 of them, until port 3 reads them. The buffer is then filled to `FREE_COUNT` 0 behind five more stalled ports, so a row freed early would show as a wrong payload on port 3 |
-| `+test=discard,drop_wrap` | Ports 1 to 7 stalled, threshold 1 on every multicast queue, 65,594 broadcast cells. `DROP_COUNT[3]` is read exactly every 8,192 cells, just before the wrap (65,501) and after it (58), and `DROP_COUNT[1]`, `[3]`, `[15]` and `QUEUE_DEPTH[1]` are polled throughout |
+| `+test=discard` | none |
 | `+test=config,drop_threshold` | Queue 10 behind stalled port 5 holds 18 under threshold 40. The threshold is lowered to 8 in mid-burst, and every copy stored after its reply must drop. The queue is drained to 5, filled to exactly 8, drained under new bursts at a quarter of the rate, refilled under 8, raised to 30 and filled to exactly 30, then set to 0, which keeps everything. Last, threshold 1,000 drops nothing and a full queue of 384 still holds the senders |
 | `+test=reset,drop_reset` | Queue 4 at threshold 6 behind stalled port 2, and 40 cells back to back for it among random traffic. `rst_n` falls for one cycle once 12 of them have dropped. In the first cycle after reset port 0 offers a write of 3 to `DROP_THRESHOLD[6]`, then reads `DROP_COUNT[6]` and `DROP_THRESHOLD[2]`. Every threshold but queue 6's and every counter must read 0, and queue 6 then keeps exactly 3 |
 | `+test=random,drop_random +seed=1` | Thresholds of 2 to 24 on eight queues, random traffic with gaps, stalls and a reset, and port 0 writing small thresholds and reading counters and depths |
@@ -231,6 +234,39 @@ leave, modulo 65,536.
 The base tests now expect `ID` 0x58420101, read back what they write to
 `DROP_THRESHOLD` (bits 9:0, so 0xFFFFFFFF reads 0x3FF), and `config` writes and
 reads a different threshold for each of the 16 queues.
+
+### Counter wrap
+
+`drop_wrap` takes the drop counters through their wrap. Ports 1 to 7 are
+stalled with threshold 1 on every multicast queue, and 65,594 broadcast
+cells are sent. `DROP_COUNT[3]` is read exactly every 8,192 cells, just
+before the wrap (65,501) and after it (58), and `DROP_COUNT[1]`, `[3]`,
+`[15]` and `QUEUE_DEPTH[1]` are polled throughout. The wrap needs 65,536
+drops of one queue, about 80,000 cycles, and the run took 28 s of CPU on
+its own. The sign-off asks for all runs of a bench to stay under 40 s
+together, because gate-level runs and mutants repeat them many times, so
+`drop_wrap` is in neither description and runs under make instead:
+
+    make drop-wrap               # +test=discard,drop_wrap on the hand build
+    make test-drop-wrap-check    # bad runs that the check must fail
+
+`scripts/drop_wrap.sh` runs the simulator at 0.8888 ns with a time limit
+(300 s, `--seconds`). The run passes only when the simulator exits with 0,
+the log holds no BENCH FAIL, `ERROR`, `%Error` or failed assertion, its
+last line before Verilator's report is BENCH PASS, and `DROP_COUNT[3]` was
+read after 65,536 drops or more. `make signoff` runs both targets among the
+drop revision's own checks. The bad runs are kept in
+`tests/drop_wrap/test_bad_inputs.sh`, and all four were caught:
+
+| Case | Run | Verdict of the check |
+|---|---|---|
+| `no_wrap` | `+test=discard`, which ends in BENCH PASS without a drop | `FAIL no DROP_COUNT[3] read in the log` |
+| `bench_fail` | `+test=discard,drop_unknown` | `FAIL 2 error lines` (`unknown test 'drop_unknown'`, BENCH FAIL) |
+| `time_out` | `+test=discard,drop_wrap` with `--seconds 3` | `FAIL time-out after 3 s` |
+| `no_sim` | a simulator path that does not exist | `FAIL no simulator at ...` |
+
+`make drop-wrap` itself ended in `PASS, DROP_COUNT[3] read after 65594
+drops (58 after the wrap)` after 27.8 s.
 
 ### How the model judges drops
 
