@@ -54,7 +54,13 @@
     "instance": "dut.u_queue",
     "plusargs": [
       "+test=workload",
-      "+test=queue"
+      "+test=queue",
+      "+test=drop_multicast",
+      "+test=drop_burst",
+      "+test=drop_r8",
+      "+test=drop_threshold",
+      "+test=drop_reset",
+      "+test=drop_random +seed=1"
     ],
     "timescale": "1ns/1ps"
   },

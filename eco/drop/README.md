@@ -184,7 +184,8 @@ descriptions give them to the sign-off. `designs/xbar_top_drop.json` is
 `design.json` with the RTL, the bench and the model taken from the patched
 copies under `build/drop/src` and with the runs below.
 `designs/xbar_queue_drop.json` is the queueing partition's description on
-the same copies, tested as `dut.u_queue`. You must write the copies before the sign-off
+the same copies, tested as `dut.u_queue`, with the runs given under
+Queueing partition's bench. You must write the copies before the sign-off
 reads either file, and you must use `--only` with the function checks,
 because the drop levels' frozen start and layout files come from the drop
 flow:
@@ -267,6 +268,58 @@ drop revision's own checks. The bad runs are kept in
 
 `make drop-wrap` itself ended in `PASS, DROP_COUNT[3] read after 65594
 drops (58 after the wrap)` after 27.8 s.
+
+### Queueing partition's bench
+
+The partition's description first had only `+test=workload` and
+`+test=queue`, which never set a threshold, so the drop logic was not
+exercised there. It now runs every drop test except the wrap, each on its
+own, because the base tests in front of them already run in the top's
+bench:
+
+| Run | Catches |
+|---|---|
+| `+test=workload` | |
+| `+test=queue` | |
+| `+test=drop_multicast` | Mutant 6: a lane 1 cell whose copies are all pruned is kept and never freed |
+| `+test=drop_burst` | Mutant 7: the flags of leaf 1 (queues 4 to 7) never rise |
+| `+test=drop_r8` | |
+| `+test=drop_threshold` | |
+| `+test=drop_reset` | Mutants 103 and 104: a write to any register loads `DROP_THRESHOLD[9]` or `[0]`, read back after the reset |
+| `+test=drop_random +seed=1` | |
+
+The mutant numbers are those of the sign-off's draw on this patch. Before
+and after, from `signoff run signoff/xbar_queue.drop.toml --only
+design,bench,coverage,mutants -j 2`:
+
+| Check | Two runs | Eight runs |
+|---|---|---|
+| design | PASS, 14 of 14 | PASS, 14 of 14 |
+| bench | PASS, 5 of 5 | PASS, 11 of 11 |
+| Lines | 99.05% (521 of 526) | 99.43% (523 of 526) |
+| Branches | 98.66% (147 of 149) | 99.33% (148 of 149) |
+| Mutants, all modules | 27 of 30 (26 needed) | 29 of 30 |
+| Mutants, control logic | 16 of 20 (14 needed) | 18 of 20 |
+| Survivors | 6, 7, 19, 90, 93, 103, 104 | 19, 90, 93 |
+| Simulation of all runs (`rtl_simulation_s`) | 2.5 s | 6.2 s |
+| Sign-off run, wall clock | 34.5 min | 37.8 min |
+
+Both runs passed all four checks, but with two runs four of the seven
+survivors sat in the drop logic. The three left are in logic that the patch
+does not change: a merge ring allocation of count engine 0
+(`xbar_count_engine.sv`, `next_valid`), the wait of an initialisation
+behind a decrement (`init_waiting`) and the root's hold of a lane 1
+descriptor for a busy count engine (`entry_ready`). The base partition's
+sign-off leaves the same three mutants. By the RTL, the last two only hold
+an initialisation or a descriptor longer, which the specification leaves
+free. The first was not analysed further and has no test. The branch still not covered is
+the leaf buffer taking a push while it moves its second entry forward
+(`xbar_queue_fifo.sv`, line 52), as in the base revision.
+
+In the sign-off's own build the runs took from 0.29 s (`drop_reset`) to
+2.9 s (`queue`) of CPU. The hand build of `make drop-sim` runs them about
+three times slower (20.2 s together), since it is compiled with Verilator's
+default optimization.
 
 ### How the model judges drops
 
