@@ -7,7 +7,7 @@ xbar_queue,excepted_endpoints,0
 xbar_queue,exceptions,2
 xbar_queue,hold_slack_ns,0.001277
 xbar_queue,period_ns,0.8888
-xbar_queue,power_mw,48.0912
+xbar_queue,power_mw,49.139
 xbar_queue,setup_slack_ns,0.012067
 xbar_queue,synth_cells,24777
 xbar_queue,timed_endpoints,21084
