@@ -10,9 +10,9 @@ reference counts in two 64 x 64 register files. The top (`xbar_top`) holds the
 port interfaces, the data-bank scheduler, the egress arbiters and stores, and
 the configuration decoder.
 
-![Top after placement](runs/xbar_top_place_r23.png)
+![Top after placement](runs/xbar_top_place_r25.png)
 
-The top on its 400 x 312 um outline after placement (run 23): the four
+The top on its 400 x 312 um outline after placement (run 25): the four
 slices in two rows, the queueing partition between them, the port logic in
 the west and east columns and the channels, and the eight M7 corridors
 reserved for the chip.
@@ -84,52 +84,50 @@ order and a manifest) and checks it, and `make test-handoff-check` runs the
 check on four broken packages. Neither has run yet, because no top has been
 finished on the new outline.
 
-The layout figures of the partitions come from run 23 (commit 2a56e6a) and,
-for the slice's passing run, run 21 (the slice built at commit 44e83b2 with
-the stage changes up to 97b4525, its sign-off at d07db63). The testbench,
+The partitions' layout, coverage and mutant figures come from run 25 (the
+partitions built at commit 1df190a, signed off there). The testbench,
 top-level coverage and mutant figures come from a clean-clone run of the
 landing checks at commit a1f15b4 (5 passed, 0 failed), which includes the
-registered crossings; the partitions' coverage and mutants from their
-sign-off runs of run 21.
+registered crossings.
 
-![Slice after routing](runs/xbar_slice_route_r23.png)
+![Slice after routing](runs/xbar_slice_route_r25.png)
 
-![Queueing partition after routing](runs/xbar_queue_route_r23.png)
+![Queueing partition after routing](runs/xbar_queue_route_r25.png)
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
 | Port rate, sustained workload | at least 99% | 99.9% | landing checks at a1f15b4 (`+test=workload`) |
 | Idle latency, first beat in to first beat out | at most 24 cycles (22 in the specification) | 20 cycles, every output, unicast, multicast and broadcast | landing checks at a1f15b4 |
 | Coverage, lines and branches, whole design | at least 90% | 99.67% and 99.64% | landing checks at a1f15b4 |
-| Coverage of the queueing partition's branches | at least 90% | 99.19% | 21 |
+| Coverage of the queueing partition's branches | at least 90% | 99.19% | 25 |
 | Mutants caught, whole design | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 (mutant 107 of the repeated read arbitration survived until `+test=one_bank` made every bank contend in turn) | landing checks at a1f15b4 |
-| Mutants caught, queueing partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 21 |
+| Mutants caught, queueing partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 25 |
 | Slice outline | 181.9 to 182.1 by 103.9 to 104.3 um | 182.034 x 104.22 um | 21 |
 | Queueing partition outline | 283.9 to 284.1 by 55.8 to 56.2 um | 284.04 x 56.16 um | 21 |
 | Top outline | 399.8 to 400.0 by 311.8 to 312.0 um | 400.0 x 312.0 um (floorplan; no sign-off run on it) | 22 |
-| Slice sign-off, both modes | SIGNOFF PASS | run 23: FAIL, 27 of 28 checks pass: setup +20.5 ps, hold -0.26 ps at FF (one endpoint, listed as pending), clock slew 59.59 ps (TT), port skew 20.8 ps, IR 0.73% (east column), 0 routing violations; run 21 on the earlier machine: PASS, 28 checks, setup +17.7 ps, hold +1.8 ps | 23, 21 |
-| Slice power | | 38.8 mW | 23 |
-| Queueing partition sign-off, both modes | SIGNOFF PASS | PASS, 28 checks: setup +12.1 ps, hold +1.3 ps, clock slew 56.4 ps (TT), IR 0.95%, 0 routing violations (runs 21 and 23 alike) | 23 |
-| Queueing partition power | | 48.1 mW | 23 |
+| Slice sign-off, both modes | SIGNOFF PASS | run 25: every check passes (setup +11.9 ps, hold +0.32 ps, clock slew 32.1 ps, port skew 19.8 ps, IR 0.73%, 0 routing and DRC violations), but the verdict is FAIL because the run's pending list still held run 23's hold row, which nothing failed under; a run with the row removed was started at commit f4e12a0 | 25 |
+| Slice power | | 39.0 mW | 25 |
+| Queueing partition sign-off, both modes | SIGNOFF PASS | run 25: FAIL, 26 checks pass: hold -1.1 ps at FF on one scan step (now listed as pending, see Open items), setup +15.4 ps, clock slew 38.1 ps, port skew 34.5 ps, IR 0.95%, 0 routing and DRC violations; the record check failed on power (49.1 against 48.1 mW recorded), renewed since. Runs 21 and 23 passed with 28 checks | 25, 23 |
+| Queueing partition power | | 49.1 mW | 25 |
 | Slice static drop, west column's sources | 1.0% | 0.65% | 21 |
 | Top sign-off, both modes | SIGNOFF PASS | not run on the new outline; run 18 on the old one: OPEN, setup -15.5 ps, 151 pins over the slew limit, port clock spread 87.6 ps, 1 M6 short, IR 5.97% at the queue's node | 18 |
-| Top global route | no overflow | none; -31.6 ps, hold +2.1 ps after repair (run 23, the flow of trial F); -132.6 ps in run 22 before the crossings were registered | 23, 22 |
+| Top global route | no overflow | run 25 (budgets on the wires): -293.5 ps, hold -260.2 ps before repair, repair still running; run 23: none, -31.6 ps, hold +2.1 ps after repair | 25, 23 |
 | Top clock tree | | registers within 49.4 ps after balancing (93.6 ps in run 18) | 22 |
 | Top clock tree against the partitions' registers | within 30 ps | 65.9 ps at SS (old outline) | 18 |
 | Flat timing, whole hierarchy | no misses | func SS -160.4 ps, func FF passes (run 18); shift SS times every endpoint once the scan enable is freed (hold +9.0 ps on the finals of runs 18 and 19) | 18 |
 | Scan shift simulation, final netlists | every chain | 54 of 54 chains | 18 |
 | Four-state reset simulation, final netlists | no unknown control output | pass | 18 |
-| Slice cells (plan 19,000) | | 20,561 after placement, 22,874 after the tree, 22,956 routed | 21 |
-| Queueing partition cells (plan 22,000) | | 24,462 after placement, 26,881 after the tree, 26,975 routed | 21 |
+| Slice cells (plan 19,000) | | 20,561 after placement, 23,103 routed | 25 |
+| Queueing partition cells (plan 22,000) | | 24,462 after placement, 27,358 routed | 25 |
 | SLVT share | at most 35% | slice 1.2%, queue 0.7% of logic cells (target check); top 1.6% (run 18) | 21, 18 |
-| Slice utilization | 53% (routed) | 52.0% (target check passes) | 21 |
-| Queueing partition utilization | about 47 to 51% base (routed) | 48.0% (target check passes) | 21 |
-| Queueing partition utilization, drop revision | 55% | 48.2% after placement with the restructured entry stage, not routed | placement of the drop patch at 57dcbb6 |
-| Top utilization | band 68 to 82% | 77.0% after placement, 77.5% after the tree | 23 |
+| Slice utilization | 53% (routed) | 52.1% | 25 |
+| Queueing partition utilization | about 47 to 51% base (routed) | 48.3% | 25 |
+| Queueing partition utilization, drop revision | 55% | 48.2% after placement, 51.1% after the tree (flow of run 23); routed figure not yet read | 24 |
+| Top utilization | band 68 to 82% | 77.0% after placement, 77.5% after the tree | 25 |
 | Channels | at most 12 um | 11.736 to 12.000 um (floorplan check) | 22 |
 | M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check); routed wires not checked on the new outline | 22 |
 | Scan chains | at most 600 flops, balanced | top 10 chains of 558 flops (run 22); slice 571 to 572, queue 398 to 399 (run 18/19) | 22, 19 |
-| Static IR drop | 1.0% each partition, 1.5% top | queue 0.95%; slice 0.73% (east column) and 0.65% (west column); top 5.97% at the queue's node on the old outline (open) | 21, 18 |
+| Static IR drop | 1.0% each partition, 1.5% top | queue 0.95%; slice 0.73% (east column), 0.65% (west column, run 21); top 5.97% at the queue's node on the old outline (open) | 25, 21, 18 |
 
 ## Open items
 
