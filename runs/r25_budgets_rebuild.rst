@@ -68,6 +68,30 @@ Partitions
      - +15.1 ps, hold +3.3 ps, 52.1%, 23,103 logic cells
      - +14.6 ps, hold -1.1 ps, 48.3%, 27,358 logic cells
 
+Sign-off of the partitions (``build/signoff/xbar_slice``,
+``build/signoff/xbar_queue``, 4 threads each)::
+
+    xbar_slice  fail pending/hold/*/FF: nothing fails under the pending row
+                xbar_slice:slack:hold/*/FF: remove the row
+                figures: setup_slack_ns=0.011874 hold_slack_ns=0.00032
+                power_mw=38.999 clock_slew_ps=32.1 ir_drop_pct=0.73
+    SIGNOFF FAIL xbar_slice (not signed off): 27 passed; failed: slack
+
+    xbar_queue  fail hold/func/FF: -0.001102 ns (at least 0),
+                u_pointer_bank1.staging[0].tail_entry[5].value[9]$_DFF_P_/QN to
+                u_pointer_bank1.stage_row[117]$_DFF_P_/SI; 1 of 10282 endpoints miss
+                fail power_mw: 49.139, recorded as 48.091 (within 0.962)
+    SIGNOFF FAIL xbar_queue (not signed off): 26 passed; failed: slack, record
+
+The slice meets every check, and its hold at FF, run 23's miss, now
+passes, so the pending row that the run still carried was the only
+failure; the row is removed, and the slice was signed off again from the
+same build with the updated list. The slice's clock slew fell from 59.59
+to 32.1 ps with the smaller balancing groups. The queue's hold miss is the
+flow's own figure for its routed block (-1.1 ps), which sign-off now
+reproduces. Its power moved 2.2% with the new flow and was recorded again
+(``--only power --record``).
+
 The queue's repair read +17.1 ps and hold +9.0 ps, but its router stopped
 once (DRT-1231), and the second pass, with 2,979 nets routed again, left 6
 violations, so the stage kept the routed block as it should. The
