@@ -51,11 +51,13 @@ still running, so the run has no summary yet.
   base's queue outline (+22.0 ps, 48.2%): the root registers the
   descriptor at the pins as the base does and marks the copies in its
   entry stage. Its testbench and model are a second patch, with drop tests
-  behind eight of the twelve runs, and the top's `a_write_free_cell`
+  behind seven of the twelve runs, and the top's `a_write_free_cell`
   check, which a dropped copy broke, is left out of the drop revision.
-  With both patches, all twelve runs of its bench end in BENCH PASS
-  (Verilator, by hand; the sign-off's bench check has not been run on
-  them). It has not been routed with this patch.
+  With both patches, the sign-off's design, bench, coverage and mutant
+  checks pass on the drop top (twelve runs, 10.8 s of simulation, mutants
+  30 of 30 and 20 of 20) and on the drop queue (eight runs, 29 of 30 and
+  18 of 20). The counters' wrap is too long for the sign-off's bench and
+  runs under `make drop-wrap`. It has not been routed with this patch.
 
 The drop revision's layout is built by `make drop LEVEL=xbar_queue` and
 `make drop LEVEL=xbar_top` after the base levels, in a work folder under
@@ -147,9 +149,9 @@ sign-off runs of run 21.
   that open clock gates pass the scan clock (27,042 endpoints were
   untimed). Func SS on run 18 read -160.4 ps into the slices; it has not
   been measured with the new views.
-- The drop revision: not routed with the restructured patch, no sign-off
-  run, no gate-level runs, coverage or mutants of its own, and no scan
-  shift run on its netlist (R10).
+- The drop revision: not routed with the restructured patch, sign-off
+  run on its function checks only (no gate-level runs), and no scan shift
+  run on its netlist (R10).
 - The post-route repair keeps the routed block when its router count would
   end above zero; that guard has not yet met a top run.
 - `make signoff` has not ended on any commit. Run 23 took about 2.7 hours

@@ -267,7 +267,7 @@ drop revision's own checks. The bad runs are kept in
 | `no_sim` | a simulator path that does not exist | `FAIL no simulator at ...` |
 
 `make drop-wrap` itself ended in `PASS, DROP_COUNT[3] read after 65594
-drops (58 after the wrap)` after 27.8 s.
+drops (58 after the wrap)` after 27.8 s, and after 28.3 s in a second run.
 
 ### Queueing partition's bench
 
@@ -281,11 +281,11 @@ bench:
 |---|---|
 | `+test=workload` | |
 | `+test=queue` | |
-| `+test=drop_multicast` | Mutant 6: a lane 1 cell whose copies are all pruned is kept and never freed |
-| `+test=drop_burst` | Mutant 7: the flags of leaf 1 (queues 4 to 7) never rise |
+| `+test=drop_multicast` | Mutant 6, lane 1's multicast survivors taken from a fanout with bit 3 inverted: cells are not freed, `FREE_COUNT` read 990 where 1,012 to 1,024 was due |
+| `+test=drop_burst` | Mutant 7, the flags of leaf 1 (queues 4 to 7) never rise: `QUEUE_DEPTH[4]` read 17 against a bound of 14 |
 | `+test=drop_r8` | |
 | `+test=drop_threshold` | |
-| `+test=drop_reset` | Mutants 103 and 104: a write to any register loads `DROP_THRESHOLD[9]` or `[0]`, read back after the reset |
+| `+test=drop_reset` | Mutants 103 and 104, a write to any register loads `DROP_THRESHOLD[9]` or `[0]`: each read 3 after the reset, where 0 was due |
 | `+test=drop_random +seed=1` | |
 
 The mutant numbers are those of the sign-off's draw on this patch. Before
@@ -312,14 +312,14 @@ behind a decrement (`init_waiting`) and the root's hold of a lane 1
 descriptor for a busy count engine (`entry_ready`). The base partition's
 sign-off leaves the same three mutants. By the RTL, the last two only hold
 an initialisation or a descriptor longer, which the specification leaves
-free. The first was not analysed further and has no test. The branch still not covered is
-the leaf buffer taking a push while it moves its second entry forward
-(`xbar_queue_fifo.sv`, line 52), as in the base revision.
+free. The first was not analysed further and has no test. The branch
+still not covered is the leaf buffer taking a push while it moves its
+second entry forward (`xbar_queue_fifo.sv`, line 52).
 
 In the sign-off's own build the runs took from 0.29 s (`drop_reset`) to
-2.9 s (`queue`) of CPU. The hand build of `make drop-sim` runs them about
-three times slower (20.2 s together), since it is compiled with Verilator's
-default optimization.
+2.9 s (`queue`) of CPU. The hand build of `make drop-sim`, which is
+compiled with other options, runs them about three times slower (20.2 s
+together).
 
 ### How the model judges drops
 
@@ -354,30 +354,49 @@ a stalled output drops every later copy.
 
 ### Results
 
-With both patches applied as they stand (`eco/drop/apply.sh build/drop/src`)
-and the bench built by hand as above, all twelve runs end in BENCH PASS, and
-no RTL assertion fires:
+With both patches applied as they stand (`make drop-src`), every run of the
+top's description ends in BENCH PASS in the sign-off's bench check, and so
+does the wrap under `make drop-wrap`. No RTL assertion fires.
+`signoff run signoff/xbar_top.drop.toml --only design,bench -j 2` ended
+with design 14 of 14 and bench 16 of 16 items passed (the twelve runs, the
+instance, both clocks and the reset), `bench_idle_latency_cycles` 20 and
+`bench_port_rate_pct` 99.9. The times below are CPU seconds of each run in
+the sign-off's own build and in the hand build of `make drop-sim`, both made
+one run at a time on a machine that was running other jobs:
 
-| Run | Result | Time |
+| Run | Sign-off's build | Hand build |
 |---|---|---|
-| `test=workload` | BENCH PASS | 2.2 s |
-| `test=latency` | BENCH PASS | 2.3 s |
-| `test=one_bank` | BENCH PASS | 6.5 s |
-| `test=multicast,drop_multicast` | BENCH PASS | 7.7 s |
-| `test=stalls,drop_burst` | BENCH PASS | 4.8 s |
-| `test=full,drop_r8` | BENCH PASS | 7.4 s |
-| `test=discard,drop_wrap` | BENCH PASS | 33.4 s |
-| `test=config,drop_threshold` | BENCH PASS | 7.7 s |
-| `test=reset,drop_reset` | BENCH PASS | 4.1 s |
-| `test=random,drop_random +seed=1` | BENCH PASS | 3.1 s |
-| `test=random,drop_random +seed=2` | BENCH PASS | 3.4 s |
-| `test=scan` | BENCH PASS | 0.4 s |
+| `test=workload` | 0.61 s | 1.84 s |
+| `test=latency` | 0.50 s | 2.27 s |
+| `test=one_bank` | 1.56 s | 4.68 s |
+| `test=multicast,drop_multicast` | 1.60 s | 5.89 s |
+| `test=stalls,drop_burst` | 0.91 s | 2.35 s |
+| `test=full,drop_r8` | 1.24 s | 5.70 s |
+| `test=discard` | 0.16 s | 0.72 s |
+| `test=config,drop_threshold` | 2.01 s | 5.29 s |
+| `test=reset,drop_reset` | 0.75 s | 4.06 s |
+| `test=random,drop_random +seed=1` | 0.65 s | 2.94 s |
+| `test=random,drop_random +seed=2` | 0.74 s | 3.27 s |
+| `test=scan` | 0.12 s | 0.31 s |
+| All twelve | 10.85 s (`rtl_simulation_s`) | 39.3 s |
+| `test=discard,drop_wrap` (`make drop-wrap`) | not run | 27.8 s (wall clock) |
 
-The runs were made one at a time on a machine that was routing two blocks
-at the same time, so the times are long. `drop_wrap` needs about 80,000
-cycles, because a counter wraps only after 65,536 drops, and it took over
-twice the 15 seconds a run that `designs/xbar_top_drop.json` allows the
-sign-off. The sign-off's bench check has not been run on these patches.
+The hand build runs three to four times slower than the sign-off's. The
+wrap alone took 27.8 s in the hand build (33.4 s in an earlier hand build
+on a busier machine) and is not counted in the twelve.
+
+`signoff run signoff/xbar_top.drop.toml --only coverage,mutants -j 2` then
+passed both checks in 29 minutes:
+
+| Top, twelve runs | Result |
+|---|---|
+| Lines | 99.69% (953 of 956) |
+| Branches | 99.67% (302 of 303) |
+| Mutants, all modules | 30 of 30 |
+| Mutants, control logic | 20 of 20 |
+
+The one branch not covered is the leaf buffer's, as in the queueing
+partition's bench.
 
 On the earlier RTL patch, which kept the top's `a_write_free_cell` check,
 eight of the twelve runs stopped at that assertion. The check kept a shadow
@@ -443,16 +462,21 @@ payloads but not the exact depth at which a queue starts to drop.
 - Which queue a stalled output's two row buffers take from, when both hold
   copies, is not given. The directed tests stall an output behind one queue
   at a time or fill its row buffers first.
-- The description's "seconds" key is not documented by the sign-off. It is
-  raised to 15 on the assumption that it bounds one run.
+- The description's "seconds" key is not documented by the sign-off. It was
+  raised to 15 on the assumption that it bounds one run, while `drop_wrap`
+  was still in the top's description, and has been left at 15.
 
 ## Not done
 
 - The drop revision's scan shift through all chains and its frozen check of
   ports and pins (R10 in the design review) need its stitched netlist and
   have not been run.
-- The gate-level runs, coverage and mutants of the drop revision have not
-  been run. The gate-level runs will be slow on `drop_wrap`'s 80,000 cycles.
+- The gate-level runs of the drop revision need its netlists and have not
+  been run. `drop_wrap` runs on the RTL only, under `make drop-wrap`, and
+  has no gate-level run.
+- Three mutants of the queueing partition's draw survive in logic that the
+  patch does not change (see Queueing partition's bench), as in the base
+  revision, and have no test.
 - The two bank checks of the root were seen to fire on a scratch copy in
   which lane 1 took lane 0's bank bits and the releases were registered a
   cycle late (`two descriptors of one bank in one cycle` 21 times in
