@@ -62,9 +62,12 @@ signing them off, and the top had reached global routing.
 - The drop revision's queue, built with the restructured patch on run 23's
   base floorplan with the flow of run 23 (run 24), routes with no
   violation and ends its post-route repair at +12.5 ps, hold +6.2 ps
-  (flow's extraction). Its bench now carries the drop tests in the
-  partition's runs, and the counter-wrap test, which alone takes about
-  30 s, runs under `make drop-wrap` rather than in the sign-off's bench.
+  (flow's extraction). With both patches, the sign-off's design, bench,
+  coverage and mutant checks pass on the drop top (twelve runs, 10.8 s of
+  simulation, mutants 30 of 30 and 20 of 20) and on the drop queue (eight
+  runs, 29 of 30 and 18 of 20). The counters' wrap, which alone takes
+  about 28 s, is too long for the sign-off's bench and runs under `make
+  drop-wrap`.
 
 The drop revision's layout is built by `make drop LEVEL=xbar_queue` and
 `make drop LEVEL=xbar_top` after the base levels, in a work folder under
