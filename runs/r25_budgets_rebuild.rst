@@ -127,3 +127,32 @@ so every data input needs about 98 ps of delay there. The tree's repair
 gave ``ing_data[334]`` six hold buffers beside the input buffer and
 stopped at -10.0 ps (RSZ-0064). The cure is at the clock, not in more
 hold buffers: the port registers must be clocked near the mean arrival.
+
+After global routing the top reads -293.5 ps, hold -260.2 ps before repair
+and -146.0 ps, hold -68.2 ps after it (no overflow, 3,383 s). Read on the
+global-routed database with placement estimates, the reference register is
+``u_config_decoder.entry_tag[8]``, and the worst setup paths are the
+ingress data inputs of port 4, which the tree and global-route repairs
+padded with hold buffers despite the setup margin::
+
+    ing_data[310] (in)                              971.6
+    17 x BUFx2 hold buffers and input9150 (BUFx4)  1553.8
+    g_ingress[4].u_ingress.lane_data[54]/D   required 1407.3  slack -146.5
+
+The top's registers are clocked about 590 ps after the root at SS, to meet
+the partitions' insertion, so the 5% derates on the part of the tree that
+a port register does not share with the reference register open a window
+of some 60 ps, on top of the gated ingress branches' own lateness. The
+next step is the top's tree: port registers clocked from the reference
+register's branch or near the mean, so that the port paths need no hold
+padding. The top's detailed routing (iterations capped at 30, then repair
+passes) was running at the stop.
+
+Not run
+-------
+
+The top's detailed routing, post-route repair, GDS and sign-off; the
+slice's west-column IR run; flat timing, the scan shift and reset
+simulations and the own targets checks on this build; the drop queue of
+this run (started beside the top) and the drop top.
+

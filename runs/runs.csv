@@ -140,3 +140,4 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 25,1df190a,xbar_queue,post-route repair,14.6,0.0,-1.1,,0,4345.8,27358,"routed block kept: the repair read +17.1, hold +9.0 but left 6 router violations after the router stopped once (DRT-1231) and 2,979 nets were routed again; utilization 48.3%"
 25,b9287d2,xbar_top,placement,50.4,0.0,,,,,,utilization 77.0%
 25,b9287d2,xbar_top,clock tree,21.0,0.0,-10.0,,,,,"utilization 77.5%; 1,202 hold endpoints before repair; ingress data ports need about 98 ps at FF against the reference register"
+25,b9287d2,xbar_top,global route,-146.0,,-68.2,0,,,,"after repair; -293.5 and hold -260.2 before; ingress data inputs behind up to 17 hold buffers"

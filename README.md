@@ -51,8 +51,8 @@ signing them off, and the top had reached global routing.
   yet. Their sign-off runs of run 25 had not ended when this revision was
   written; run 23's stand in the targets table below.
 - The top in run 25 meets setup after placement (+50.4 ps, 77.0%) and
-  after the tree (+21.0 ps) but not hold (-10.0 ps), and reads -293.5 ps,
-  hold -260.2 ps after global routing before its repair. On the wires its
+  after the tree (+21.0 ps) but not hold (-10.0 ps), and reads -146.0 ps,
+  hold -68.2 ps after global-route repair. On the wires its
   port registers show the clock spread that run 18's sign-off reported: the
   ingress data registers are clocked 82 ps after the reference register at
   FF, so each data input needs about 98 ps of delay there. The top has not
@@ -114,7 +114,7 @@ registered crossings.
 | Queueing partition power | | 49.1 mW | 25 |
 | Slice static drop, west column's sources | 1.0% | 0.65% | 21 |
 | Top sign-off, both modes | SIGNOFF PASS | not run on the new outline; run 18 on the old one: OPEN, setup -15.5 ps, 151 pins over the slew limit, port clock spread 87.6 ps, 1 M6 short, IR 5.97% at the queue's node | 18 |
-| Top global route | no overflow | run 25 (budgets on the wires): -293.5 ps, hold -260.2 ps before repair, repair still running; run 23: none, -31.6 ps, hold +2.1 ps after repair | 25, 23 |
+| Top global route | no overflow | run 25 (budgets on the wires): none, -146.0 ps, hold -68.2 ps after repair (-293.5, -260.2 before); run 23: none, -31.6 ps, hold +2.1 ps after repair | 25, 23 |
 | Top clock tree | | registers within 49.4 ps after balancing (93.6 ps in run 18) | 22 |
 | Top clock tree against the partitions' registers | within 30 ps | 65.9 ps at SS (old outline) | 18 |
 | Flat timing, whole hierarchy | no misses | func SS -160.4 ps, func FF passes (run 18); shift SS times every endpoint once the scan enable is freed (hold +9.0 ps on the finals of runs 18 and 19) | 18 |
@@ -141,8 +141,12 @@ registered crossings.
   against 44.4 ps. The port registers have to be clocked near the mean
   arrival (the tree's gated ingress branches), not padded with hold
   buffers.
-- The top after global routing in run 25 (-293.5 ps, hold -260.2 ps before
-  repair) has not been read yet.
+- The top after global routing in run 25 reads -146.0 ps, hold -68.2 ps
+  after repair. The worst paths are ingress data inputs that the repairs
+  padded with up to 17 hold buffers despite the setup margin, because the
+  top's registers are clocked about 590 ps after the root at SS and the 5%
+  derates on the unshared part of the tree open a window of some 60 ps
+  between hold at FF and setup at SS.
 - The top's detailed routing: run 23's router stalled at 82 to 83
   violations (mostly M4 shorts) from iteration 29 to 46. The flow now stops
   the top's router at iteration 30 and routes the nets that the remaining
