@@ -138,3 +138,16 @@ read before the wires):
      - 0 violations, 4,674 s
    * - Post-route repair
      - routed +10.3 ps, hold -1.1 ps; 54 cells changed, 107 nets to route again
+
+The repair was stopped once by the kernel for memory (see above) and run
+again from the routed block. Sign-off of the result
+(``signoff/xbar_queue.drop.toml`` of commit 9aa287a, whose queue bench had
+only ``+test=workload`` and ``+test=queue``) had passed 24 checks and
+failed none when this record was written, among them::
+
+    PASS  frozen       4 of 4 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       10 of 10 items passed
+
+IR, DRC, mutants and the rest were still running.
+

@@ -32,7 +32,7 @@ ends (see the plan, section RTL freeze).
 `make signoff` has not yet ended on any commit. Run 25 (commit 1df190a on
 a clean clone, see `runs/r25_budgets_rebuild.rst`) is the current build;
 when this revision was written it had built both partitions and was
-signing them off, and the top had reached global routing.
+signed them off, and the top was in detailed routing.
 
 - Run 24 found why the flow and sign-off disagreed on port paths: every
   stage from global routing on read the constraints before the wires, so
@@ -48,8 +48,12 @@ signing them off, and the top had reached global routing.
   -1.1 ps (48.3%). The queue's post-route repair read +17.1 ps and hold
   +9.0 ps but left 6 router violations, so the routed block was kept; the
   repair now routes such nets again before it is judged, which has not run
-  yet. Their sign-off runs of run 25 had not ended when this revision was
-  written; run 23's stand in the targets table below.
+  yet. Sign-off of run 25: the slice passes every check, but its verdict
+  was FAIL because the run's pending list still carried run 23's hold row;
+  a second sign-off of the same build at commit f4e12a0, without the row,
+  had passed slack (36 of 36) and clocks when this revision was written,
+  with DRC, IR and mutants still running. The queue fails on its 1.1 ps
+  hold miss, which stands in `signoff/pending`.
 - The top in run 25 meets setup after placement (+50.4 ps, 77.0%) and
   after the tree (+21.0 ps) but not hold (-10.0 ps), and reads -146.0 ps,
   hold -68.2 ps after global-route repair. On the wires its
@@ -62,7 +66,10 @@ signing them off, and the top had reached global routing.
 - The drop revision's queue, built with the restructured patch on run 23's
   base floorplan with the flow of run 23 (run 24), routes with no
   violation and ends its post-route repair at +12.5 ps, hold +6.2 ps
-  (flow's extraction). With both patches, the sign-off's design, bench,
+  (flow's extraction). Its sign-off run (configuration of commit 9aa287a,
+  with the queue bench of that commit) had passed 24 checks, the frozen
+  floorplan, setup and hold among them, and failed none when this revision
+  was written. With both patches, the sign-off's design, bench,
   coverage and mutant checks pass on the drop top (twelve runs, 10.8 s of
   simulation, mutants 30 of 30 and 20 of 20) and on the drop queue (eight
   runs, 29 of 30 and 18 of 20). The counters' wrap, which alone takes
