@@ -225,6 +225,10 @@ Point `build/` at a scratch folder first if you like (`ln -s /var/cache/xbar bui
     make model                       # cycle-level model
     make bench                       # lock, design and testbench checks
     make signoff                     # every level to GDS, signoff on each, own checks
+    make drop LEVEL=xbar_queue       # drop revision's queue on the base floorplan
+    make drop LEVEL=xbar_top         # drop revision's top on the base top's floorplan
+    make drop-wrap                   # drop counters' wrap, outside the sign-off's bench
+    make handoff                     # hand-off packages of both revisions
 
 The stages of a level are `synth`, `floorplan`, `place`, `cts`, `groute`,
 `route`, `eco` (repair of the last setup and hold misses on the routed
