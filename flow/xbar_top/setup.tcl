@@ -118,6 +118,20 @@ if {[llength [info procs flow_global_route]] == 0} {
 # violations' nets again
 set route_end_iter 30
 
+# The router's own violation report every fifth iteration (route_drc.rpt-5.rpt
+# and so on beside the final report), so that the kinds and places of the
+# violations can be read while the top's route runs: run 26's route stood
+# at 141 violations after 30 iterations, about 2.5 hours, and its report
+# was never read. Wrapped here like global_route, so that the partitions'
+# stages are unchanged.
+set route_report_step 5
+if {[llength [info procs flow_detailed_route]] == 0} {
+  rename detailed_route flow_detailed_route
+  proc detailed_route {args} {
+    flow_detailed_route -drc_report_iter_step $::route_report_step {*}$args
+  }
+}
+
 # Scheduler's read request registers in the west column (scheduler.tcl):
 # x of the first column, pitch, columns, and the band of y
 set request_array {16.0 4.0 4 140.0 176.0}
