@@ -148,3 +148,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 26,80f702c,xbar_queue,post-route repair,14.6,0.0,0.1,,0,,,"same repair dropped again; one scan flop swapped from LVT to RVT, no new wires; 6184 s"
 26,49fef3f,xbar_queue,sign-off,15.4,,0.065,,0,4268.0,,"SIGNOFF PASS, 29 checks; hold at FF on an internal path; IR 0.95%; power 49.1 mW"
 26,596542e,xbar_slice,sign-off,11.9,,0.32,,0,4091.6,,"SIGNOFF PASS, 29 checks (run 25's build); IR 0.73% east, 0.61%/0.65% west column's sources"
+27,0c854ee,xbar_slice,detailed route,5.4,0.0,5.2,,0,,,"new machine; post-route repair not needed; 3773 s"
+27,0c854ee,xbar_slice,sign-off,5.4,,3.73,,0,4089.2,,"SIGNOFF PASS, 29 checks; differs from run 25's build on the replaced machine"
+27,0c854ee,xbar_queue,sign-off,15.4,,0.065,,0,4268.0,,"SIGNOFF PASS, 29 checks; every stage equals run 26"
+27,c2381a9,xbar_top,global route,20.8,,8.7,0,,,,"after repair, no overflow, 1353 s"
+27,c2381a9,xbar_top,detailed route,,,,,378,,,"at iteration 11, still running; about 250 of 386 at iteration 10 are port pins against supply shapes at the die's edge"

@@ -30,6 +30,17 @@ again in egress port 0, for run 20's worst path) and after run 22, where
 every signal between the top's two logic columns became registered at both
 ends (see the plan, section RTL freeze).
 
+Run 27 (see `runs/r27_new_machine.rst`) rebuilt everything on a replaced
+machine: the partitions from commit 0c854ee, the top from commit c2381a9.
+Both partitions sign off again (slice setup +5.4 ps, hold +3.73 ps; queue
+equal to run 26). The top reached detailed routing (+20.8 ps, hold +8.7 ps
+after global-route repair, no overflow); at its tenth iteration about 250
+of its 386 violations were port pins' access wires on M4/M3 against supply
+shapes at the die's west and east edges, and about 100 were shorts along
+the M6 straps. Its route was still running when run 27 was recorded; the
+top is not signed off and the drop queue's sign-off has not run. Run 26's
+figures below stand where run 27 does not replace them.
+
 `make signoff` has not yet ended on any commit. Run 25's build (clean
 clone, partitions at commit 1df190a) is the current one; run 26 (see
 `runs/r26_top_layers.rst`) carried it on: the queue's post-route repair
