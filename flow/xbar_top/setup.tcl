@@ -82,6 +82,11 @@ set cts_gate_cell ICGx2_ASAP7_75t_L
 set cts_partition_insertion 1
 set cts_balance_tolerance 20
 set cts_balance_buffer BUFx4_ASAP7_75t_L
+# Registers per balance buffer. At 12, one BUFx4 drove 11 configuration
+# reply registers spread over 77 um of the channel above the queueing
+# partition, and sign-off read 65.7 ps of clock slew at TT against 60 on
+# its pins (run 28); runs of 6 halve the span and the load
+set balance_group_max 6
 # Clock gates whose registers come late move to earlier tree nets within
 # this reach (um): the ingress data gates' registers came up to 100 ps
 # after the median in run 18
@@ -215,7 +220,24 @@ proc after_taps {} {
   place_ingress_registers
 }
 
+# The clock mux's select inverter goes beside the mux. Global placement put
+# it by the scan_mode pin on the south edge, and its INVx2 drove 183 um of
+# M7 to the mux at the die's centre: 0.425 ns of slew at the mux's A2 pin
+# against 0.32 at sign-off (run 28). The legaliser settles it.
+proc select_inverter_to_mux {} {
+  set block [ord::get_db_block]
+  set mux [$block findInst u_clock_mux.u_root_mux]
+  set inverter [$block findInst u_clock_mux.u_select_inv]
+  if {$mux eq "NULL" || $inverter eq "NULL"} {
+    flow_fail "no clock mux cells u_clock_mux.u_root_mux and u_clock_mux.u_select_inv"
+  }
+  set box [$mux getBBox]
+  $inverter setLocation [$box xMax] [$box yMin]
+  puts "place: clock mux select inverter moved beside the mux at [$box xMax] [$box yMin]"
+}
+
 proc after_global_placement {} {
   free_request_registers
   free_flop_arrays "ingress data" is_ingress_register
+  select_inverter_to_mux
 }
