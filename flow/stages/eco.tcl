@@ -1,60 +1,7 @@
 # Post-route repair stage
 
 source flow/lib/common.tcl
-
-# Signal nets of the cells within a micron of the given cells
-proc neighbour_nets {block cells} {
-  set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]
-  set reach [$block getDbUnitsPerMicron]
-  set buckets [dict create]
-  foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    dict lappend buckets [list [expr {[$box xMin] / $bucket_size}] [expr {[$box yMin] / $bucket_size}]] $inst
-  }
-  set nets [dict create]
-  foreach inst $cells {
-    set box [$inst getBBox]
-    set bx [expr {[$box xMin] / $bucket_size}]
-    set by [expr {[$box yMin] / $bucket_size}]
-    for {set i [expr {$bx - 1}]} {$i <= $bx + 1} {incr i} {
-      for {set j [expr {$by - 1}]} {$j <= $by + 1} {incr j} {
-        if {![dict exists $buckets [list $i $j]]} {
-          continue
-        }
-        foreach other [dict get $buckets [list $i $j]] {
-          set near [$other getBBox]
-          if {[$near xMin] > [$box xMax] + $reach || [$near xMax] < [$box xMin] - $reach
-              || [$near yMin] > [$box yMax] + $reach || [$near yMax] < [$box yMin] - $reach} {
-            continue
-          }
-          foreach iterm [$other getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-              dict set nets [$net getName] $net
-            }
-          }
-        }
-      }
-    }
-  }
-  return [dict values $nets]
-}
-
-# Signal nets named in a detailed router's violation report
-proc drc_report_nets {path} {
-  set block [ord::get_db_block]
-  set channel [open $path]
-  set text [read $channel]
-  close $channel
-  set nets [dict create]
-  foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set nets $name $net
-    }
-  }
-  return [dict values $nets]
-}
+source flow/stages/eco_lib.tcl
 
 # Load the routed block
 read_timing_libraries {ss ff}
@@ -67,14 +14,14 @@ set_flow_dont_use
 # the database, after which the router found 1,329 broken nets and stopped,
 # so it runs in a session of its own.
 # Extract a routed database in a session of its own and return its worst
-# setup and hold slack
+# setup and hold slack, and its count of pins over the slew limit
 proc routed_slack {database spef} {
   set output [exec env RC_DB=$database RC_SPEF=$spef \
                 openroad -exit -no_init -threads [thread_count] flow/stages/eco_rc.tcl 2>@ stderr]
-  if {![regexp {eco_rc: WS (\S+) ps, hold WS (\S+) ps} $output -> setup hold]} {
+  if {![regexp {eco_rc: WS (\S+) ps, hold WS (\S+) ps, (\d+) pins over the slew limit} $output -> setup hold slews]} {
     flow_fail "eco: no slack from the extraction of $database"
   }
-  return [list $setup $hold]
+  return [list $setup $hold $slews]
 }
 routed_slack $build_dir/5_route.odb $build_dir/5_route.spef
 set ::clock_tree_built 1
@@ -140,14 +87,7 @@ if {$setup_before >= 0.0 && $hold_before < $eco_hold_trigger && $routed_violatio
 
 if {!$swapped_first && ($setup_before < 0.0 || $hold_before < $eco_hold_trigger)} {
   # Note each cell's place and master, and each net's pin count
-  set cells [dict create]
-  foreach inst [$block getInsts] {
-    dict set cells [$inst getName] [list [$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
-  }
-  set pin_counts [dict create]
-  foreach net [$block getNets] {
-    dict set pin_counts [$net getName] [llength [$net getITerms]]
-  }
+  lassign [note_layout $block] cells pin_counts
 
   # Estimate new nets from their placement. With global-route estimates the
   # router stopped at the end of the round (RSZ-0074) on a net whose route
@@ -175,115 +115,17 @@ if {!$swapped_first && ($setup_before < 0.0 || $hold_before < $eco_hold_trigger)
   repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $eco_setup_target \
     -max_utilization $repair_max_utilization -max_buffer_percent $repair_hold_buffer_percent
 
-  # Legalise with every cell that kept its place and footprint locked, so
-  # that only new and resized cells move. Unlocked, the legaliser moved
-  # 2,220 cells of the top for 57 resized and one new, and their 2,563
-  # nets all had to be routed again.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set cell [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells $cell]} {
-      continue
-    }
-    regsub {_ASAP7_75t_[RLS]+$} [[$inst getMaster] getName] {} footprint
-    regsub {_ASAP7_75t_[RLS]+$} [lindex [dict get $cells $cell] 2] {} old_footprint
-    if {$footprint eq $old_footprint} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # Find the new, moved and resized cells. A threshold swap keeps the
-  # layout, so it needs no new wires.
-  set changed_cells {}
-  foreach inst [$block getInsts] {
-    set cell [$inst getName]
-    regsub {_ASAP7_75t_[RLS]+$} [[$inst getMaster] getName] {} footprint
-    if {![dict exists $cells $cell]} {
-      lappend changed_cells $inst
-      continue
-    }
-    lassign [dict get $cells $cell] location orient master
-    regsub {_ASAP7_75t_[RLS]+$} $master {} old_footprint
-    if {$location ne [$inst getLocation] || $orient ne [$inst getOrient] || $footprint ne $old_footprint} {
-      lappend changed_cells $inst
-    }
-  }
-
-  # Take the wires off the nets of those cells, and off every net whose pin
-  # count changed, so that the router connects them again
-  set reroute [dict create]
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![dict exists $pin_counts $name] || [dict get $pin_counts $name] != [llength [$net getITerms]]} {
-      dict set reroute $name $net
-    }
-  }
-  foreach inst $changed_cells {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set reroute [$net getName] $net
-      }
-    }
-  }
-  # The repair has already taken the wires off the nets that it changed
-  # (484 of 755 on the top); count those too
-  dict for {name net} $reroute {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed_nets
-  }
+  legalise_changed $block $cells
+  set changed_cells [changed_cells $block $cells]
+  set changed_nets [unroute_changed $block $pin_counts $changed_cells]
   puts "eco: [llength $changed_cells] cells changed, $changed_nets nets to route again"
   global_route -end_incremental -allow_congestion
   restore_routing_layers
   global_connect
-
-  # The router once stopped on an untouched flop beside new hold buffers,
-  # whose scan enable pin had no access point left (DRT-1231). Then the nets
-  # of the changed cells' neighbours within a micron are routed again too.
-  # Taking them in from the start rerouted half of the slice and left long
-  # detours (-314 ps at sign-off).
-  if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    puts "eco: detailed route stopped ($message), routing the neighbours' nets again too"
-    set neighbour_nets [neighbour_nets $block $changed_cells]
-    foreach net $neighbour_nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr changed_nets
-      }
-    }
-    # On the drop queue the second pass stopped on DRT-1231 too (at
-    # drop_count[130]/SE, after 80 minutes); the routed block is kept then
-    if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-      puts "eco: detailed route stopped again ($message), routed block kept"
-      set router_stopped $message
-    }
-  }
-
-  # Violations that the router left: take the wires off the nets that they
-  # name and route those again. On run 25's queue, the second pass left 6
-  # violations after rerouting 2,979 nets, and the repair was dropped.
-  for {set pass 1} {$pass <= 2 && ![info exists router_stopped] && [detailed_route_num_drvs] > 0} {incr pass} {
-    set nets [drc_report_nets $report_dir/eco_drc.rpt]
-    if {[llength $nets] == 0} {
-      break
-    }
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    puts "eco: repair pass $pass routes [llength $nets] nets again after [detailed_route_num_drvs] violations"
-    if {[catch {detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-      puts "eco: detailed route stopped in repair pass $pass ($message), routed block kept"
-      set router_stopped $message
-    }
+  lassign [route_changed $block $changed_cells $report_dir/eco_drc.rpt eco] stopped added
+  incr changed_nets $added
+  if {$stopped ne ""} {
+    set router_stopped $stopped
   }
   set eco_note "$changed_nets nets routed again"
 }
@@ -351,6 +193,52 @@ if {!$swapped_first && $hold_after < $eco_hold_trigger} {
   }
 }
 
+# Slew repair on the kept block's extracted wires (eco_slew.tcl), in up to
+# eco_slew_passes passes (1 unless the level sets more: each pass routes
+# the whole die again, about 25 minutes on the top at 8 threads). A pass is
+# kept when its router ends with no violation, fewer pins are over the
+# limit, and neither setup nor hold falls below zero or below where it
+# stood. Each pass's messages are in its own log.
+set slew_passes 0
+set slew_pass_limit [expr {[info exists eco_slew_passes] ? $eco_slew_passes : 1}]
+lassign [routed_slack $build_dir/5_eco.odb $build_dir/5_eco.spef] setup_kept hold_kept slews_kept
+set slews_start $slews_kept
+for {set pass 1} {$pass <= $slew_pass_limit && $slews_kept > 0} {incr pass} {
+  set slew_log $build_dir/logs/5_eco_slew_$pass.log
+  exec env SLEW_DB=$build_dir/5_eco.odb SLEW_SPEF=$build_dir/5_eco.spef SLEW_OUT=$build_dir/5_slew.odb \
+    openroad -exit -no_init -threads [thread_count] flow/stages/eco_slew.tcl > $slew_log 2>@ stderr
+  set channel [open $slew_log]
+  set output [read $channel]
+  close $channel
+  puts [join [regexp -all -inline -line {^eco_slew: .*$} $output] \n]
+  if {[regexp {eco_slew: 0 pins over} $output]} {
+    break
+  }
+  if {![regexp {eco_slew: result (\d+) pins over, (\d+) cells changed, (\d+) nets routed again, (-?\d+) violations} \
+          $output -> - slew_cells slew_nets slew_violations]} {
+    flow_fail "eco: no result from the slew repair"
+  }
+  if {$slew_violations != 0} {
+    puts "eco: slew repair pass $pass left the router at $slew_violations violations, dropped"
+    break
+  }
+  lassign [routed_slack $build_dir/5_slew.odb $build_dir/5_slew.spef] setup_slew hold_slew slews_slew
+  puts [format "eco: slew repair pass %d, %d pins over (was %d), WS %.1f ps, hold WS %.1f ps" \
+          $pass $slews_slew $slews_kept $setup_slew $hold_slew]
+  if {$slews_slew >= $slews_kept || $setup_slew < min($setup_kept, 0.0) || $hold_slew < min($hold_kept, 0.0)} {
+    puts "eco: slew repair pass $pass dropped"
+    break
+  }
+  file copy -force $build_dir/5_slew.odb $build_dir/5_eco.odb
+  file copy -force $build_dir/5_slew.spef $build_dir/5_eco.spef
+  lassign [list $setup_slew $hold_slew $slews_slew] setup_kept hold_kept slews_kept
+  set setup_after $setup_slew
+  set hold_after $hold_slew
+  set slew_passes $pass
+  append eco_note ", slew repair pass $pass: $slew_cells cells, $slew_nets nets routed again"
+}
+file delete -force $build_dir/5_slew.odb $build_dir/5_slew.spef
+
 # Summary
 set summary [open $report_dir/eco.rpt w]
 puts $summary [format "routed_worst_ps   %.1f" $setup_before]
@@ -358,6 +246,8 @@ puts $summary [format "routed_hold_ps    %.1f" $hold_before]
 puts $summary [format "kept_worst_ps     %.1f" $setup_after]
 puts $summary [format "kept_hold_ps      %.1f" $hold_after]
 puts $summary [format "eco               %s" $eco_note]
+puts $summary [format "slew_pins_before  %d" $slews_start]
+puts $summary [format "kept_slew_pins    %d" $slews_kept]
 puts $summary [format "drc_violations    %d" $violations]
 puts $summary [format "stage_seconds     %.0f" [stage_seconds]]
 close $summary

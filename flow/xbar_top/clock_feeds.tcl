@@ -8,6 +8,7 @@
 set feed_partitions {u_slice0 u_slice1 u_slice2 u_slice3 u_queue}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+select_inverter_to_mux
 set root_mux u_clock_mux.u_root_mux
 lassign [[sta::sta_to_db_pin [get_pins $root_mux/Y]] getAvgXY] found root_x root_y
 set root_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]

@@ -220,10 +220,12 @@ proc after_taps {} {
   place_ingress_registers
 }
 
-# The clock mux's select inverter goes beside the mux. Global placement put
-# it by the scan_mode pin on the south edge, and its INVx2 drove 183 um of
-# M7 to the mux at the die's centre: 0.425 ns of slew at the mux's A2 pin
-# against 0.32 at sign-off (run 28). The legaliser settles it.
+# The clock mux's select inverter goes beside the mux. Placement puts both
+# by the clock pins on the south edge, and the clock tree stage moves the
+# mux alone to the die's centre: the INVx2 then drove 183 um of M7 to it,
+# 0.425 ns of slew at the mux's A2 pin against 0.32 at sign-off (run 28).
+# The feeds (clock_feeds.tcl) move it after the tree; the legaliser settles
+# it.
 proc select_inverter_to_mux {} {
   set block [ord::get_db_block]
   set mux [$block findInst u_clock_mux.u_root_mux]
@@ -233,11 +235,10 @@ proc select_inverter_to_mux {} {
   }
   set box [$mux getBBox]
   $inverter setLocation [$box xMax] [$box yMin]
-  puts "place: clock mux select inverter moved beside the mux at [$box xMax] [$box yMin]"
+  puts "cts: clock mux select inverter moved beside the mux at [$box xMax] [$box yMin]"
 }
 
 proc after_global_placement {} {
   free_request_registers
   free_flop_arrays "ingress data" is_ingress_register
-  select_inverter_to_mux
 }
