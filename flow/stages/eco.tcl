@@ -37,6 +37,13 @@ close $channel
 if {![regexp -line {^drc_violations\s+(\d+)} $route_summary -> routed_violations]} {
   flow_fail "eco: no violation count in $report_dir/route.rpt"
 }
+# Pins over the slew limit on the extracted wires. The global-route
+# stage repairs slew on the router's estimates, which leave out the
+# coupling of neighbouring wires: run 28's routed top had 23 pins over at
+# SS, the worst at the end of 237 um of M6 in a channel from a BUFx3, 59 fF
+# extracted against about 42 fF estimated.
+set slews_before [sta::max_slew_violation_count]
+puts "eco: $slews_before pins over the slew limit, $routed_violations routing violations"
 set changed_nets 0
 set eco_note "not needed"
 # Sign-off times each corner in a session of its own, and measures the port
@@ -71,11 +78,12 @@ proc swap_thresholds {database spef} {
 # is set aside and the repair below starts from the routed block, as it did
 # before this step.
 set swapped_first 0
-if {$setup_before >= 0.0 && $hold_before < $eco_hold_trigger && $routed_violations == 0} {
+if {$setup_before >= 0.0 && $hold_before < $eco_hold_trigger && $routed_violations == 0
+    && $slews_before == 0} {
   file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
   set swaps [swap_thresholds $build_dir/5_eco.odb $build_dir/5_route.spef]
   if {$swaps > 0} {
-    lassign [routed_slack $build_dir/5_eco.odb $build_dir/5_eco.spef] setup_swapped hold_swapped
+    lassign [routed_slack $build_dir/5_eco.odb $build_dir/5_eco.spef] setup_swapped hold_swapped slews_swapped
     puts [format "eco: swaps first, %d flops, WS %.1f ps, hold WS %.1f ps" $swaps $setup_swapped $hold_swapped]
     if {$setup_swapped >= 0.0 && $hold_swapped >= 0.0} {
       set swapped_first $swaps
@@ -85,7 +93,12 @@ if {$setup_before >= 0.0 && $hold_before < $eco_hold_trigger && $routed_violatio
   }
 }
 
-if {!$swapped_first && ($setup_before < 0.0 || $hold_before < $eco_hold_trigger)} {
+# One repair and one detailed route for every reason that needs new wires:
+# timing, slew, and the routing violations that the route stage left (each
+# of the router's passes covers the whole die, about 25 minutes on the top
+# at 8 threads)
+set timing_repair [expr {$setup_before < 0.0 || $hold_before < $eco_hold_trigger}]
+if {!$swapped_first && ($timing_repair || $slews_before > 0 || $routed_violations > 0)} {
   # Note each cell's place and master, and each net's pin count
   lassign [note_layout $block] cells pin_counts
 
@@ -97,32 +110,56 @@ if {!$swapped_first && ($setup_before < 0.0 || $hold_before < $eco_hold_trigger)
     read_spef -corner $corner $build_dir/5_route.spef
   }
 
-  # Repair setup, then hold, and legalise the new and resized cells
+  # Repair slew, then setup, then hold, and legalise the new and resized
+  # cells
   set_global_routing_layers
   global_route -start_incremental
+  if {$slews_before > 0} {
+    # The margin covers the coupling that the new nets' estimates leave out
+    repair_design -slew_margin [expr {[info exists eco_slew_margin] ? $eco_slew_margin : 20}]
+  }
   # Sizing and threshold swaps only: on the routed queueing partition buffer
   # removal crashed (stitchTrees), and rebuffering could not build trees from
   # the routes (RSZ-0074)
   set eco_setup_target [expr {[info exists eco_setup_margin] ? $eco_setup_margin : 5}]
-  repair_timing -setup -setup_margin $eco_setup_target \
-    -max_utilization $repair_max_utilization \
-    -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
-  # Hold buffers keep the setup margin that the setup repair aims at. A port
-  # input that reaches an early-clocked register has a narrow window: on
-  # the slice, cmd_row[11] to bank[1].u_bank.address[3] went through four
-  # hold buffers, and a fifth from this repair took its setup from about
-  # +29 ps to -0.02 ps at sign-off while its hold at FF stood at +18.7 ps
-  repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $eco_setup_target \
-    -max_utilization $repair_max_utilization -max_buffer_percent $repair_hold_buffer_percent
+  if {$timing_repair} {
+    repair_timing -setup -setup_margin $eco_setup_target \
+      -max_utilization $repair_max_utilization \
+      -skip_last_gasp -skip_buffer_removal -skip_buffering -skip_gate_cloning
+    # Hold buffers keep the setup margin that the setup repair aims at. A port
+    # input that reaches an early-clocked register has a narrow window: on
+    # the slice, cmd_row[11] to bank[1].u_bank.address[3] went through four
+    # hold buffers, and a fifth from this repair took its setup from about
+    # +29 ps to -0.02 ps at sign-off while its hold at FF stood at +18.7 ps
+    repair_timing -hold -hold_margin $repair_hold_margin -setup_margin $eco_setup_target \
+      -max_utilization $repair_max_utilization -max_buffer_percent $repair_hold_buffer_percent
+  }
 
   legalise_changed $block $cells
   set changed_cells [changed_cells $block $cells]
   set changed_nets [unroute_changed $block $pin_counts $changed_cells]
-  puts "eco: [llength $changed_cells] cells changed, $changed_nets nets to route again"
+  # The nets of the route stage's last violations are routed again too,
+  # with keep-outs where a wire came too near a partition's or a macro's
+  # edge (violation_keepouts)
+  set keepouts {}
+  if {$routed_violations > 0} {
+    foreach net [drc_report_nets $report_dir/route_drc.rpt] {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr changed_nets
+      }
+    }
+    set keepouts [violation_keepouts $block $report_dir/route_drc.rpt]
+  }
+  puts "eco: [llength $changed_cells] cells changed, $changed_nets nets to route again, [llength $keepouts] keep-outs"
   global_route -end_incremental -allow_congestion
   restore_routing_layers
   global_connect
-  lassign [route_changed $block $changed_cells $report_dir/eco_drc.rpt eco] stopped added
+  lassign [route_changed $block $changed_cells $report_dir/eco_drc.rpt eco \
+             [expr {[info exists route_end_iter] ? $route_end_iter : 64}]] stopped added
+  foreach keepout $keepouts {
+    odb::dbObstruction_destroy $keepout
+  }
   incr changed_nets $added
   if {$stopped ne ""} {
     set router_stopped $stopped
@@ -149,15 +186,22 @@ if {$swapped_first} {
 # the routed block had read -30.1 ps.
 set setup_after $setup_before
 set hold_after $hold_before
+set slews_kept $slews_before
 set kept_spef $build_dir/5_route.spef
 if {$swapped_first} {
   set setup_after $setup_swapped
   set hold_after $hold_swapped
+  set slews_kept $slews_swapped
   set kept_spef $build_dir/5_eco.spef
 } elseif {$changed_nets > 0} {
-  lassign [routed_slack $build_dir/5_eco.odb $build_dir/5_eco.spef] setup_after hold_after
+  lassign [routed_slack $build_dir/5_eco.odb $build_dir/5_eco.spef] setup_after hold_after slews_after
   set kept_spef $build_dir/5_eco.spef
-  puts [format "eco: repaired WS %.1f ps, hold WS %.1f ps" $setup_after $hold_after]
+  puts [format "eco: repaired WS %.1f ps, hold WS %.1f ps, %d pins over the slew limit" \
+          $setup_after $hold_after $slews_after]
+  # A repair made for slew or for the route's violations may cost some
+  # slack, but neither slack may fall below zero or below where it stood
+  set fixed [expr {$slews_after < $slews_before || $routed_violations > 0}]
+  set below [expr {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0)}]
   # The router's own count must end at zero: after the neighbours' nets
   # were routed again on run 18's top, it left 29 violations that sign-off's
   # check did not show. Such a repair is dropped too.
@@ -168,12 +212,15 @@ if {$swapped_first} {
     set setup_after $setup_before
     set hold_after $hold_before
     set violations $routed_violations
-  } elseif {min($setup_after, $hold_after) < min($setup_before, $hold_before)} {
+  } elseif {$slews_after > $slews_before || $below
+            || (!$fixed && min($setup_after, $hold_after) < min($setup_before, $hold_before))} {
     file copy -force $build_dir/5_route.odb $build_dir/5_eco.odb
     set eco_note "$eco_note, worse than routed and dropped"
     set kept_spef $build_dir/5_route.spef
     set setup_after $setup_before
     set hold_after $hold_before
+  } else {
+    set slews_kept $slews_after
   }
 }
 if {$violations > 0} {
@@ -187,57 +234,11 @@ if {$violations > 0} {
 if {!$swapped_first && $hold_after < $eco_hold_trigger} {
   set swaps [swap_thresholds $build_dir/5_eco.odb $kept_spef]
   if {$swaps > 0} {
-    lassign [routed_slack $build_dir/5_eco.odb $build_dir/5_eco.spef] setup_after hold_after
+    lassign [routed_slack $build_dir/5_eco.odb $build_dir/5_eco.spef] setup_after hold_after slews_kept
     puts [format "eco: after threshold swaps WS %.1f ps, hold WS %.1f ps" $setup_after $hold_after]
     set eco_note "$eco_note, $swaps flops swapped to a higher threshold"
   }
 }
-
-# Slew repair on the kept block's extracted wires (eco_slew.tcl), in up to
-# eco_slew_passes passes (1 unless the level sets more: each pass routes
-# the whole die again, about 25 minutes on the top at 8 threads). A pass is
-# kept when its router ends with no violation, fewer pins are over the
-# limit, and neither setup nor hold falls below zero or below where it
-# stood. Each pass's messages are in its own log.
-set slew_passes 0
-set slew_pass_limit [expr {[info exists eco_slew_passes] ? $eco_slew_passes : 1}]
-lassign [routed_slack $build_dir/5_eco.odb $build_dir/5_eco.spef] setup_kept hold_kept slews_kept
-set slews_start $slews_kept
-for {set pass 1} {$pass <= $slew_pass_limit && $slews_kept > 0} {incr pass} {
-  set slew_log $build_dir/logs/5_eco_slew_$pass.log
-  exec env SLEW_DB=$build_dir/5_eco.odb SLEW_SPEF=$build_dir/5_eco.spef SLEW_OUT=$build_dir/5_slew.odb \
-    openroad -exit -no_init -threads [thread_count] flow/stages/eco_slew.tcl > $slew_log 2>@ stderr
-  set channel [open $slew_log]
-  set output [read $channel]
-  close $channel
-  puts [join [regexp -all -inline -line {^eco_slew: .*$} $output] \n]
-  if {[regexp {eco_slew: 0 pins over} $output]} {
-    break
-  }
-  if {![regexp {eco_slew: result (\d+) pins over, (\d+) cells changed, (\d+) nets routed again, (-?\d+) violations} \
-          $output -> - slew_cells slew_nets slew_violations]} {
-    flow_fail "eco: no result from the slew repair"
-  }
-  if {$slew_violations != 0} {
-    puts "eco: slew repair pass $pass left the router at $slew_violations violations, dropped"
-    break
-  }
-  lassign [routed_slack $build_dir/5_slew.odb $build_dir/5_slew.spef] setup_slew hold_slew slews_slew
-  puts [format "eco: slew repair pass %d, %d pins over (was %d), WS %.1f ps, hold WS %.1f ps" \
-          $pass $slews_slew $slews_kept $setup_slew $hold_slew]
-  if {$slews_slew >= $slews_kept || $setup_slew < min($setup_kept, 0.0) || $hold_slew < min($hold_kept, 0.0)} {
-    puts "eco: slew repair pass $pass dropped"
-    break
-  }
-  file copy -force $build_dir/5_slew.odb $build_dir/5_eco.odb
-  file copy -force $build_dir/5_slew.spef $build_dir/5_eco.spef
-  lassign [list $setup_slew $hold_slew $slews_slew] setup_kept hold_kept slews_kept
-  set setup_after $setup_slew
-  set hold_after $hold_slew
-  set slew_passes $pass
-  append eco_note ", slew repair pass $pass: $slew_cells cells, $slew_nets nets routed again"
-}
-file delete -force $build_dir/5_slew.odb $build_dir/5_slew.spef
 
 # Summary
 set summary [open $report_dir/eco.rpt w]
@@ -246,7 +247,7 @@ puts $summary [format "routed_hold_ps    %.1f" $hold_before]
 puts $summary [format "kept_worst_ps     %.1f" $setup_after]
 puts $summary [format "kept_hold_ps      %.1f" $hold_after]
 puts $summary [format "eco               %s" $eco_note]
-puts $summary [format "slew_pins_before  %d" $slews_start]
+puts $summary [format "slew_pins_before  %d" $slews_before]
 puts $summary [format "kept_slew_pins    %d" $slews_kept]
 puts $summary [format "drc_violations    %d" $violations]
 puts $summary [format "stage_seconds     %.0f" [stage_seconds]]

@@ -1,6 +1,6 @@
-# Procedures of the post-route repairs: the timing repair (eco.tcl) and the
-# slew repair (eco_slew.tcl) change cells on a routed block, legalise only
-# what they changed, and route again only the nets that they touched
+# Procedures of the post-route repair (eco.tcl): it changes cells on a
+# routed block, legalises only what it changed, and routes again only the
+# nets that it touched
 
 # Signal nets of the cells within a micron of the given cells
 proc neighbour_nets {block cells} {
@@ -191,4 +191,50 @@ proc route_changed {block changed report prefix {end_iter 64}} {
     }
   }
   return [list $stopped $added]
+}
+
+# Keep-outs for the router where the route stage's last violations put a
+# wire too near a partition's or a macro's edge, on the violation's layer:
+# the violation's box (the gap between the wire and the edge) grown by
+# 0.3 um each way. A violation whose net connects to that instance is left
+# alone, since the keep-out could cover its pin. Run 29's top route ended
+# with one: an M4 via pad of net9787, 0.067 um from u_slice3's east edge,
+# through 30 iterations and a repair pass that routed the net again.
+proc violation_keepouts {block path} {
+  set dbu [$block getDbUnitsPerMicron]
+  set grow [expr {round(0.3 * $dbu)}]
+  set tech [ord::get_db_tech]
+  set channel [open $path]
+  set text [read $channel]
+  close $channel
+  set keepouts {}
+  foreach {- sources x0 y0 x1 y1 layer_name} [regexp -all -inline \
+      {srcs:([^\n]*)\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $text] {
+    set instances [regexp -all -inline {inst:(\S+)} $sources]
+    set nets [regexp -all -inline {net:(\S+)} $sources]
+    if {[llength $instances] != 2 || [llength $nets] == 0} {
+      continue
+    }
+    set inst [$block findInst [lindex $instances 1]]
+    set layer [$tech findLayer $layer_name]
+    if {$inst eq "NULL" || $layer eq "NULL"} {
+      continue
+    }
+    set own 0
+    foreach {- name} $nets {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getName] eq $name} {
+          set own 1
+        }
+      }
+    }
+    if {$own} {
+      continue
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer \
+                        [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+                        [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+    puts "eco: keep-out on $layer_name around ($x0, $y0) - ($x1, $y1) beside [$inst getName]"
+  }
+  return $keepouts
 }
