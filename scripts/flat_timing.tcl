@@ -58,8 +58,14 @@ proc logged {name command} {
   return [regexp -all -inline -line {^(?:Warning|Error)(?: \d+)?:.*$|^\[(?:WARNING|ERROR) .*$} $text]
 }
 
+# The top's setup wraps the routers' commands, which a plain interpreter
+# lacks, so stand-ins that do nothing are defined first
 proc setting {level name} {
   set child [interp create]
+  $child eval {
+    proc global_route {args} {}
+    proc detailed_route {args} {}
+  }
   $child eval [list source flow/$level/setup.tcl]
   set value [$child eval [list set $name]]
   interp delete $child
