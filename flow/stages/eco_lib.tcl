@@ -193,6 +193,42 @@ proc route_changed {block changed report prefix {end_iter 64}} {
   return [list $stopped $added]
 }
 
+# A keep-out box cut back so that it stays the given distance clear of the
+# instance's pins, on the side away from the violation's centre; "" when
+# nothing is left. Run 29's first keep-out, grown 0.3 um each way, covered
+# the access of u_slice3's pin egr_lane[388] 0.26 um away, and the router
+# reported its wire as a short with the keep-out.
+proc clear_of_pins {inst box clearance} {
+  lassign $box x0 y0 x1 y1
+  set cx [expr {($x0 + $x1) / 2}]
+  set cy [expr {($y0 + $y1) / 2}]
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pin [$iterm getBBox]
+    set px0 [expr {[$pin xMin] - $clearance}]
+    set py0 [expr {[$pin yMin] - $clearance}]
+    set px1 [expr {[$pin xMax] + $clearance}]
+    set py1 [expr {[$pin yMax] + $clearance}]
+    if {$px0 >= $x1 || $px1 <= $x0 || $py0 >= $y1 || $py1 <= $y0} {
+      continue
+    }
+    # Cut along the axis on which the pin lies further from the centre
+    set dx [expr {max($px0 - $cx, $cx - $px1)}]
+    set dy [expr {max($py0 - $cy, $cy - $py1)}]
+    if {$dy >= $dx} {
+      if {$py0 >= $cy} { set y1 $py0 } else { set y0 $py1 }
+    } else {
+      if {$px0 >= $cx} { set x1 $px0 } else { set x0 $px1 }
+    }
+    if {$x1 <= $x0 || $y1 <= $y0} {
+      return ""
+    }
+  }
+  return [list $x0 $y0 $x1 $y1]
+}
+
 # Keep-outs for the router where the route stage's last violations put a
 # wire too near a partition's or a macro's edge, on the violation's layer:
 # the violation's box (the gap between the wire and the edge) grown by
@@ -231,9 +267,13 @@ proc violation_keepouts {block path} {
     if {$own} {
       continue
     }
-    lappend keepouts [odb::dbObstruction_create $block $layer \
-                        [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
-                        [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+    set box [list [expr {round($x0 * $dbu) - $grow}] [expr {round($y0 * $dbu) - $grow}] \
+               [expr {round($x1 * $dbu) + $grow}] [expr {round($y1 * $dbu) + $grow}]]
+    set box [clear_of_pins $inst $box [expr {round(0.1 * $dbu)}]]
+    if {$box eq ""} {
+      continue
+    }
+    lappend keepouts [odb::dbObstruction_create $block $layer {*}$box]
     puts "eco: keep-out on $layer_name around ($x0, $y0) - ($x1, $y1) beside [$inst getName]"
   }
   return $keepouts
