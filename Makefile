@@ -114,7 +114,7 @@ route: groute
 # Repair of the last setup and hold misses on the routed block
 eco: route
 	@$(STAMP) $(BUILD)/stamps/eco -l $(LOGS)/5_eco.log \
-	  -i $(BUILD)/5_route.odb $(SDC) flow/stages/eco.tcl flow/stages/eco_lib.tcl flow/stages/eco_rc.tcl flow/stages/eco_vt.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
+	  -i $(BUILD)/5_route.odb $(SDC) flow/stages/eco.tcl flow/stages/eco_lib.tcl flow/stages/eco_rc.tcl flow/stages/eco_vt.tcl flow/stages/eco_vt_setup.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
 	  -o $(BUILD)/5_eco.odb \
 	  -- $(OPENROAD) flow/stages/eco.tcl
 

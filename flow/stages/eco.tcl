@@ -97,7 +97,16 @@ if {$setup_before >= 0.0 && $hold_before < $eco_hold_trigger && $routed_violatio
 # timing, slew, and the routing violations that the route stage left (each
 # of the router's passes covers the whole die, about 25 minutes on the top
 # at 8 threads)
-set timing_repair [expr {$setup_before < 0.0 || $hold_before < $eco_hold_trigger}]
+# When the repair is made for slew or for the route's violations, hold is
+# repaired with buffers only below zero: on run 29's top (routed hold +2.1
+# ps, setup +2.8 ps) the hold buffers for the 5 ps trigger put on the
+# rst_n input's paths, whose setup and hold windows are both a few ps wide,
+# took setup to -0.1 ps, and the repair, which had cleared all 20 slew pins
+# and the route's violation, was dropped. Hold under the trigger is left to
+# the threshold swaps at the end.
+set wires_needed [expr {$slews_before > 0 || $routed_violations > 0}]
+set hold_repair [expr {$hold_before < ($wires_needed ? 0.0 : $eco_hold_trigger)}]
+set timing_repair [expr {$setup_before < 0.0 || $hold_repair}]
 if {!$swapped_first && ($timing_repair || $slews_before > 0 || $routed_violations > 0)} {
   # Note each cell's place and master, and each net's pin count
   lassign [note_layout $block] cells pin_counts
@@ -198,6 +207,22 @@ if {$swapped_first} {
   set kept_spef $build_dir/5_eco.spef
   puts [format "eco: repaired WS %.1f ps, hold WS %.1f ps, %d pins over the slew limit" \
           $setup_after $hold_after $slews_after]
+  # Setup just under zero after a clean route is taken back by threshold
+  # swaps on the failing paths, which need no new wires
+  if {$violations == 0 && $setup_after < 0.0 && $setup_after > -10.0} {
+    set output [exec env SETUP_DB=$build_dir/5_eco.odb SETUP_SPEF=$build_dir/5_eco.spef SETUP_TARGET=0.5 \
+                  SETUP_HOLD_FLOOR=[expr {min($hold_after, $eco_hold_trigger)}] \
+                  openroad -exit -no_init -threads [thread_count] flow/stages/eco_vt_setup.tcl 2>@ stderr]
+    puts [join [regexp -all -inline -line {^eco_vt_setup: .*$} $output] \n]
+    if {![regexp {eco_vt_setup: (\d+) cells swapped} $output -> setup_swaps]} {
+      flow_fail "eco: no result from the setup swaps"
+    }
+    if {$setup_swaps > 0} {
+      lassign [routed_slack $build_dir/5_eco.odb $build_dir/5_eco.spef] setup_after hold_after slews_after
+      puts [format "eco: after setup swaps WS %.1f ps, hold WS %.1f ps" $setup_after $hold_after]
+      append eco_note ", $setup_swaps cells swapped to a lower threshold"
+    }
+  }
   # A repair made for slew or for the route's violations may cost some
   # slack, but neither slack may fall below zero or below where it stood
   set fixed [expr {$slews_after < $slews_before || $routed_violations > 0}]
@@ -219,6 +244,7 @@ if {$swapped_first} {
     set kept_spef $build_dir/5_route.spef
     set setup_after $setup_before
     set hold_after $hold_before
+    set violations $routed_violations
   } else {
     set slews_kept $slews_after
   }
