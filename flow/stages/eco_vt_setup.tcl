@@ -37,6 +37,32 @@ proc faster_master {name} {
   return ""
 }
 
+# Swap one cell to the next faster threshold; it stays if the worst setup
+# improves and hold keeps its floor. Returns 1 when it stays.
+proc try_swap {name} {
+  global refused hold_floor
+  set cell [get_cells $name]
+  set master [get_property [get_lib_cells -of_objects $cell] name]
+  set next [faster_master $master]
+  if {[dict exists $refused $name] || $next eq "" || [llength [get_lib_cells -quiet */$next]] == 0
+      || [get_property [get_lib_cells -of_objects $cell] dont_use]} {
+    return 0
+  }
+  set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  replace_cell $cell [lindex [get_lib_cells */$next] 0]
+  set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  if {$setup_after <= $setup_before || $hold_after < min($hold_before, $hold_floor)} {
+    replace_cell $cell [lindex [get_lib_cells */$master] 0]
+    dict set refused $name 1
+    return 0
+  }
+  puts [format "eco_vt_setup: %s %s to %s, WS %.1f to %.1f ps, hold WS %.1f ps" \
+          $name $master $next $setup_before $setup_after $hold_after]
+  return 1
+}
+
 set swapped 0
 set refused [dict create]
 for {set round 1} {$round <= 20} {incr round} {
@@ -44,39 +70,29 @@ for {set round 1} {$round <= 20} {incr round} {
   if {$setup_now >= $target} {
     break
   }
-  set paths [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
-               -slack_max [sta::time_ui_sta $target]]
-  set changed 0
-  foreach path $paths {
-    foreach pin [get_property $path points] {
-      set pin [get_property $pin pin]
+  # The cells are named before any swap: a swap leaves the paths found
+  # before it stale, and reading them then stopped the session (SIGABRT on
+  # run 29's top)
+  set names {}
+  foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 \
+                  -slack_max [sta::time_ui_sta $target]] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
       if {[get_property $pin direction] ne "output"} {
         continue
       }
       set cells [get_cells -quiet -of_objects $pin]
-      if {[llength $cells] == 0} {
-        continue
+      if {[llength $cells] > 0 && [get_full_name [lindex $cells 0]] ni $names} {
+        lappend names [get_full_name [lindex $cells 0]]
       }
-      set cell [lindex $cells 0]
-      set name [get_full_name $cell]
-      set master [get_property [get_lib_cells -of_objects $cell] name]
-      set next [faster_master $master]
-      if {[dict exists $refused $name] || $next eq "" || [llength [get_lib_cells -quiet */$next]] == 0
-          || [get_property [get_lib_cells -of_objects $cell] dont_use]} {
-        continue
-      }
-      set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
-      replace_cell $cell [lindex [get_lib_cells */$next] 0]
-      set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-      set hold_after [sta::time_sta_ui [sta::worst_slack_cmd min]]
-      if {$setup_after <= $setup_before || $hold_after < min($hold_before, $hold_floor)} {
-        replace_cell $cell [lindex [get_lib_cells */$master] 0]
-        dict set refused $name 1
-        continue
-      }
-      puts [format "eco_vt_setup: %s %s to %s, WS %.1f to %.1f ps, hold WS %.1f ps" \
-              $name $master $next $setup_before $setup_after $hold_after]
+    }
+  }
+  set changed 0
+  foreach name $names {
+    if {[sta::time_sta_ui [sta::worst_slack_cmd max]] >= $target} {
+      break
+    }
+    if {[try_swap $name]} {
       incr swapped
       incr changed
     }

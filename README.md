@@ -236,8 +236,10 @@ Point `build/` at a scratch folder first if you like (`ln -s /var/cache/xbar bui
     make handoff                     # hand-off packages of both revisions
 
 The stages of a level are `synth`, `floorplan`, `place`, `cts`, `groute`,
-`route`, `eco` (repair of the last setup and hold misses on the routed
-block), `finish` and `gds`, each saving its database under `build/LEVEL/`.
+`route`, `eco` (repair of the last slew, setup and hold misses and of the
+route's last violations on the routed block, on its extracted wires, with
+one detailed route for all of them and threshold swaps that need no new
+wire), `finish` and `gds`, each saving its database under `build/LEVEL/`.
 Stages are redone only when the content of their inputs changes. `THREADS`
 sets the thread count of every OpenROAD run (default 4); it is part of each
 stage's stamp, so a level built at one count is built again at another.
