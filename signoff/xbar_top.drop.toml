@@ -68,5 +68,5 @@ reason = "scan flops are swapped in and stitched after synthesis"
 # wires are rebuilt, since the queue's timing views change.
 [frozen]
 start = "build/xbar_top/final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "logic"]
-reason = "the drop revision changes the queueing partition only; the top's netlist and floorplan are the base revision's"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the drop revision changes the queueing partition only; the top's RTL, synthesized netlist and floorplan are the base revision's. Its cells are placed again, and the scan chains are stitched by placement, so the scan inputs of the top's registers differ from the base top's (run 29's first drop-top sign-off: 4,782 registers whose cell or an input differs); logic is therefore not kept"
