@@ -198,7 +198,11 @@ Findings
        drop revision with margin.
      - Scan shift simulation through all chains of both revisions. The drop
        revision's frozen check of ports and pins.
-     - Open, the drop part pending the drop revision
+     - Covered (run 29): the scan shift simulation passes 54 of 54 chains
+       on the final netlists of both revisions (the drop queue's 12 chains
+       hold 442 to 443 flops, against 600 at most), and the drop top's
+       sign-off keeps the base top's ports, pins, pin order and outline in
+       its frozen check
    * - R11
      - Serious
      - A cell with an empty bitmap on port 3 was written and never freed.
@@ -315,9 +319,11 @@ Findings
        top is rebuilt.
      - Utilization of the routed database of both revisions by the target
        check.
-     - Base revision covered: 48.0% routed by the target check (run 21).
-       Drop revision pending: placed in the outline at 48.3% (run 21), not
-       routed, and its timing is not met
+     - Covered (run 28): the base revision routed at 48.3% and the drop
+       revision, built inside the base's outline, pins, macros and grid, at
+       51.4% by the target check; both sign off (setup +15.39 and +21.93
+       ps, IR 0.95% each). The drop adds 3,563 routed cells, under the
+       4,000 to 4,950 that the outline was priced for
    * - R20
      - Serious
      - At 182 x 103 um the slice would land at 52.95 to 53.10% (predicted

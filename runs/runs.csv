@@ -168,3 +168,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 28,7ea6515,xbar_top,global route,19.2,,8.0,0,,,,"third route: M7 bands for both routers, south pins between the M5 straps; after repair, no overflow"
 28,7ea6515,xbar_top,detailed route,,,,,0,,,"third route: 6 at iteration 3, 1 at 6, 0 at 10; 1705 s"
 28,7ea6515,xbar_top,post-route repair,15.3,,5.9,,0,,,"routed +15.3/-2.0; one flop swapped to RVT, no buffer repair; 227 s"
+29,d48ee87,xbar_top,placement,54.5,,,,,,,"balance runs of 6; 77.0%"
+29,ab88869,xbar_top,clock tree,23.9,,8.0,,,,,"select inverter beside the mux; spread 42.4 ps after balance"
+29,ab88869,xbar_top,global route,23.1,,9.2,0,,,,"after repair, no overflow"
+29,ab88869,xbar_top,detailed route,,,,,1,,,"1 M4 spacing at u_slice3's east edge from iteration 4 to 30 and through a repair pass; 3344 s"
+29,01a72d3,xbar_top,post-route repair,-0.1,,7.0,,0,,,"second attempt: 20 slew pins and the violation cleared, dropped for setup -0.1 ps"
+29,ccf8563,xbar_top,post-route repair,6.4,,1.1,,0,,,"routed +2.8/+2.1, 20 slew pins, 1 violation; repaired -2.0/+1.1, 0 slew pins, 0 violations; one setup swap; 1884 s"
+29,01a72d3,xbar_top drop,detailed route,,,,,0,,,"drop top at 4 threads; 0 at iteration 7; 3532 s"
+29,01a72d3,xbar_top drop,post-route repair,9.6,,9.3,,0,,,"routed +19.5/-22.2, 40 slew pins; 423 nets routed again; 2815 s"

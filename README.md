@@ -10,10 +10,10 @@ reference counts in two 64 x 64 register files. The top (`xbar_top`) holds the
 port interfaces, the data-bank scheduler, the egress arbiters and stores, and
 the configuration decoder.
 
-![Top after routing](runs/xbar_top_route_r28.png)
+![Top after routing](runs/xbar_top_route_r29.png)
 
-The top on its 400 x 312 um outline after routing (run 28): the four
-slices in two rows, the queueing partition between them, the port logic in
+The base top on its 400 x 312 um outline after routing and its
+post-route repair (run 29): the four slices in two rows, the queueing partition between them, the port logic in
 the west and east columns and the channels (M5 and M6 wires faint), and
 the eight M7 corridors reserved for the chip.
 
@@ -29,12 +29,14 @@ again in egress port 0, for run 20's worst path) and after run 22, where
 every signal between the top's two logic columns became registered at both
 ends (see the plan, section RTL freeze).
 
-Run 28 (see `runs/r28_edge_pins.rst`) rebuilt everything on a replaced
-machine: the partitions and the drop queue from commit 37620af, the top
-three times, the last from the flow of commit 7ea6515, which routes it
-with no violation. The design is not signed off: the top has no full
-sign-off run on the new outline, the drop top is not built, and `make
-signoff` has not ended on any commit.
+Run 29 (see `runs/r29_top_slews.rst`) kept run 28's partitions and drop
+queue, which sign off, and built both tops again on the same machine: the
+base top at 8 threads from commit ccf8563 and the drop top at 4 threads
+from commit 01a72d3, both from the same floorplan. The design is not
+signed off: see the top and drop top rows below and the open items, and
+`make signoff` has not ended on any commit.
+
+@@TOPSTATE@@
 
 - The slice signs off: SIGNOFF PASS with 29 checks (run 28), setup
   +8.57 ps, hold +2.88 ps, power 39.0 mW, IR 0.73% with the east column's
@@ -48,22 +50,6 @@ signoff` has not ended on any commit.
   checks (run 28, built on the base floorplan), setup +21.93 ps, hold
   +2.25 ps, IR 0.95%, 51.4% routed; its frozen-floorplan and target checks
   pass. The drop adds 3,321 cells at synthesis and 3,563 routed.
-- The top routes with no violation (run 28, flow of commit 7ea6515, its
-  build in a separate clone at 8 threads): 10,107 violations after the
-  first iteration, 6 after the fourth, 0 after the eleventh (run 27: 386
-  after the eleventh, still routing). The causes, read in the router's
-  reports and the routed database: the core grid's M5 strap pairs at the
-  die's west and east edges had put via stacks beside the ingress and
-  egress pins (left out now); the straps ended 0.107 um short of the
-  slices' M5 pins (a grid halo of 0.5 um above and below the partitions
-  now); M7 wires ran just inside a partition's west or east edge and came
-  down to the channel on M6 inside it (M7 bands in which the global router
-  has no capacity and the detailed router a keep-out); four south scan
-  pins sat under the end of a strap (the south pins now sit between the
-  strap pairs). Global route +19.2 ps, hold +8.0 ps after repair, no
-  overflow; on the extracted routed wires +15.3 ps, hold -2.0 ps, and
-  +5.9 ps after one flop's threshold swap, with no new wire.
-
 - The drop revision's benches: with both patches, the sign-off's design,
   bench, coverage and mutant checks pass on the drop top (twelve runs,
   mutants 30 of 30 and 20 of 20, run 24) and on the drop queue (run 28's
@@ -85,8 +71,8 @@ revision's hand-off package under `build/handoff/` (GDS, physical view with
 the M7 corridors open, Liberty for each corner, netlist with its
 partitions, parasitics for each level and corner, SDC for each mode, pin
 order and a manifest) and checks it, and `make test-handoff-check` runs the
-check on four broken packages. The drop top and `make handoff` have not
-run yet, because no top has been finished on the new outline.
+check on four broken packages. The drop top was built for the first time
+in run 29; `make handoff` has not run yet.
 
 The partitions' layout and sign-off figures come from run 28 (partitions
 built at commit 37620af on this machine, signed off with the configuration
@@ -109,90 +95,88 @@ commit 4a9f520 passed again (6 passed, 0 failed).
 | Mutants caught, queueing partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 25 |
 | Slice outline | 181.9 to 182.1 by 103.9 to 104.3 um | 182.034 x 104.22 um | 21 |
 | Queueing partition outline | 283.9 to 284.1 by 55.8 to 56.2 um | 284.04 x 56.16 um | 21 |
-| Top outline | 399.8 to 400.0 by 311.8 to 312.0 um | 400.0 x 312.0 um (floorplan; no sign-off run on it) | 22 |
+| Top outline | 399.8 to 400.0 by 311.8 to 312.0 um | 400.0 x 312.0 um (sign-off goals pass) | 29 |
 | Slice sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +8.57 ps, hold +2.88 ps, IR 0.73% (east column's sources), 0 routing and DRC violations | 28 |
 | Slice power | | 39.0 mW | 28 |
 | Queueing partition sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +15.39 ps, hold +0.065 ps at FF, IR 0.95%, 0 routing and DRC violations (the same block as runs 26 and 27) | 28 |
 | Queueing partition power | | 49.1 mW | 28 |
 | Slice static drop, west column's sources | 1.0% | 0.65% | 28 |
-| Top sign-off, both modes | SIGNOFF PASS | no full run on the new outline; partial run (run 28): setup, hold and routing pass, 23 pins over the slew limit (worst 0.50 ns), clock slew 65.7 ps at TT, IR 1.62% at the west edge; run 18 on the old outline: OPEN, setup -15.5 ps, 151 pins over the slew limit, port clock spread 87.6 ps, 1 M6 short, IR 5.97% at the queue's node | 28, 18 |
-| Top global route | no overflow | none, +19.2 ps, hold +8.0 ps after repair | 28 |
-| Top detailed route | no violation | 0 after the 11th iteration, 1,705 s; routed +15.3 ps, hold +5.9 ps after one threshold swap (flow's extraction) | 28 |
-| Top clock tree | | top registers within -16.7 to +19.6 ps of their mean at SS and -12.7 to +10.6 ps at FF on the global router's parasitics (run 26 trial on run 25's views; run 25's tree: -20.4 to +44.4 ps) | 26 |
-| Top clock tree against the partitions' registers | within 30 ps | on the global router's parasitics at SS: top registers' median 604.4 ps, slices' registers 605.5 to 618.3 ps, queueing partition's 632.4 ps (28.0 ps) (run 26 trial); not measured on extracted wires | 26 |
-| Flat timing, whole hierarchy | no misses | func SS -160.4 ps, func FF passes (run 18); shift SS times every endpoint once the scan enable is freed (hold +9.0 ps on the finals of runs 18 and 19) | 18 |
-| Scan shift simulation, final netlists | every chain | 54 of 54 chains | 18 |
-| Four-state reset simulation, final netlists | no unknown control output | pass | 18 |
+| Top sign-off, both modes | SIGNOFF PASS | @@TOPVERDICT@@ | 29 |
+| Top global route | no overflow | none, +23.1 ps, hold +9.2 ps after repair; drop top +21.9 ps, hold +8.9 ps | 29 |
+| Top detailed route | no violation | base top: 1 left after 30 iterations and a repair pass (M4 spacing at u_slice3's east edge), cleared by the post-route repair with a keep-out; drop top: 0 after the 7th iteration | 29 |
+| Top clock tree | | top registers spread 42.4 ps after balancing at SS on placement estimates; sign-off's port register skew and clock slew checks pass | 29 |
+| Top clock tree against the partitions' registers | within 30 ps | missed: 55.4 ps at SS, 33.2 ps at FF on extracted wires (top registers 571.8 ps against the slices' 516.4 to 523.0 ps at SS); drop top 49.9 and 30.5 ps (target check) | 29 |
+| Flat timing, whole hierarchy | no misses | func SS and shift SS pass (setup +8.6 ps, hold +10.0 and +3.3 ps); func FF and shift FF miss hold by 6.3 ps, slice and queue outputs into the top's egress registers | 29 |
+| Scan shift simulation, final netlists | every chain | 54 of 54 chains, base and drop revisions | 29 |
+| Four-state reset simulation, final netlists | no unknown control output | pass (base revision) | 29 |
 | Slice cells (plan 19,000) | | 20,561 after placement (run 25), 23,014 routed (run 28) | 25, 28 |
 | Queueing partition cells (plan 22,000) | | 24,462 after placement, 27,358 routed (runs 25 and 28) | 25, 28 |
-| SLVT share | at most 35% | slice 1.2%, queue 0.7% of logic cells (target check); top 1.6% (run 18) | 21, 18 |
+| SLVT share | at most 35% | slice 1.2%, queue 0.7% of logic cells (target check, run 21); top 0.9%, drop top 1.0% | 21, 29 |
 | Slice utilization | 53% (routed) | 52.0% | 28 |
 | Queueing partition utilization | about 47 to 51% base (routed) | 48.3% | 28 |
 | Queueing partition utilization, drop revision | 55% | 51.4% routed (target check) | 28 |
 | Drop revision, queueing partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +21.93 ps, hold +2.25 ps, power 50.7 mW, frozen floorplan passes | 28 |
 | Drop revision, added cells | | 3,321 at synthesis (24,777 to 28,098), 3,563 routed (27,358 to 30,921) | 28 |
-| Top utilization | band 68 to 82% | 77.0% after placement, 77.6% routed | 28 |
-| Channels | at most 12 um | 11.736 to 12.000 um (floorplan check) | 22 |
-| M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check); routed wires not checked on the new outline | 22 |
+| Drop revision, top sign-off | SIGNOFF PASS | @@DROPVERDICT@@ | 29 |
+| Top utilization | band 68 to 82% | 77.0% after placement, 77.7% routed (drop top 77.7%) | 29 |
+| Channels | at most 12 um | widest 12.000 um (target check of both tops) | 29 |
+| M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check, run 22); 0 routed M7 shapes in them on both tops (target check, run 29) | 22, 29 |
 | Scan chains | at most 600 flops, balanced | top 10 chains of 558 flops (run 22); slice 571 to 572, queue 398 to 399 (run 18/19) | 22, 19 |
-| Static IR drop | 1.0% each partition, 1.5% top | queue 0.95% (drop revision 0.95%); slice 0.73% (east column), 0.65% (west column); top 1.62% at a port buffer by the west edge (partial sign-off, open) | 28 |
+| Static IR drop | 1.0% each partition, 1.5% top | queue 0.95% (drop revision 0.95%); slice 0.73% (east column), 0.65% (west column) (run 28); top missed: 1.52% (VDD) and 1.98% (VSS) at the queueing partition's node, drop top 1.57% and 2.04% (run 29) | 28, 29 |
 
 ## Open items
 
-- The top's port inputs. With the ingress data registers beside their pins
-  and the tree's arrivals within about 20 ps of the mean, the port inputs
-  still need hold delay against the 5% derates on a tree of some 600 ps at
-  SS: the top carries 3,782 hold buffers after global routing (run 26). The
-  port registers' clocks against sign-off's mean, which counts the
-  partitions' registers too, have not been measured on extracted wires.
-- The top's sign-off: on run 28's routed top (0 violations, GDS written)
-  only the timing, electrical, routing, grid, power and IR checks ran,
-  with `--only`. Setup, hold and routing pass; 23 pins miss the slew limit
-  at SS (worst 0.50 ns against 0.32), 11 clock pins miss 60 ps of clock
-  slew at TT (worst 65.7 ps), and the static drop reads 1.62% against
-  1.5% at a port buffer by the west edge (these three stand in
-  `signoff/pending`). The grid's fix for the drop (a strap pair 2.7 um in
-  from each edge, commit 88a71a8) has not been routed. The full sign-off
-  run, flat timing, the scan shift and reset simulations, the top's target
-  check and `make handoff` have not run on the new outline. At 8 threads
-  on this machine the top reaches its detailed route in about 20 minutes
-  and routes in about 30.
-- `flow/xbar_top/ingress.tcl` repeats the site loop of the scheduler's
-  register array (`flow/xbar_top/scheduler.tcl`); sharing it would change
-  the top's flow files and rerun the top's build, which was routing.
-- The top's run-18 misses on the new outline (run 28, partial sign-off):
-  setup and the M6 short are gone, the port registers' clock spread
-  passes; slew (23 pins), clock slew at TT (11 pins) and the static drop
-  (1.62% at the west edge) remain.
+- Static IR drop of the tops at the queueing partition's node: @@IR@@. The
+  sign-off feeds the partition's current in at its centre (200.0, 156.0
+  um), under the top's M7 straps over the queue; the drop revision's queue
+  draws 50.7 mW against the base's 49.1. The centre strap pair that run 18
+  named is still untried; a grid change rebuilds the top from its
+  floorplan (about 2.5 hours for both tops here).
+- The top's clock against the partitions' registers (own target check,
+  within 30 ps): the base top's registers clock at 571.8 ps at SS against
+  the slices' 516.4 to 523.0 and the queue's 545.6 ps (spread 55.4 ps; 33.2
+  ps at FF); the drop top reads 49.9 and 30.5 ps. The trunk that delays
+  the top's tree stops on placement estimates (top registers 650.8 ps
+  against the partitions' 641.0), and on the extracted wires the
+  partitions' clock pins come earlier than estimated. The same skew gives
+  the flat hold misses below.
+- Flat timing (run 29, base top): func SS and shift SS pass; func FF and
+  shift FF miss hold by 6.3 ps (245 ps and 264 ps total), on paths from
+  the slices' output registers and the queue's head registers to the top's
+  egress FIFO and arbiter registers, whose clock comes about 63 ps after
+  the slice register's at FF. The sign-off, which times each partition
+  through its view, passes hold on the same top.
+- The base top's hold margin is thin: +1.1 ps on the flow's extraction
+  after the post-route repair (see the sign-off figure in the table); the
+  threshold swaps found no flop to swap.
+- The drop top was built at commit 01a72d3; its post-route repair stamp is
+  older than commits 947dfc2 and ccf8563, so a build at HEAD runs that
+  repair again (the later commits change nothing that this block met).
+  Its target check and frozen-floorplan check were run by hand with the
+  make targets' commands, since make would run the repair first.
+- `make handoff` has not run on the new outline, and no release tag exists.
+- `make signoff` has not ended on any commit: the tops' routes and
+  repairs take about 1.5 hours each at 8 threads here, and the top's
+  sign-off about 1 to 1.5 hours, so the whole run does not fit in one
+  session after the partitions.
 - Both partitions sign off by thin hold margins: the slice by 2.88 ps,
   the queueing partition by 0.065 ps on an internal path
-  (`u_count_engine1.op_index[1]` to `bypass_hit` at FF). The sign-off
-  command's notes for this kit report internal hold 4 to 6 ps worse in flat
-  timing than in the block alone; flat timing of the whole hierarchy has
-  not run on these builds. The threshold swaps look at the 50 worst hold
-  endpoints only. On the slice and the drop queue the post-route repair's
-  hold buffers were dropped in run 28 because the worst hold stayed where
-  it was to the tenth of a picosecond while setup improved (slice +8.5 to
-  +15.1 ps); the rule that drops them compares the worse of setup and hold
-  only.
-- Flat timing: in shift mode the scan enable is freed in the own check, so
-  that open clock gates pass the scan clock (27,042 endpoints were
-  untimed). Func SS on run 18 read -160.4 ps into the slices; it has not
-  been measured with the new views.
-- The drop revision: its queue signs off (run 28); its top is not built,
-  and its scan shift through all chains (R10), gate-level runs and
-  hand-off need that top. No release tag exists.
-- `make signoff` has not ended on any commit. On run 28's machine the
-  partitions took about an hour side by side, but each session so far has
-  started on a replaced machine with no build, so the partitions, the top
-  with its route and sign-off, and the drop top have not all fitted in one
-  session.
+  (`u_count_engine1.op_index[1]` to `bypass_hit` at FF). The threshold
+  swaps look at the 50 worst hold endpoints only. On the slice and the
+  drop queue the post-route repair's hold buffers were dropped in run 28
+  because the worst hold stayed where it was to the tenth of a picosecond
+  while setup improved (slice +8.5 to +15.1 ps); the rule that drops a
+  repair made for timing alone compares the worse of setup and hold only.
 - The top bench has at most twelve runs, so it does not run the
   partitions' directed run `+test=queue`; the partitions' sign-off benches
   run it.
-- `flow/stages/route.tcl` and `flow/stages/eco.tcl` each hold the same
-  short procedure that lists a violation report's nets; sharing it in the
-  flow library would rebuild every stage of every level.
+- Repeated code: `flow/xbar_top/ingress.tcl` repeats the site loop of the
+  scheduler's register array (`flow/xbar_top/scheduler.tcl`);
+  `flow/stages/route.tcl` and `flow/stages/eco_lib.tcl` hold the same short
+  procedure that lists a violation report's nets; `flow/stages/eco_vt.tcl`
+  and `flow/stages/eco_vt_setup.tcl` open their sessions with the same ten
+  lines. Sharing them would change stage inputs and rebuild levels that
+  are signed off.
 
 ## Layout of the repository
 
