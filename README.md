@@ -36,7 +36,20 @@ from commit 01a72d3, both from the same floorplan. The design is not
 signed off: see the top and drop top rows below and the open items, and
 `make signoff` has not ended on any commit.
 
-@@TOPSTATE@@
+- Base top (commit ccf8563): placement +54.5 ps, tree +23.9 ps / hold
+  +8.0 ps, global route +23.1 ps / hold +9.2 ps with no overflow; the
+  detailed route left one M4 spacing at u_slice3's east edge, which the
+  post-route repair cleared together with the 20 pins over the slew limit
+  (one detailed route, 245 nets); +6.4 ps, hold +1.1 ps on the flow's
+  extraction after one threshold swap. Sign-off: see the table.
+- Drop top (commit 01a72d3): built on the base top's floorplan with the
+  drop queue's views; routed with no violation, post-route repair +9.6
+  ps, hold +9.3 ps, no pin over the slew limit. Its frozen-floorplan
+  check passes; sign-off: see the table.
+- The fixes for run 28's top misses: clock balance buffers of at most six
+  registers (clock slew), the clock mux's select inverter beside the mux,
+  and the post-route slew repair on the extracted wires. The sign-off's
+  slew and clock slew checks pass on both tops.
 
 - The slice signs off: SIGNOFF PASS with 29 checks (run 28), setup
   +8.57 ps, hold +2.88 ps, power 39.0 mW, IR 0.73% with the east column's
@@ -101,7 +114,7 @@ commit 4a9f520 passed again (6 passed, 0 failed).
 | Queueing partition sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +15.39 ps, hold +0.065 ps at FF, IR 0.95%, 0 routing and DRC violations (the same block as runs 26 and 27) | 28 |
 | Queueing partition power | | 49.1 mW | 28 |
 | Slice static drop, west column's sources | 1.0% | 0.65% | 28 |
-| Top sign-off, both modes | SIGNOFF PASS | @@TOPVERDICT@@ | 29 |
+| Top sign-off, both modes | SIGNOFF PASS | not signed off: the static IR check fails (1.52% VDD, 1.98% VSS at the queueing partition's node); setup, hold, slew, clock slew, routing, LVS, bench, coverage, mutants and gate-level checks pass; the run's DRC had not ended when this was written | 29 |
 | Top global route | no overflow | none, +23.1 ps, hold +9.2 ps after repair; drop top +21.9 ps, hold +8.9 ps | 29 |
 | Top detailed route | no violation | base top: 1 left after 30 iterations and a repair pass (M4 spacing at u_slice3's east edge), cleared by the post-route repair with a keep-out; drop top: 0 after the 7th iteration | 29 |
 | Top clock tree | | top registers spread 42.4 ps after balancing at SS on placement estimates; sign-off's port register skew and clock slew checks pass | 29 |
@@ -117,7 +130,7 @@ commit 4a9f520 passed again (6 passed, 0 failed).
 | Queueing partition utilization, drop revision | 55% | 51.4% routed (target check) | 28 |
 | Drop revision, queueing partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +21.93 ps, hold +2.25 ps, power 50.7 mW, frozen floorplan passes | 28 |
 | Drop revision, added cells | | 3,321 at synthesis (24,777 to 28,098), 3,563 routed (27,358 to 30,921) | 28 |
-| Drop revision, top sign-off | SIGNOFF PASS | @@DROPVERDICT@@ | 29 |
+| Drop revision, top sign-off | SIGNOFF PASS | not signed off: the static IR check fails (1.57% VDD, 2.04% VSS at the queueing partition's node); frozen (ports, pins, pin order, outline), setup, hold, slew, routing, LVS, bench, coverage and gate-level checks pass; its mutant and DRC checks had not ended when this was written | 29 |
 | Top utilization | band 68 to 82% | 77.0% after placement, 77.7% routed (drop top 77.7%) | 29 |
 | Channels | at most 12 um | widest 12.000 um (target check of both tops) | 29 |
 | M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check, run 22); 0 routed M7 shapes in them on both tops (target check, run 29) | 22, 29 |
@@ -126,7 +139,7 @@ commit 4a9f520 passed again (6 passed, 0 failed).
 
 ## Open items
 
-- Static IR drop of the tops at the queueing partition's node: @@IR@@. The
+- Static IR drop of the tops at the queueing partition's node: the base top reads 1.52% (VDD) and 1.98% (VSS), the drop top 1.57% and 2.04%, against 1.5% (run 29). The grid over the queue is the same as run 28's (13 M7 shapes and 143 vias of each net over it), whose partial sign-off read 1.62% (VDD) at a port buffer by the west edge and 1.48% (VSS), with the queue's node not the worst; why the queue's node reads higher now has not been read. The
   sign-off feeds the partition's current in at its centre (200.0, 156.0
   um), under the top's M7 straps over the queue; the drop revision's queue
   draws 50.7 mW against the base's 49.1. The centre strap pair that run 18
