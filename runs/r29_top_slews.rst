@@ -163,3 +163,48 @@ registers whose cell or an input differs from the base top's): the drop
 top is placed again and its scan chains are stitched by placement, so the
 scan inputs differ. Its configuration now keeps ports, pins, pin order and
 outline (commit b0ee674), and the run was started again.
+
+Sign-off of the base top
+------------------------
+
+``signoff run signoff/xbar_top.toml -j 8 --record`` on the base top of
+commit ccf8563, with no pending row (the four rows of run 28 were taken
+out before the run: electrical, clocks and levels now pass, and IR was
+expected to pass with the edge pairs), 3,280 s for its DRC::
+
+    SIGNOFF FAIL xbar_top (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
+    FAIL  ir           0 of 2 items passed, 1098 s
+            fail drop/VDD: 1.5231 % (at most 1.5), 10.7 mV at u_queue (200.004, 156.015)
+            fail drop/VSS: 1.981 % (at most 1.5), 13.9 mV at u_queue (200.004, 155.978)
+    figures: ... power_mw=228.29 period_ns=0.8888 setup_slack_ns=0.008064 hold_slack_ns=0.001134 ...
+
+Slew, clock slew (all 10 items), setup and hold at every corner in both
+modes, routing, DRC, LVS, equivalence, bench, coverage, mutants, gate-level
+simulation, levels and goals pass. The IR miss is at the queueing
+partition's node, where run 28's partial run had read the port buffer by
+the west edge as worst (1.62% VDD, 1.48% VSS). The supply shapes over the
+queue are the same in both builds (13 M7 shapes and 143 vias of each net
+over the partition, read from both final databases); the cause of the
+higher drop at the node has not been read. The IR rows of both tops are
+in ``signoff/pending``.
+
+Own checks of the base top (commit ccf8563)
+-------------------------------------------
+
+- Scan shift simulation: 54 of 54 chains (105 s). Four-state reset
+  simulation: pass.
+- Target check: 7 of 9 pass (utilization 77.7%, SLVT 0.9%, widest channel
+  12.000 um, 0 unrouted nets, 0 M7 shapes in the corridors, pin sides and
+  order). The clock skew between the top's registers and the partitions'
+  fails: 55.4 ps at SS, 33.2 ps at FF against 30; the top's registers
+  clock at 571.8 ps at SS, the slices' at 516.4 to 523.0 ps, the queue's
+  at 545.6 ps. The tree stage's trunk stopped on placement estimates (top
+  650.8 ps against the partitions' 641.0 ps).
+- Flat timing (``scripts/flat_timing.sh``, 2 threads): func SS passes
+  (setup +8.6, hold +10.0 ps), shift SS passes (hold +3.3 ps); func FF and
+  shift FF miss hold by 6.3 ps (TNS -245.1 and -264.1 ps), from
+  u_slice3's egress lane registers and the queue's head registers to the
+  top's egress FIFO and arbiter registers: on the worst path the slice's
+  register clocks at 316.9 ps and the top's at 379.6 ps at FF, the same
+  skew as the target check's. Run 28's top read -3.0 ps at func FF in the
+  same script.

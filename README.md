@@ -41,7 +41,8 @@ signed off: see the top and drop top rows below and the open items, and
   detailed route left one M4 spacing at u_slice3's east edge, which the
   post-route repair cleared together with the 20 pins over the slew limit
   (one detailed route, 245 nets); +6.4 ps, hold +1.1 ps on the flow's
-  extraction after one threshold swap. Sign-off: see the table.
+  extraction after one threshold swap. Sign-off: 28 checks pass, IR
+  fails (SIGNOFF FAIL; setup +8.06 ps, hold +1.13 ps).
 - Drop top (commit 01a72d3): built on the base top's floorplan with the
   drop queue's views; routed with no violation, post-route repair +9.6
   ps, hold +9.3 ps, no pin over the slew limit. Its frozen-floorplan
@@ -114,7 +115,7 @@ commit 4a9f520 passed again (6 passed, 0 failed).
 | Queueing partition sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +15.39 ps, hold +0.065 ps at FF, IR 0.95%, 0 routing and DRC violations (the same block as runs 26 and 27) | 28 |
 | Queueing partition power | | 49.1 mW | 28 |
 | Slice static drop, west column's sources | 1.0% | 0.65% | 28 |
-| Top sign-off, both modes | SIGNOFF PASS | not signed off: the static IR check fails (1.52% VDD, 1.98% VSS at the queueing partition's node); setup, hold, slew, clock slew, routing, LVS, bench, coverage, mutants and gate-level checks pass; the run's DRC had not ended when this was written | 29 |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, IR fails (1.52% VDD, 1.98% VSS at the queueing partition's node; now a pending row): setup +8.06 ps, hold +1.13 ps, no pin over the slew or clock slew limits, 0 routing and DRC violations, LVS, bench, coverage, mutants, gate-level, levels and goals pass; power 228.3 mW (run 29, commit ccf8563, recorded with `--record`) | 29 |
 | Top global route | no overflow | none, +23.1 ps, hold +9.2 ps after repair; drop top +21.9 ps, hold +8.9 ps | 29 |
 | Top detailed route | no violation | base top: 1 left after 30 iterations and a repair pass (M4 spacing at u_slice3's east edge), cleared by the post-route repair with a keep-out; drop top: 0 after the 7th iteration | 29 |
 | Top clock tree | | top registers spread 42.4 ps after balancing at SS on placement estimates; sign-off's port register skew and clock slew checks pass | 29 |
@@ -159,9 +160,8 @@ commit 4a9f520 passed again (6 passed, 0 failed).
   egress FIFO and arbiter registers, whose clock comes about 63 ps after
   the slice register's at FF. The sign-off, which times each partition
   through its view, passes hold on the same top.
-- The base top's hold margin is thin: +1.1 ps on the flow's extraction
-  after the post-route repair (see the sign-off figure in the table); the
-  threshold swaps found no flop to swap.
+- The base top's hold margin is thin: +1.13 ps at sign-off (+1.1 ps on
+  the flow's extraction); the threshold swaps found no flop to swap.
 - The drop top was built at commit 01a72d3; its post-route repair stamp is
   older than commits 947dfc2 and ccf8563, so a build at HEAD runs that
   repair again (the later commits change nothing that this block met).
