@@ -348,9 +348,9 @@ Findings
      - Sign-off goals on die width, height and area at every level. The
        floorplan check's channel widths.
      - Partitions covered: the goals pass in the slice's and the queueing
-       partition's sign-off runs (run 21). Top open: its floorplan has a
-       widest channel of 12.000 um (run 22), but no sign-off run on the
-       new outline exists
+       partition's sign-off runs (run 21). Top covered (run 29): its
+       sign-off's goals pass, and the target check reads a widest
+       channel of 12.000 um on both tops
 
 A failed test or run keeps its finding open, and the failure is recorded with
 the run. When you change a finding's status, change this table together with
