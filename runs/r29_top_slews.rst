@@ -208,3 +208,27 @@ Own checks of the base top (commit ccf8563)
   register clocks at 316.9 ps and the top's at 379.6 ps at FF, the same
   skew as the target check's. Run 28's top read -3.0 ps at func FF in the
   same script.
+
+Sign-off of the drop top
+------------------------
+
+``signoff run signoff/xbar_top.drop.toml -j 4 --record`` on the drop top
+of commit 01a72d3 (restarted after the frozen table's change). It was
+stopped in its DRC, about 110 minutes in, at the session's end, so it has
+no verdict and wrote no figures to ``runs/signoff.csv``. Of the checks
+that ended, all passed but two::
+
+    FAIL  clocks       7 of 10 items passed, 2266 s
+            fail slew/func/TT: 66.707 ps (at most 60), g_egress[0].u_egress.g_reply.reply_held[47]$_DFF_P_/CLK; 18 of 5702 pins over
+            fail port_skew/func/FF/clk: 0.044859 ns (at most 0.04444), g_egress[0].u_egress.g_reply.reply_held[36]$_DFF_P_/CLK at 0.4078, mean 0.363; 1 of 1255 port registers over
+    FAIL  ir           0 of 2 items passed, 2706 s
+            fail drop/VDD: 1.5703 % (at most 1.5), 11 mV at u_queue (200.004, 156.015)
+            fail drop/VSS: 2.0423 % (at most 1.5), 14.3 mV at u_queue (200.004, 155.978)
+
+Passed: lock, size, structure, design, frozen, equivalence, placement,
+crossings, LVS, RTL, grid, parasitics, electrical, slack (30 of 30),
+corners, exceptions, constrained, SDC, power, coverage, bench, macros,
+routing, gate-level and mutants. The clock miss sits in egress port 0's
+configuration reply registers, which the base top's tree passes; its
+cause has not been read. Only the IR row of the drop top is in
+``signoff/pending``.

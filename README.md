@@ -46,7 +46,8 @@ signed off: see the top and drop top rows below and the open items, and
 - Drop top (commit 01a72d3): built on the base top's floorplan with the
   drop queue's views; routed with no violation, post-route repair +9.6
   ps, hold +9.3 ps, no pin over the slew limit. Its frozen-floorplan
-  check passes; sign-off: see the table.
+  check passes; its sign-off run failed IR and clocks and was stopped in
+  its DRC (see the table).
 - The fixes for run 28's top misses: clock balance buffers of at most six
   registers (clock slew), the clock mux's select inverter beside the mux,
   and the post-route slew repair on the extracted wires. The sign-off's
@@ -131,7 +132,7 @@ commit 4a9f520 passed again (6 passed, 0 failed).
 | Queueing partition utilization, drop revision | 55% | 51.4% routed (target check) | 28 |
 | Drop revision, queueing partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +21.93 ps, hold +2.25 ps, power 50.7 mW, frozen floorplan passes | 28 |
 | Drop revision, added cells | | 3,321 at synthesis (24,777 to 28,098), 3,563 routed (27,358 to 30,921) | 28 |
-| Drop revision, top sign-off | SIGNOFF PASS | not signed off: the static IR check fails (1.57% VDD, 2.04% VSS at the queueing partition's node); frozen (ports, pins, pin order, outline), setup, hold, slew, routing, LVS, bench, coverage and gate-level checks pass; its mutant and DRC checks had not ended when this was written | 29 |
+| Drop revision, top sign-off | SIGNOFF PASS | not signed off: the static IR check fails (1.57% VDD, 2.04% VSS at the queueing partition's node); the clock check fails too (clock slew 66.7 ps at TT against 60 on 18 pins, at g_egress[0]'s reply_held registers, and one port register 44.86 ps from the mean at FF against 44.44); frozen (ports, pins, pin order, outline), setup, hold, slew, routing, LVS, bench, coverage, mutant and gate-level checks pass; the run was stopped in its DRC at the session's end (about 110 minutes at 4 parallel checks), so it has no verdict and no recorded figures | 29 |
 | Top utilization | band 68 to 82% | 77.0% after placement, 77.7% routed (drop top 77.7%) | 29 |
 | Channels | at most 12 um | widest 12.000 um (target check of both tops) | 29 |
 | M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check, run 22); 0 routed M7 shapes in them on both tops (target check, run 29) | 22, 29 |
@@ -162,6 +163,10 @@ commit 4a9f520 passed again (6 passed, 0 failed).
   through its view, passes hold on the same top.
 - The base top's hold margin is thin: +1.13 ps at sign-off (+1.1 ps on
   the flow's extraction); the threshold swaps found no flop to swap.
+- The drop top's clocks: clock slew 66.7 ps at TT on 18 pins at
+  g_egress[0]'s configuration reply registers, and one of them 44.86 ps
+  from the port registers' mean at FF against 44.44 (run 29); the base
+  top, with the same flow for its tree, passes both. Not read yet.
 - The drop top was built at commit 01a72d3; its post-route repair stamp is
   older than commits 947dfc2 and ccf8563, so a build at HEAD runs that
   repair again (the later commits change nothing that this block met).
