@@ -13,24 +13,29 @@ set root_mux u_clock_mux.u_root_mux
 lassign [[sta::sta_to_db_pin [get_pins $root_mux/Y]] getAvgXY] found root_x root_y
 set root_location [list [expr {$root_x / double($dbu)}] [expr {$root_y / double($dbu)}]]
 
-# Register median of a partition at the slow corner, from its views
-proc partition_register_median {partition} {
-  set master [[[ord::get_db_block] findInst $partition] getMaster]
-  set path build/[$master getName]/abstract/[$master getName]_ss_clock.txt
+# Insertion delay of a partition at the slow corner, as its Liberty view
+# states it: the middle of its shortest and longest clock tree paths. The
+# slice's register median (302.6 ps) lies 62 ps above that middle, and a
+# top balanced to the median clocked its registers 55.4 ps after the
+# slices' on the routed wires (run 29).
+proc partition_insertion_delay {partition} {
+  set master [[[[ord::get_db_block] findInst $partition] getMaster] getName]
+  set path build/$master/abstract/${master}_ss.lib
   if {![file exists $path]} {
     flow_fail "missing $path"
   }
   set channel [open $path]
   set text [read $channel]
   close $channel
-  if {![regexp {register_median_ps ([0-9.]+)} $text -> median]} {
-    flow_fail "no register median in $path"
+  set pattern {pin\("clk"\)\s*\{.*?timing_type\s*:\s*min_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\).*?timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)}
+  if {![regexp $pattern $text -> shortest longest]} {
+    flow_fail "no clock tree paths for clk in $path"
   }
-  return $median
+  return [expr {($shortest + $longest) / 2.0}]
 }
 
 proc partition_register_arrival {partition} {
-  return [expr {[get_property [get_pins $partition/clk] arrival_max_rise] + [partition_register_median $partition]}]
+  return [expr {[get_property [get_pins $partition/clk] arrival_max_rise] + [partition_insertion_delay $partition]}]
 }
 
 # Hang the partitions' pins on the root net
@@ -95,7 +100,10 @@ foreach partition $feed_partitions {
 }
 
 # Delay the top's own tree behind a trunk until its registers meet the
-# partitions' registers
+# partitions' registers. The trunk aims 10 ps past the latest partition,
+# because on run 29's routed wires the top's registers came 11 to 21 ps
+# earlier against the partitions' than on these placement estimates, and
+# it stops at the stage nearest that aim.
 set tree_loads {}
 set drive_net [get_nets -of_objects [get_pins $drive_cell/Y]]
 foreach pin [get_pins -of_objects $drive_net -filter "direction == input"] {
@@ -108,13 +116,20 @@ if {[llength $tree_loads] == 0} {
 }
 lassign [[sta::sta_to_db_pin [lindex $tree_loads 0]] getAvgXY] found load_x load_y
 set load_location [list [expr {$load_x / double($dbu)}] [expr {$load_y / double($dbu)}]]
+set trunk_aim [expr {$latest + 10.0}]
+set stage_delay 25.0
+set previous {}
 for {set stage 1} {$stage <= 30} {incr stage} {
   set arrivals [register_clock_arrivals]
   set median [lindex $arrivals [expr {[llength $arrivals] / 2}] 0]
-  puts [format "cts: top registers at %.1f ps, partitions' registers at %.1f ps" $median $latest]
-  if {$median >= $latest - 10.0} {
+  if {$previous ne {}} {
+    set stage_delay [expr {$median - $previous}]
+  }
+  puts [format "cts: top registers at %.1f ps, partitions' registers at %.1f ps, aim %.1f ps" $median $latest $trunk_aim]
+  if {$median >= $trunk_aim - $stage_delay / 2.0} {
     break
   }
+  set previous $median
   insert_buffer -net [get_full_name [get_nets -of_objects [lindex $tree_loads 0]]] -load_pins $tree_loads \
     -buffer_cell BUFx4_ASAP7_75t_L -location $load_location \
     -buffer_name clock_trunk_$stage -net_name clock_trunk_net_$stage
@@ -122,3 +137,12 @@ for {set stage 1} {$stage <= 30} {incr stage} {
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Split the wide leaves once the registers are balanced
+source flow/xbar_top/clock_leaves.tcl
+rename balance_register_clocks balance_register_clocks_unsplit
+proc balance_register_clocks {args} {
+  balance_register_clocks_unsplit {*}$args
+  split_wide_clock_nets $::clock_leaf_span
+}
+

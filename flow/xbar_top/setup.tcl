@@ -35,11 +35,6 @@ set pin_room_min 0.0
 set corridor_offset 23.5
 set corridor_width 17.0
 set corridor_pitch 48.0
-# x of the M7 pair over the queueing partition's middle (its VDD strap on
-# the die's centre line, between the corridors that end at 184.5 um and
-# start at 215.5 um)
-set queue_centre_strap 197.5
-
 # Ingress and egress pins face the middle row and its channels, 12 um
 # beyond the channels' outer edges
 set port_band {104.0 208.0}
@@ -87,6 +82,10 @@ set cts_balance_buffer BUFx4_ASAP7_75t_L
 # partition, and sign-off read 65.7 ps of clock slew at TT against 60 on
 # its pins (run 28); runs of 6 halve the span and the load
 set balance_group_max 6
+# Widest span (um) of one clock net's registers once they are balanced, the
+# builder's cluster diameter; wider nets get copies of their driver
+# (clock_leaves.tcl)
+set clock_leaf_span 40
 # Clock gates whose registers come late move to earlier tree nets within
 # this reach (um): the ingress data gates' registers came up to 100 ps
 # after the median in run 18
