@@ -900,7 +900,15 @@ kit has no clock mux cell) selects ``scan_clk`` when ``scan_mode`` is 1. One
 top-level tree feeds the top's registers and the ``clk`` pins of all
 partitions.
 It is balanced against each partition's insertion delay as given by that
-partition's Liberty view.
+partition's Liberty view, the middle of its shortest and longest clock tree
+paths, and the top's registers must lie within 30 ps of every partition's.
+Each partition's ``clk`` pin hangs on the root through repeaters, a
+partition whose registers come early gets delay stages at its pin, and the
+top's own tree waits behind a trunk of buffers. The trunk aims 10 ps past
+the latest partition, because on routed wires the top's registers came 11
+to 21 ps earlier against the partitions' than on placement estimates (run
+29). A clock net whose registers spread wider than 40 um gets a copy of its
+driver for each run of registers along that span.
 
 ``rst_n`` is sampled at the top pin (stage 1) by a register in each top logic
 area, which resets that area's logic, and by a third that starts the
@@ -1028,12 +1036,14 @@ of each column, and both runs must meet 1.0%. The full sign-off run uses the
 east column, whose unfed end is longer, and a second run of power and drop uses
 the west column. The queueing partition has one place and one set of sources.
 
-The top adds a third strap pair on the die's centre line (VSS at 185.5 um,
-VDD at 188.0 um), which crosses the middle of the queueing partition. The
-sign-off's drop analysis draws a partition's current at the centre of each
-of its supply pin shapes, and the queue's M6 straps run its full width, so
-their centres lie at its middle; without the pair they were 8 um along M6
-from the nearest strap pair, and the top read 5.97% there (run 18). The
+Over the middle of the queueing partition the top adds a ``VDD`` strap of
+1.2 um at x 200.004 um between two ``VSS`` straps of 0.544 um at 198.804 and
+201.204 um. The sign-off's drop analysis draws a partition's current at the
+centre of each of its supply pin shapes, and the queue's M6 straps run its
+full width, so about 70 mA of each net enters the top's grid at the queue's
+middle. With one pair beside the middle (``VDD`` on it, ``VSS`` 2.5 um off)
+the top read 1.52% (``VDD``) and 1.98% (``VSS``) there, and with these
+straps 1.46% and 1.40% on the same routed database (run 30). The
 queueing partition has M6 straps of 0.416 um (the slice 0.288 um), its two
 count macros (about 7.7 mW each) centred on the top's first two strap
 columns over it, and its pointer banks ending inside their halo under the
