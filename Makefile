@@ -18,7 +18,7 @@ STAMP := flow/lib/stamp.sh
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR SDC
 
-.PHONY: all synth floorplan place cts groute route eco finish gds abstract check-floorplan picture \
+.PHONY: all synth floorplan place cts groute route eco eco_slew finish gds abstract check-floorplan picture \
         test-floorplan-check check-targets test-targets-check libs partition-abstracts partition-level clean-level
 
 all: place
@@ -119,9 +119,16 @@ eco: route
 	  -- $(OPENROAD) flow/stages/eco.tcl
 
 # Filler, final database, netlist and parasitics
-finish: eco
+# Buffers on the nets that the repair left over the slew limit
+eco_slew: eco
+	@$(STAMP) $(BUILD)/stamps/eco_slew -l $(LOGS)/5_eco_slew.log \
+	  -i $(BUILD)/5_eco.odb $(SDC) flow/stages/eco_slew.tcl flow/stages/eco_lib.tcl flow/stages/eco_rc.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
+	  -o $(BUILD)/5_eco_slew.odb \
+	  -- $(OPENROAD) flow/stages/eco_slew.tcl
+
+finish: eco_slew
 	@$(STAMP) $(BUILD)/stamps/finish -l $(LOGS)/6_finish.log \
-	  -i $(BUILD)/5_eco.odb $(SDC) flow/stages/finish.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
+	  -i $(BUILD)/5_eco_slew.odb $(SDC) flow/stages/finish.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
 	  -o $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef \
 	  -- $(OPENROAD) flow/stages/finish.tcl
 
@@ -213,7 +220,7 @@ DROP_THREADS ?= 4
 DROP_RTL := rtl/xbar_pkg.sv $(patsubst rtl/%,$(DROP)/src/rtl/%,$(filter-out rtl/xbar_pkg.sv,$(RTL_xbar_queue)))
 DROP_MAKE = $(MAKE) --no-print-directory -C $(DROP_WORK) -f $(CURDIR)/flow/drop/stages.mk \
               LEVEL=$(LEVEL) THREADS=$(DROP_THREADS) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE)
-DROP_STAGES := floorplan place cts groute route eco finish gds abstract check-frozen test-frozen-check check-targets
+DROP_STAGES := floorplan place cts groute route eco eco_slew finish gds abstract check-frozen test-frozen-check check-targets
 # The drop top reads the drop queue's views; DROP_TOP_PRE= skips that step
 DROP_TOP_PRE ?= drop-queue-views
 

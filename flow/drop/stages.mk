@@ -25,7 +25,7 @@ SDC := constraints/$(LEVEL).func.sdc
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(sort $(wildcard flow/$(LEVEL)/*.tcl))
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR SDC
 
-.PHONY: synth export floorplan place cts groute route eco finish gds abstract partition-level \
+.PHONY: synth export floorplan place cts groute route eco eco_slew finish gds abstract partition-level \
         check-frozen test-frozen-check check-targets
 
 # Views of the partitions: the base slice's and the drop queue's
@@ -96,9 +96,16 @@ eco: route
 	  -o $(BUILD)/5_eco.odb \
 	  -- $(OPENROAD) flow/stages/eco.tcl
 
-finish: eco
+# Buffers on the nets that the repair left over the slew limit
+eco_slew: eco
+	@$(STAMP) $(BUILD)/stamps/eco_slew -l $(LOGS)/5_eco_slew.log \
+	  -i $(BUILD)/5_eco.odb $(SDC) flow/stages/eco_slew.tcl flow/stages/eco_lib.tcl flow/stages/eco_rc.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
+	  -o $(BUILD)/5_eco_slew.odb \
+	  -- $(OPENROAD) flow/stages/eco_slew.tcl
+
+finish: eco_slew
 	@$(STAMP) $(BUILD)/stamps/finish -l $(LOGS)/6_finish.log \
-	  -i $(BUILD)/5_eco.odb $(SDC) flow/stages/finish.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
+	  -i $(BUILD)/5_eco_slew.odb $(SDC) flow/stages/finish.tcl $(FLOW_LIB) $(FLOORPLAN_VIEWS) \
 	  -o $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.spef \
 	  -- $(OPENROAD) flow/stages/finish.tcl
 
@@ -138,6 +145,7 @@ DATABASE_cts := 4_cts
 DATABASE_groute := 5_groute
 DATABASE_route := 5_route
 DATABASE_eco := 5_eco
+DATABASE_eco_slew := 5_eco_slew
 DATABASE_finish := final
 FROZEN_DB := $(BUILD)/$(DATABASE_$(FROZEN_STAGE)).odb
 check-frozen: $(FROZEN_STAGE)

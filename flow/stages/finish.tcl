@@ -4,7 +4,7 @@ source flow/lib/common.tcl
 
 # Load the routed block
 read_timing_libraries {ss ff}
-read_db $build_dir/5_eco.odb
+read_db $build_dir/5_eco_slew.odb
 set_flow_derates
 set_flow_parasitics
 

@@ -46,7 +46,7 @@ foreach into {6.0 22.0} {
   add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.0 -pitch $corridor_pitch -offset $offset
 }
 
-# Over the queueing partition's middle, a wide VDD strap between two VSS
+# Over the queueing partition's middle, two VDD straps between two VSS
 # straps. Sign-off draws a partition's whole current in at the centre of
 # each of its supply pin shapes, and the queue's M6 straps run its full
 # width, so about 70 mA of each net enters there. Run 18 read 5.97% with
@@ -54,11 +54,13 @@ foreach into {6.0 22.0} {
 # it, VSS 2.5 um off) run 29 read 1.52% (VDD) and 1.98% (VSS) there, of
 # which about 10 mV was the VSS current's 2.5 um along M6 and 6 mV the VDD
 # current's last 0.8 um of M7 into its feed point. Moving the pair or
-# widening it alone left 1.54% to 1.76% on the routed run 29 database.
+# widening it alone left 1.54% to 1.76% on the routed run 29 database. The
+# two VDD straps stand 0.112 um apart on either side of the middle: one
+# VDD strap of 1.2 um there (run 30) broke the deck's widest M7 of 0.64 um.
 set queue_box [[[ord::get_db_block] findInst u_queue] getBBox]
 set queue_middle [expr {([$queue_box xMin] + [$queue_box xMax]) / 2.0 / [[ord::get_db_block] getDbUnitsPerMicron]}]
-add_pdn_stripe -grid core -layer M7 -nets VDD -width 1.2 -pitch $die_width \
-  -offset $queue_middle -number_of_straps 1
+add_pdn_stripe -grid core -layer M7 -nets VDD -width 0.544 -spacing 0.112 -pitch 0.656 \
+  -offset [expr {$queue_middle - 0.328}] -number_of_straps 2
 add_pdn_stripe -grid core -layer M7 -nets VSS -width 0.544 -pitch 2.4 \
   -offset [expr {$queue_middle - 1.2}] -number_of_straps 2
 
