@@ -104,7 +104,9 @@ Findings
        lanes in each.
      - Top global route without overflow. Floorplan check of each channel
        at 12 um or less.
-     - Open
+     - Covered (run 30): both tops' global routes end with no overflow,
+       and the floorplan check of the top at commit c7473d5 passes every
+       channel at 11.736 to 12.000 um
    * - R2
      - Serious
      - At 46 x 245 um (11,270 um2) and 55%, ``u_queue`` had 2,921 um2 for
@@ -113,7 +115,8 @@ Findings
      - ``u_queue`` at 260 x 49 um (12,740 um2). At 55% this leaves 3,730 um2
        for cells, 28% over the drop revision's estimate.
      - Utilization of the routed database of both revisions.
-     - Open
+     - Covered (run 28) on the outline of R19: 48.3% routed for the base
+       revision and 51.4% for the drop revision by the target check
    * - R3
      - Serious
      - M7 corridors 65 um wide over the slices left the middle of a slice

@@ -84,8 +84,8 @@ M7 strap pairs outside the corridors, each a ``VSS`` strap and a ``VDD`` strap
 of 0.544 um, 2.0 um apart. The pairs lie at x = 14.5 + 48k and 46.5 + 48k um
 (the ``VSS`` strap), 6 and 22 um into each 31 um gap between corridors. The
 gap at the centre holds three more straps over the middle of the queueing
-partition: a ``VDD`` strap of 1.2 um centred at 200.004 um and two ``VSS``
-straps of 0.544 um centred at 198.804 and 201.204 um. These straps are the
+partition: two ``VDD`` straps of 0.544 um centred at 199.676 and 200.332 um
+and two ``VSS`` straps of 0.544 um centred at 198.804 and 201.204 um. These straps are the
 supply pins, and you feed them through vias where your M8 straps cross them.
 
 The core is signed off under the following assumption, which your grid must

@@ -1036,14 +1036,16 @@ of each column, and both runs must meet 1.0%. The full sign-off run uses the
 east column, whose unfed end is longer, and a second run of power and drop uses
 the west column. The queueing partition has one place and one set of sources.
 
-Over the middle of the queueing partition the top adds a ``VDD`` strap of
-1.2 um at x 200.004 um between two ``VSS`` straps of 0.544 um at 198.804 and
-201.204 um. The sign-off's drop analysis draws a partition's current at the
+Over the middle of the queueing partition the top adds two ``VDD`` straps
+of 0.544 um, 0.112 um apart on either side of x 200.004 um, between two
+``VSS`` straps of 0.544 um at 198.804 and 201.204 um. The deck allows no M7
+wider than 0.64 um. The sign-off's drop analysis draws a partition's current at the
 centre of each of its supply pin shapes, and the queue's M6 straps run its
 full width, so about 70 mA of each net enters the top's grid at the queue's
 middle. With one pair beside the middle (``VDD`` on it, ``VSS`` 2.5 um off)
 the top read 1.52% (``VDD``) and 1.98% (``VSS``) there, and with these
-straps 1.46% and 1.40% on the same routed database (run 30). The
+straps 1.447% (at a port buffer by the west edge) and 1.396% on run 30's
+routed database. The
 queueing partition has M6 straps of 0.416 um (the slice 0.288 um), its two
 count macros (about 7.7 mW each) centred on the top's first two strap
 columns over it, and its pointer banks ending inside their halo under the

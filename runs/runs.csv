@@ -176,3 +176,11 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 29,ccf8563,xbar_top,post-route repair,6.4,,1.1,,0,,,"routed +2.8/+2.1, 20 slew pins, 1 violation; repaired -2.0/+1.1, 0 slew pins, 0 violations; one setup swap; 1884 s"
 29,01a72d3,xbar_top drop,detailed route,,,,,0,,,"drop top at 4 threads; 0 at iteration 7; 3532 s"
 29,01a72d3,xbar_top drop,post-route repair,9.6,,9.3,,0,,,"routed +19.5/-22.2, 40 slew pins; 423 nets routed again; 2815 s"
+30,a77e927,xbar_top,clock tree,21.5,,-1.4,,,,,"trunk on the views' insertion delay, aim 10 ps late; 8 clock nets over 40 um split"
+30,a77e927,xbar_top,global route,23.4,,8.7,0,,,,"after repair, no overflow; 630 s"
+30,a77e927,xbar_top,detailed route,,,,,0,,,"1804 s"
+30,a77e927,xbar_top,post-route repair,12.0,,6.1,,0,,,"routed +14.8/-7.0, 30 slew pins; 382 nets routed again; 3 slew pins left; 1869 s"
+30,a77e927,xbar_top,sign-off,12.6,,6.1,,1,,,"SIGNOFF FAIL: DRC M7.W.2 at the 1.2 um VDD strap, 3 slew pins; IR 1.447/1.396%; clock skew to the partitions 13.9 ps (target check)"
+30,a77e927,xbar_top drop,global route,22.4,,8.4,0,,,,"after repair, no overflow; 745 s"
+30,a77e927,xbar_top drop,detailed route,,,,,0,,,"drop top at 4 threads; 3792 s"
+30,a77e927,xbar_top drop,post-route repair,,,,,,,,"routed +24.5/-13.5, 21 slew pins; killed by the out-of-memory killer (23.6 GB) during its detailed route"

@@ -40,15 +40,15 @@ xbar_slice,timed_endpoints,19956
 xbar_slice,wire_length_um,318364
 xbar_top,bench_idle_latency_cycles,20
 xbar_top,bench_port_rate_pct,99.9
-xbar_top,cell_area_um2,4696.55
+xbar_top,cell_area_um2,4699.35
 xbar_top,core_area_um2,124517
 xbar_top,die_area_um2,124800
 xbar_top,excepted_endpoints,0
 xbar_top,exceptions,6
-xbar_top,hold_slack_ns,0.001134
+xbar_top,hold_slack_ns,0.006115
 xbar_top,period_ns,0.8888
-xbar_top,power_mw,228.285
-xbar_top,setup_slack_ns,0.008064
+xbar_top,power_mw,228.297
+xbar_top,setup_slack_ns,0.012576
 xbar_top,synth_cells,18147
 xbar_top,timed_endpoints,26942
-xbar_top,wire_length_um,491003
+xbar_top,wire_length_um,490770

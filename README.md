@@ -10,10 +10,10 @@ reference counts in two 64 x 64 register files. The top (`xbar_top`) holds the
 port interfaces, the data-bank scheduler, the egress arbiters and stores, and
 the configuration decoder.
 
-![Top after routing](runs/xbar_top_route_r29.png)
+![Top after routing](runs/xbar_top_route_r30.png)
 
 The base top on its 400 x 312 um outline after routing and its
-post-route repair (run 29): the four slices in two rows, the queueing partition between them, the port logic in
+post-route repair (run 30): the four slices in two rows, the queueing partition between them, the port logic in
 the west and east columns and the channels (M5 and M6 wires faint), and
 the eight M7 corridors reserved for the chip.
 
@@ -29,29 +29,35 @@ again in egress port 0, for run 20's worst path) and after run 22, where
 every signal between the top's two logic columns became registered at both
 ends (see the plan, section RTL freeze).
 
-Run 29 (see `runs/r29_top_slews.rst`) kept run 28's partitions and drop
-queue, which sign off, and built both tops again on the same machine: the
-base top at 8 threads from commit ccf8563 and the drop top at 4 threads
-from commit 01a72d3, both from the same floorplan. The design is not
-signed off: see the top and drop top rows below and the open items, and
-`make signoff` has not ended on any commit.
+Run 30 (see `runs/r30_top_ir_clock.rst`) kept run 28's partitions and drop
+queue, which sign off, and built both tops again from a new floorplan at
+commit a77e927. The design is not signed off: see the top rows below and
+the open items, and `make signoff` has not ended on any commit.
 
-- Base top (commit ccf8563): placement +54.5 ps, tree +23.9 ps / hold
-  +8.0 ps, global route +23.1 ps / hold +9.2 ps with no overflow; the
-  detailed route left one M4 spacing at u_slice3's east edge, which the
-  post-route repair cleared together with the 20 pins over the slew limit
-  (one detailed route, 245 nets); +6.4 ps, hold +1.1 ps on the flow's
-  extraction after one threshold swap. Sign-off: 28 checks pass, IR
-  fails (SIGNOFF FAIL; setup +8.06 ps, hold +1.13 ps).
-- Drop top (commit 01a72d3): built on the base top's floorplan with the
-  drop queue's views; routed with no violation, post-route repair +9.6
-  ps, hold +9.3 ps, no pin over the slew limit. Its frozen-floorplan
-  check passes; its sign-off run failed IR and clocks and was stopped in
-  its DRC (see the table).
-- The fixes for run 28's top misses: clock balance buffers of at most six
-  registers (clock slew), the clock mux's select inverter beside the mux,
-  and the post-route slew repair on the extracted wires. The sign-off's
-  slew and clock slew checks pass on both tops.
+- Base top (commit a77e927): tree +21.5 ps, global route +23.4 ps / hold
+  +8.7 ps with no overflow, detailed route with no violation, post-route
+  repair +12.0 ps / hold +6.1 ps with 3 pins left over the slew limit.
+  Sign-off: SIGNOFF FAIL with 27 checks passing. DRC fails on one marker
+  (the 1.2 um VDD strap over the queue's middle is wider than the deck's
+  0.64 um), and the electrical check on those 3 slew pins. Static drop,
+  clocks, setup (+12.58 ps), hold (+6.12 ps), routing, LVS, bench,
+  coverage, mutants, gate-level, levels and goals pass.
+- The top's static drop now passes (1.447% VDD, 1.396% VSS, against 1.5%):
+  a VDD strap on the queue's middle between two VSS straps, where the
+  sign-off draws the queue's whole current in. The top's clock now meets
+  the partitions' within 13.9 ps at SS (target 30): the trunk balances
+  against the insertion delay that each partition's view states. Clock
+  nets wider than 40 um get copies of their driver.
+- The fixes for run 30's two misses are committed (c7473d5): two 0.544 um
+  VDD straps instead of the 1.2 um one (the drop analysis with them on run
+  30's routed database reads 1.447% and 1.396%), and a slew stage after the
+  post-route repair that buffers each pin still over the limit. Both tops
+  were being built again at that commit when these records were written;
+  they have no result yet.
+- Drop top (commit a77e927): global route +22.4 ps / hold +8.4 ps with no
+  overflow, routed in 3,794 s; its post-route repair was killed by the
+  out-of-memory killer beside other runs, so it has no sign-off in run 30.
+  Run 29's drop top (commit 01a72d3) failed IR and clocks, as the table says.
 
 - The slice signs off: SIGNOFF PASS with 29 checks (run 28), setup
   +8.57 ps, hold +2.88 ps, power 39.0 mW, IR 0.73% with the east column's
@@ -86,12 +92,14 @@ revision's hand-off package under `build/handoff/` (GDS, physical view with
 the M7 corridors open, Liberty for each corner, netlist with its
 partitions, parasitics for each level and corner, SDC for each mode, pin
 order and a manifest) and checks it, and `make test-handoff-check` runs the
-check on four broken packages. The drop top was built for the first time
-in run 29; `make handoff` has not run yet.
+check on four broken packages (first run on run 29's databases, 0
+failures in both packages).
 
 The partitions' layout and sign-off figures come from run 28 (partitions
 built at commit 37620af on this machine, signed off with the configuration
-of that commit). The testbench, top-level coverage and mutant figures come
+of that commit). The post-route repair, the new slew stage and the
+finishing stage have changed since, so a partition built at a later commit
+runs again from its post-route repair. The testbench, top-level coverage and mutant figures come
 from a clean-clone run of the landing checks at commit a1f15b4 (5 passed,
 0 failed), which includes the registered crossings; the landing checks at
 commit 4a9f520 passed again (6 passed, 0 failed).
@@ -110,69 +118,68 @@ commit 4a9f520 passed again (6 passed, 0 failed).
 | Mutants caught, queueing partition | 26 of 30, 14 of 20 | 29 of 30, 18 of 20 | 25 |
 | Slice outline | 181.9 to 182.1 by 103.9 to 104.3 um | 182.034 x 104.22 um | 21 |
 | Queueing partition outline | 283.9 to 284.1 by 55.8 to 56.2 um | 284.04 x 56.16 um | 21 |
-| Top outline | 399.8 to 400.0 by 311.8 to 312.0 um | 400.0 x 312.0 um (sign-off goals pass) | 29 |
+| Top outline | 399.8 to 400.0 by 311.8 to 312.0 um | 400.0 x 312.0 um (sign-off goals pass) | 30 |
 | Slice sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +8.57 ps, hold +2.88 ps, IR 0.73% (east column's sources), 0 routing and DRC violations | 28 |
 | Slice power | | 39.0 mW | 28 |
 | Queueing partition sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +15.39 ps, hold +0.065 ps at FF, IR 0.95%, 0 routing and DRC violations (the same block as runs 26 and 27) | 28 |
 | Queueing partition power | | 49.1 mW | 28 |
 | Slice static drop, west column's sources | 1.0% | 0.65% | 28 |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 28 checks pass, IR fails (1.52% VDD, 1.98% VSS at the queueing partition's node; now a pending row): setup +8.06 ps, hold +1.13 ps, no pin over the slew or clock slew limits, 0 routing and DRC violations, LVS, bench, coverage, mutants, gate-level, levels and goals pass; power 228.3 mW (run 29, commit ccf8563, recorded with `--record`) | 29 |
-| Top global route | no overflow | none, +23.1 ps, hold +9.2 ps after repair; drop top +21.9 ps, hold +8.9 ps | 29 |
-| Top detailed route | no violation | base top: 1 left after 30 iterations and a repair pass (M4 spacing at u_slice3's east edge), cleared by the post-route repair with a keep-out; drop top: 0 after the 7th iteration | 29 |
-| Top clock tree | | top registers spread 42.4 ps after balancing at SS on placement estimates; sign-off's port register skew and clock slew checks pass | 29 |
-| Top clock tree against the partitions' registers | within 30 ps | missed: 55.4 ps at SS, 33.2 ps at FF on extracted wires (top registers 571.8 ps against the slices' 516.4 to 523.0 ps at SS); drop top 49.9 and 30.5 ps (target check) | 29 |
-| Flat timing, whole hierarchy | no misses | func SS and shift SS pass (setup +8.6 ps, hold +10.0 and +3.3 ps); func FF and shift FF miss hold by 6.3 ps, slice and queue outputs into the top's egress registers | 29 |
-| Scan shift simulation, final netlists | every chain | 54 of 54 chains, base and drop revisions | 29 |
-| Four-state reset simulation, final netlists | no unknown control output | pass (base revision) | 29 |
+| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; DRC fails (one M7.W.2 marker, the 1.2 um VDD strap at x 200 um, widest M7 0.64 um) and the electrical check (3 pins over the slew limit: place8183/A 0.343 ns against 0.32, u_slice1/ing_lane[123] 89.0 ps and u_slice2/cmd_mask[26] 86.5 ps against 80); setup +12.58 ps, hold +6.12 ps, IR 1.447% (VDD) and 1.396% (VSS), clock slew 50.7 ps, port registers within 35.4 ps of their mean, 0 routing violations, LVS, bench, coverage, mutants, gate-level, levels and goals pass; power 228.3 mW (commit a77e927, recorded with `--record`). Fixes for both misses committed at c7473d5, not yet built | 30 |
+| Top global route | no overflow | none, +23.4 ps, hold +8.7 ps after repair; drop top +22.4 ps, hold +8.4 ps | 30 |
+| Top detailed route | no violation | 0 after the detailed route on both tops (1,804 s at 8 threads, drop top 3,792 s at 4) | 30 |
+| Top clock tree | | top registers spread 42.4 ps after balancing at SS on placement estimates; 8 clock nets wider than 40 um split; sign-off: clock slew 50.7 ps at TT (limit 60), port registers within 35.4 ps of their mean at FF (limit 44.4) | 30 |
+| Top clock tree against the partitions' registers | within 30 ps | 13.9 ps at SS, 11.8 ps at FF on extracted wires (top registers 557.6 ps against the partitions' 546.1 to 559.9 ps at SS; target check); drop top not measured in run 30 (run 29: 49.9 and 30.5 ps) | 30 |
+| Flat timing, whole hierarchy | no misses | func SS misses setup by 19.9 ps (TNS -71.5 ps) on four input port paths inside the top (egr_ready[3] to fifo_count[3]), which sign-off passes by +12.6 ps; func FF (hold +0.1 ps), shift SS and shift FF pass | 30 |
+| Scan shift simulation, final netlists | every chain | 54 of 54 chains, base (run 30) and drop revision (run 29) | 29, 30 |
+| Four-state reset simulation, final netlists | no unknown control output | pass (base revision) | 30 |
 | Slice cells (plan 19,000) | | 20,561 after placement (run 25), 23,014 routed (run 28) | 25, 28 |
 | Queueing partition cells (plan 22,000) | | 24,462 after placement, 27,358 routed (runs 25 and 28) | 25, 28 |
-| SLVT share | at most 35% | slice 1.2%, queue 0.7% of logic cells (target check, run 21); top 0.9%, drop top 1.0% | 21, 29 |
+| SLVT share | at most 35% | slice 1.2%, queue 0.7% of logic cells (target check, run 21); top 0.9% (run 30), drop top 1.0% (run 29) | 21, 29, 30 |
 | Slice utilization | 53% (routed) | 52.0% | 28 |
 | Queueing partition utilization | about 47 to 51% base (routed) | 48.3% | 28 |
 | Queueing partition utilization, drop revision | 55% | 51.4% routed (target check) | 28 |
 | Drop revision, queueing partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +21.93 ps, hold +2.25 ps, power 50.7 mW, frozen floorplan passes | 28 |
 | Drop revision, added cells | | 3,321 at synthesis (24,777 to 28,098), 3,563 routed (27,358 to 30,921) | 28 |
-| Drop revision, top sign-off | SIGNOFF PASS | not signed off: the static IR check fails (1.57% VDD, 2.04% VSS at the queueing partition's node); the clock check fails too (clock slew 66.7 ps at TT against 60 on 18 pins, at g_egress[0]'s reply_held registers, and one port register 44.86 ps from the mean at FF against 44.44); frozen (ports, pins, pin order, outline), setup, hold, slew, routing, LVS, bench, coverage, mutant and gate-level checks pass; the run was stopped in its DRC at the session's end (about 110 minutes at 4 parallel checks), so it has no verdict and no recorded figures | 29 |
-| Top utilization | band 68 to 82% | 77.0% after placement, 77.7% routed (drop top 77.7%) | 29 |
-| Channels | at most 12 um | widest 12.000 um (target check of both tops) | 29 |
-| M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check, run 22); 0 routed M7 shapes in them on both tops (target check, run 29) | 22, 29 |
+| Drop revision, top sign-off | SIGNOFF PASS | not signed off. Run 30's drop top (commit a77e927) routed with no violation but has no result: its post-route repair was killed by the out-of-memory killer. Run 29's (commit 01a72d3): the static IR check fails (1.57% VDD, 2.04% VSS at the queueing partition's node); the clock check fails too (clock slew 66.7 ps at TT against 60 on 18 pins, at g_egress[0]'s reply_held registers, and one port register 44.86 ps from the mean at FF against 44.44); frozen (ports, pins, pin order, outline), setup, hold, slew, routing, LVS, bench, coverage, mutant and gate-level checks pass; the run was stopped in its DRC at the session's end (about 110 minutes at 4 parallel checks), so it has no verdict and no recorded figures | 29 |
+| Top utilization | band 68 to 82% | 77.0% after placement, 77.7% routed | 30 |
+| Channels | at most 12 um | widest 12.000 um (target check) | 30 |
+| M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check, run 22); 0 routed M7 shapes in them (target check, run 30) | 22, 30 |
 | Scan chains | at most 600 flops, balanced | top 10 chains of 558 flops (run 22); slice 571 to 572, queue 398 to 399 (run 18/19) | 22, 19 |
-| Static IR drop | 1.0% each partition, 1.5% top | queue 0.95% (drop revision 0.95%); slice 0.73% (east column), 0.65% (west column) (run 28); top missed: 1.52% (VDD) and 1.98% (VSS) at the queueing partition's node, drop top 1.57% and 2.04% (run 29) | 28, 29 |
+| Static IR drop | 1.0% each partition, 1.5% top | queue 0.95% (drop revision 0.95%), also with the feed points of commit 992f722 (0.948%, partial run of the check); slice 0.73% (east column), 0.65% (west column) (run 28); top 1.447% (VDD, a port buffer at the west edge) and 1.396% (VSS, the queue's node) (run 30) | 28, 30 |
 
 ## Open items
 
-- Static IR drop of the tops at the queueing partition's node: the base top reads 1.52% (VDD) and 1.98% (VSS), the drop top 1.57% and 2.04%, against 1.5% (run 29). The grid over the queue is the same as run 28's (13 M7 shapes and 143 vias of each net over it), whose partial sign-off read 1.62% (VDD) at a port buffer by the west edge and 1.48% (VSS), with the queue's node not the worst; why the queue's node reads higher now has not been read. The
-  sign-off feeds the partition's current in at its centre (200.0, 156.0
-  um), under the top's M7 straps over the queue; the drop revision's queue
-  draws 50.7 mW against the base's 49.1. The centre strap pair that run 18
-  named is still untried; a grid change rebuilds the top from its
-  floorplan (about 2.5 hours for both tops here).
-- The top's clock against the partitions' registers (own target check,
-  within 30 ps): the base top's registers clock at 571.8 ps at SS against
-  the slices' 516.4 to 523.0 and the queue's 545.6 ps (spread 55.4 ps; 33.2
-  ps at FF); the drop top reads 49.9 and 30.5 ps. The trunk that delays
-  the top's tree stops on placement estimates (top registers 650.8 ps
-  against the partitions' 641.0), and on the extracted wires the
-  partitions' clock pins come earlier than estimated. The same skew gives
-  the flat hold misses below.
-- Flat timing (run 29, base top): func SS and shift SS pass; func FF and
-  shift FF miss hold by 6.3 ps (245 ps and 264 ps total), on paths from
-  the slices' output registers and the queue's head registers to the top's
-  egress FIFO and arbiter registers, whose clock comes about 63 ps after
-  the slice register's at FF. The sign-off, which times each partition
-  through its view, passes hold on the same top.
-- The base top's hold margin is thin: +1.13 ps at sign-off (+1.1 ps on
-  the flow's extraction); the threshold swaps found no flop to swap.
-- The drop top's clocks: clock slew 66.7 ps at TT on 18 pins at
-  g_egress[0]'s configuration reply registers, and one of them 44.86 ps
-  from the port registers' mean at FF against 44.44 (run 29); the base
-  top, with the same flow for its tree, passes both. Not read yet.
-- The drop top was built at commit 01a72d3; its post-route repair stamp is
-  older than commits 947dfc2 and ccf8563, so a build at HEAD runs that
-  repair again (the later commits change nothing that this block met).
-  Its target check and frozen-floorplan check were run by hand with the
-  make targets' commands, since make would run the repair first.
-- `make handoff` has not run on the new outline, and no release tag exists.
+- Both tops are being built again at commit c7473d5, with two 0.544 um VDD
+  straps over the queue's middle in place of run 30's 1.2 um strap (DRC
+  M7.W.2) and the new slew stage after the post-route repair. Neither has
+  been signed off; the drop analysis with the two straps was read on a copy
+  of run 30's routed base top (1.447% and 1.396%).
+- The slew stage (`flow/stages/eco_slew.tcl`) has run once, as a trial at 3
+  threads on run 30's repaired base top, outside make; see the run record
+  for what it gave.
+- Flat timing, func SS: four input port paths inside the top miss setup by
+  up to 19.9 ps (egr_ready[3] to g_egress[3]'s FIFO count, ing_valid[0] to
+  ing_ready), which the sign-off passes by +12.6 ps. The budgets count from
+  the register at the mean clock arrival; flat, that mean takes in the
+  partitions' registers, whose median lies 62 ps (slice) above the middle
+  of their clock tree paths, to which the top's trunk now balances. Run 29,
+  balanced to the medians, passed func SS flat and missed hold at FF by 6.3
+  ps instead. Which registers the budgets count from in a flat run is not
+  settled.
+- The drop top has no sign-off of its current flow: run 30's was killed in
+  its post-route repair, and run 29's (commit 01a72d3) failed IR and clocks
+  and was stopped in its DRC. The clock slew there (66.7 ps at egress port
+  0's reply registers, one BUFx8 leaf of 25 registers over 90 um) is what
+  the split of wide clock nets answers; it has not been seen on a drop top.
+- The queueing partition's and the drop queue's feed points changed with
+  the top's centre straps (commits a77e927 and 992f722). Their full
+  sign-off records are run 28's, with the earlier points; partial runs of
+  the drop check with the new points read 0.948% (queue) and the drop
+  queue's figure is in the run record.
+- `make handoff` ran for the first time on run 29's databases (both
+  packages checked, 0 failures); its check's two LEF cases had put their
+  obstruction into a pin and never applied their fault, now fixed, and
+  `make test-handoff-check` catches all four. No release tag exists.
 - `make signoff` has not ended on any commit: the tops' routes and
   repairs take about 1.5 hours each at 8 threads here, and the top's
   sign-off about 1 to 1.5 hours, so the whole run does not fit in one
@@ -241,7 +248,8 @@ The stages of a level are `synth`, `floorplan`, `place`, `cts`, `groute`,
 `route`, `eco` (repair of the last slew, setup and hold misses and of the
 route's last violations on the routed block, on its extracted wires, with
 one detailed route for all of them and threshold swaps that need no new
-wire), `finish` and `gds`, each saving its database under `build/LEVEL/`.
+wire), `eco_slew` (a buffer halfway along each net still over the slew
+limit), `finish` and `gds`, each saving its database under `build/LEVEL/`.
 Stages are redone only when the content of their inputs changes. `THREADS`
 sets the thread count of every OpenROAD run (default 4); it is part of each
 stage's stamp, so a level built at one count is built again at another.
