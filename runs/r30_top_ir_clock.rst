@@ -182,7 +182,21 @@ failed:
   limit halfway from its driver (moved 1 um out of a partition when the
   halfway point lies in one), routes the new nets, and keeps the result only
   if the route is clean, fewer pins are over and neither slack falls below
-  zero.
+  zero. A trial of the stage outside make, at 3 threads on a copy of this
+  top's repaired database, buffered the three pins and cleared them:
+
+  .. code-block:: text
+
+     eco_slew: place8183/A buffered at (117.3, 194.0) um
+     eco_slew: u_slice1/ing_lane[123] buffered at (204.0, 254.3) um
+     eco_slew: u_slice2/cmd_mask[26] buffered at (124.0, 126.0) um
+     eco_slew: buffered WS 12.0 ps, hold WS 6.1 ps, 0 pins over the slew limit, 0 routing violations
+     eco_slew: 3178 s
+
+  Its first version put the second and third buffers halfway along the
+  straight line, which lay 0.2 um inside ``u_slice0`` and 23 um inside the
+  queueing partition; the halfway point is now moved 1 um out of a
+  partition by its nearest edge.
 
 Own checks on this top: the target check passes all 9 items, scan shift
 passes 54 of 54 chains, and the reset simulation passes. Flat timing
@@ -203,3 +217,15 @@ so the reference register clocks later and the ports' input arrivals move
 with it. In run 29, balanced to the medians, flat func SS passed and flat
 func FF missed hold by 6.3 ps instead. Which register the budgets should
 count from in a flat run is not settled.
+
+Rebuild at commit c7473d5
+-------------------------
+
+Both tops were started again from the floorplan at commit c7473d5, with the
+two VDD straps and the slew stage, the base top at 8 threads and the drop
+top at 4 after it. The floorplan check of the base top passes every item on
+its placement (channels 11.736 to 12.000 um, corridors 34.0%). The feed
+points of the top and of the queueing partition were generated again
+(commit 992f722); a partial run of the queue's drop check with them reads
+0.948% (VDD) and 0.940% (VSS), as before. Neither top had finished when
+this record was written.

@@ -155,8 +155,9 @@ commit 4a9f520 passed again (6 passed, 0 failed).
   been signed off; the drop analysis with the two straps was read on a copy
   of run 30's routed base top (1.447% and 1.396%).
 - The slew stage (`flow/stages/eco_slew.tcl`) has run once, as a trial at 3
-  threads on run 30's repaired base top, outside make; see the run record
-  for what it gave.
+  threads on a copy of run 30's repaired base top, outside make: it cleared
+  the 3 pins with no routing violation and no change in slack. It has not
+  run in make.
 - Flat timing, func SS: four input port paths inside the top miss setup by
   up to 19.9 ps (egr_ready[3] to g_egress[3]'s FIFO count, ing_valid[0] to
   ing_ready), which the sign-off passes by +12.6 ps. The budgets count from
