@@ -227,5 +227,5 @@ top at 4 after it. The floorplan check of the base top passes every item on
 its placement (channels 11.736 to 12.000 um, corridors 34.0%). The feed
 points of the top and of the queueing partition were generated again
 (commit 992f722); a partial run of the queue's drop check with them reads
-0.948% (VDD) and 0.940% (VSS), as before. Neither top had finished when
+0.948% (VDD) and 0.940% (VSS), and the drop queue's 0.954% and 0.951%, as before. Neither top had finished when
 this record was written.

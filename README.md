@@ -175,8 +175,8 @@ commit 4a9f520 passed again (6 passed, 0 failed).
 - The queueing partition's and the drop queue's feed points changed with
   the top's centre straps (commits a77e927 and 992f722). Their full
   sign-off records are run 28's, with the earlier points; partial runs of
-  the drop check with the new points read 0.948% (queue) and the drop
-  queue's figure is in the run record.
+  the drop check with the new points read 0.948% (queue) and 0.954% (drop
+  queue), against 1.0%.
 - `make handoff` ran for the first time on run 29's databases (both
   packages checked, 0 failures); its check's two LEF cases had put their
   obstruction into a pin and never applied their fault, now fixed, and
