@@ -13,16 +13,6 @@ set_flow_dont_use
 # Time on the extracted wires. Extraction drops the router's patches from
 # the database, after which the router found 1,329 broken nets and stopped,
 # so it runs in a session of its own.
-# Extract a routed database in a session of its own and return its worst
-# setup and hold slack, and its count of pins over the slew limit
-proc routed_slack {database spef} {
-  set output [exec env RC_DB=$database RC_SPEF=$spef \
-                openroad -exit -no_init -threads [thread_count] flow/stages/eco_rc.tcl 2>@ stderr]
-  if {![regexp {eco_rc: WS (\S+) ps, hold WS (\S+) ps, (\d+) pins over the slew limit} $output -> setup hold slews]} {
-    flow_fail "eco: no slack from the extraction of $database"
-  }
-  return [list $setup $hold $slews]
-}
 routed_slack $build_dir/5_route.odb $build_dir/5_route.spef
 set ::clock_tree_built 1
 read_constraints_on_spef $build_dir/5_route.spef

@@ -2,6 +2,17 @@
 # routed block, legalises only what it changed, and routes again only the
 # nets that it touched
 
+# Extract a routed database in a session of its own and return its worst
+# setup and hold slack, and its count of pins over the slew limit
+proc routed_slack {database spef} {
+  set output [exec env RC_DB=$database RC_SPEF=$spef \
+                openroad -exit -no_init -threads [thread_count] flow/stages/eco_rc.tcl 2>@ stderr]
+  if {![regexp {eco_rc: WS (\S+) ps, hold WS (\S+) ps, (\d+) pins over the slew limit} $output -> setup hold slews]} {
+    flow_fail "no slack from the extraction of $database"
+  }
+  return [list $setup $hold $slews]
+}
+
 # Signal nets of the cells within a micron of the given cells
 proc neighbour_nets {block cells} {
   set bucket_size [expr {5 * [$block getDbUnitsPerMicron]}]

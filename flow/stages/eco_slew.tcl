@@ -3,17 +3,6 @@
 source flow/lib/common.tcl
 source flow/stages/eco_lib.tcl
 
-# Extract a routed database in a session of its own and return its worst
-# setup and hold slack, and its count of pins over the slew limit
-proc extracted_slack {database spef} {
-  set output [exec env RC_DB=$database RC_SPEF=$spef \
-                openroad -exit -no_init -threads [thread_count] flow/stages/eco_rc.tcl 2>@ stderr]
-  if {![regexp {eco_rc: WS (\S+) ps, hold WS (\S+) ps, (\d+) pins over the slew limit} $output -> setup hold slews]} {
-    flow_fail "eco_slew: no slack from the extraction of $database"
-  }
-  return [list $setup $hold $slews]
-}
-
 proc write_summary {setup_before hold_before slews_before setup_after hold_after slews_after note} {
   global report_dir
   set summary [open $report_dir/eco_slew.rpt w]
@@ -34,7 +23,7 @@ proc write_summary {setup_before hold_before slews_before setup_after hold_after
 # (89 ps against the view's 80), another partition input 70 um from a
 # BUFx4f, and a buffer input at the end of 213 um of channel from a BUFx3
 # (343 ps against 320).
-lassign [extracted_slack $build_dir/5_eco.odb $build_dir/5_eco_slew_in.spef] setup_before hold_before slews_before
+lassign [routed_slack $build_dir/5_eco.odb $build_dir/5_eco_slew_in.spef] setup_before hold_before slews_before
 puts [format "eco_slew: repaired block WS %.1f ps, hold WS %.1f ps, %d pins over the slew limit" \
         $setup_before $hold_before $slews_before]
 if {$slews_before == 0} {
@@ -147,7 +136,7 @@ write_db $build_dir/5_eco_slew.odb
 
 # Keep the new block only if it routed clean, has fewer pins over the
 # limit, and neither slack fell below zero or below where it stood
-lassign [extracted_slack $build_dir/5_eco_slew.odb $build_dir/5_eco_slew.spef] setup_after hold_after slews_after
+lassign [routed_slack $build_dir/5_eco_slew.odb $build_dir/5_eco_slew.spef] setup_after hold_after slews_after
 puts [format "eco_slew: buffered WS %.1f ps, hold WS %.1f ps, %d pins over the slew limit, %d routing violations" \
         $setup_after $hold_after $slews_after $violations]
 set below [expr {$setup_after < min($setup_before, 0.0) || $hold_after < min($hold_before, 0.0)}]

@@ -202,7 +202,9 @@ commit 4a9f520 passed again (6 passed, 0 failed).
   procedure that lists a violation report's nets; `flow/stages/eco_vt.tcl`
   and `flow/stages/eco_vt_setup.tcl` open their sessions with the same ten
   lines. Sharing them would change stage inputs and rebuild levels that
-  are signed off.
+  are signed off. The slew stage's summary has the shape of the post-route
+  repair's, and its rule in `Makefile` repeats in `flow/drop/stages.mk`, as
+  every stage's rule does.
 
 ## Layout of the repository
 
