@@ -102,7 +102,7 @@ finishing stage have changed since, so a partition built at a later commit
 runs again from its post-route repair. The testbench, top-level coverage and mutant figures come
 from a clean-clone run of the landing checks at commit a1f15b4 (5 passed,
 0 failed), which includes the registered crossings; the landing checks at
-commit 4a9f520 passed again (6 passed, 0 failed).
+commits 4a9f520 and d38d2de passed again (6 passed, 0 failed).
 
 ![Slice after routing](runs/xbar_slice_route_r28.png)
 
