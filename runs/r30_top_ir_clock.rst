@@ -221,11 +221,62 @@ count from in a flat run is not settled.
 Rebuild at commit c7473d5
 -------------------------
 
-Both tops were started again from the floorplan at commit c7473d5, with the
-two VDD straps and the slew stage, the base top at 8 threads and the drop
-top at 4 after it. The floorplan check of the base top passes every item on
-its placement (channels 11.736 to 12.000 um, corridors 34.0%). The feed
-points of the top and of the queueing partition were generated again
-(commit 992f722); a partial run of the queue's drop check with them reads
-0.948% (VDD) and 0.940% (VSS), and the drop queue's 0.954% and 0.951%, as before. Neither top had finished when
-this record was written.
+Both tops were started again from the floorplan at commit c7473d5 (with
+the shared extraction procedure of b08f657 by the time of the post-route
+repair), with the two VDD straps and the slew stage, the base top at 8
+threads and the drop top at 4 after it. The floorplan check of the base top
+passes every item on its placement (channels 11.736 to 12.000 um, corridors
+34.0%). The feed points of the top and of the queueing partition were
+generated again (commit 992f722); partial runs of the partitions' drop
+check with them read 0.948% and 0.940% for the queue, and 0.954% and
+0.951% for the drop queue, as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Base top
+     - Drop top
+   * - Tree (setup / hold)
+     - +21.5 / -1.4 ps
+     - +22.1 / +9.0 ps
+   * - Global route, after repair
+     - +24.7 / +9.5 ps, no overflow
+     - +22.5 / +8.9 ps, no overflow
+   * - Detailed route
+     - 0 violations, 1,566 s
+     - 0 violations, 2,804 s
+   * - Post-route repair
+     - routed +17.9 / +4.0 ps, 31 slew pins; repaired +11.0 / -0.1 ps with
+       2 slew pins, dropped for hold below zero; 1,602 s
+     - stopped by hand ten minutes in (below)
+   * - Slew stage
+     - 30 buffers, 53 nets routed again, 0 violations; +15.5 / +4.0 ps, 2
+       pins left; 1,509 s
+     -
+
+The post-route repair's result was dropped, since its hold fell to -0.1
+ps, so the slew stage met all 31 pins. One was an output pin
+(``place10391/Y``), which it leaves. Partial sign-off of the base top
+(``--only timing,ir``), with the target check:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 2 pins over; worst gain11807/A 0.327 ns (at most 0.32), place8183/A 0.3234 ns (at most 0.32)
+   PASS  slack        30 of 30 items passed      (setup +14.32 ps, hold +3.97 ps)
+   PASS  clocks       10 of 10 items passed      (clock slew 55.5 ps, port registers within 28.3 ps)
+   PASS  ir           2 of 2 items passed        (1.452% VDD, 1.396% VSS)
+   PASS  clock_skew_ss  spread 12.3 ps over the top and 5 partitions (at most 30)
+   PASS  clock_skew_ff  spread 7.9 ps over the top and 5 partitions (at most 30)
+
+Every target item passes. ``place8183/A`` was buffered halfway, but the
+first half, 107 um from a BUFx3, still ends at 0.323 ns; one buffer at the
+middle is not enough for a wire that long, nor for ``gain11807/A``. DRC,
+LVS and the other checks were not run on this top.
+
+The drop top's post-route repair was stopped ten minutes in, by hand, so
+that its memory (23.6 GB in the same stage of the first drop top) could
+not stop the base top's slew stage, and since it could not end before these
+records. Its routed database is kept; a make at this commit resumes it from
+its post-route repair.

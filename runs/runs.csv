@@ -184,3 +184,10 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 30,a77e927,xbar_top drop,global route,22.4,,8.4,0,,,,"after repair, no overflow; 745 s"
 30,a77e927,xbar_top drop,detailed route,,,,,0,,,"drop top at 4 threads; 3792 s"
 30,a77e927,xbar_top drop,post-route repair,,,,,,,,"routed +24.5/-13.5, 21 slew pins; killed by the out-of-memory killer (23.6 GB) during its detailed route"
+30,c7473d5,xbar_top,global route,24.7,,9.5,0,,,,"two VDD straps over the queue's middle; no overflow; 583 s"
+30,c7473d5,xbar_top,detailed route,,,,,0,,,"1566 s"
+30,b08f657,xbar_top,post-route repair,17.9,,4.0,,0,,,"repaired +11.0/-0.1 with 2 slew pins, dropped for hold below zero; 31 slew pins kept; 1602 s"
+30,b08f657,xbar_top,slew stage,15.5,,4.0,,0,,,"30 buffers, 53 nets routed again, 2 slew pins left; 1509 s"
+30,b08f657,xbar_top,partial sign-off,14.3,,4.0,,,,,"timing and ir: electrical open (2 pins, 0.327 and 0.323 ns against 0.32), IR 1.452/1.396%, clocks pass; targets 9 of 9, skew 12.3 ps"
+30,c7473d5,xbar_top drop,global route,22.5,,8.9,0,,,,"no overflow; 748 s"
+30,c7473d5,xbar_top drop,detailed route,,,,,0,,,"drop top at 4 threads; 2804 s; post-route repair stopped by hand"

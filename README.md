@@ -49,11 +49,16 @@ the open items, and `make signoff` has not ended on any commit.
   against the insertion delay that each partition's view states. Clock
   nets wider than 40 um get copies of their driver.
 - The fixes for run 30's two misses are committed (c7473d5): two 0.544 um
-  VDD straps instead of the 1.2 um one (the drop analysis with them on run
-  30's routed database reads 1.447% and 1.396%), and a slew stage after the
-  post-route repair that buffers each pin still over the limit. Both tops
-  were being built again at that commit when these records were written;
-  they have no result yet.
+  VDD straps instead of the 1.2 um one, and a slew stage after the
+  post-route repair that buffers each pin still over the limit. The base
+  top was built again with them (commit b08f657 at its post-route repair):
+  routed with no violation, the slew stage took 31 pins to 2, and a partial
+  sign-off (`--only timing,ir`) passes slack (setup +14.32 ps, hold +3.97
+  ps), clocks and IR (1.452% and 1.396%), with the electrical check open on
+  those 2 pins (0.327 and 0.323 ns against 0.32 at SS). Every target item
+  passes (clock skew 12.3 ps at SS). DRC, LVS and the rest were not run on
+  it. The drop top at c7473d5 is routed with no violation; its post-route
+  repair was stopped by hand and has not run.
 - Drop top (commit a77e927): global route +22.4 ps / hold +8.4 ps with no
   overflow, routed in 3,794 s; its post-route repair was killed by the
   out-of-memory killer beside other runs, so it has no sign-off in run 30.
@@ -128,7 +133,7 @@ commits 4a9f520 and d38d2de passed again (6 passed, 0 failed).
 | Top global route | no overflow | none, +23.4 ps, hold +8.7 ps after repair; drop top +22.4 ps, hold +8.4 ps | 30 |
 | Top detailed route | no violation | 0 after the detailed route on both tops (1,804 s at 8 threads, drop top 3,792 s at 4) | 30 |
 | Top clock tree | | top registers spread 42.4 ps after balancing at SS on placement estimates; 8 clock nets wider than 40 um split; sign-off: clock slew 50.7 ps at TT (limit 60), port registers within 35.4 ps of their mean at FF (limit 44.4) | 30 |
-| Top clock tree against the partitions' registers | within 30 ps | 13.9 ps at SS, 11.8 ps at FF on extracted wires (top registers 557.6 ps against the partitions' 546.1 to 559.9 ps at SS; target check); drop top not measured in run 30 (run 29: 49.9 and 30.5 ps) | 30 |
+| Top clock tree against the partitions' registers | within 30 ps | 12.3 ps at SS, 7.9 ps at FF on extracted wires (commit b08f657; 13.9 and 11.8 ps at a77e927; target check); drop top not measured in run 30 (run 29: 49.9 and 30.5 ps) | 30 |
 | Flat timing, whole hierarchy | no misses | func SS misses setup by 19.9 ps (TNS -71.5 ps) on four input port paths inside the top (egr_ready[3] to fifo_count[3]), which sign-off passes by +12.6 ps; func FF (hold +0.1 ps), shift SS and shift FF pass | 30 |
 | Scan shift simulation, final netlists | every chain | 54 of 54 chains, base (run 30) and drop revision (run 29) | 29, 30 |
 | Four-state reset simulation, final netlists | no unknown control output | pass (base revision) | 30 |
@@ -149,15 +154,13 @@ commits 4a9f520 and d38d2de passed again (6 passed, 0 failed).
 
 ## Open items
 
-- Both tops are being built again at commit c7473d5, with two 0.544 um VDD
-  straps over the queue's middle in place of run 30's 1.2 um strap (DRC
-  M7.W.2) and the new slew stage after the post-route repair. Neither has
-  been signed off; the drop analysis with the two straps was read on a copy
-  of run 30's routed base top (1.447% and 1.396%).
-- The slew stage (`flow/stages/eco_slew.tcl`) has run once, as a trial at 3
-  threads on a copy of run 30's repaired base top, outside make: it cleared
-  the 3 pins with no routing violation and no change in slack. It has not
-  run in make.
+- The base top at commit b08f657 has only a partial sign-off. Its
+  electrical check is open on 2 pins (gain11807/A 0.327 ns, place8183/A
+  0.323 ns, against 0.32 at SS): one buffer halfway along a 213 um channel
+  wire from a BUFx3 is not enough. Its DRC, which found run 30's strap
+  width marker, has not run on the two-strap grid.
+- The drop top at commit c7473d5 is routed (0 violations); its post-route
+  repair, slew stage, sign-off and own checks have not run.
 - Flat timing, func SS: four input port paths inside the top miss setup by
   up to 19.9 ps (egr_ready[3] to g_egress[3]'s FIFO count, ing_valid[0] to
   ing_ready), which the sign-off passes by +12.6 ps. The budgets count from
