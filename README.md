@@ -206,7 +206,8 @@ commits 4a9f520 and d38d2de passed again (6 passed, 0 failed).
   and `flow/stages/eco_vt_setup.tcl` open their sessions with the same ten
   lines. Sharing them would change stage inputs and rebuild levels that
   are signed off. The slew stage's summary has the shape of the post-route
-  repair's, and its rule in `Makefile` repeats in `flow/drop/stages.mk`, as
+  repair's, its procedure that moves a point out of a partition has the
+  shape of `clear_of_pins` in `flow/stages/eco_lib.tcl`, and its rule in `Makefile` repeats in `flow/drop/stages.mk`, as
   every stage's rule does.
 
 ## Layout of the repository
