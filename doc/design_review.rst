@@ -286,7 +286,7 @@ Findings
        later and could still drive old outputs.
      - ``ing_ready`` and ``egr_valid`` are cleared straight from the
        ``rst_n`` pin. Partition outputs are ignored until the partitions
-       have left reset, and ``ing_ready`` rises in cycle r+2 at the earliest.
+       have left reset, and ``ing_ready`` rises in cycle r+2.
      - ``reset`` one-cycle round with every port busy. It failed on RTL
        copies whose ``ing_ready`` or ``egr_valid`` was not cleared from the
        pin.

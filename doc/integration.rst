@@ -123,11 +123,9 @@ crossed a port in part, on both sides. The cycle rules are given in the
 Tangram-XBAR interface, section Reset.
 
 The partitions of the core leave reset two cycles after its top level. If
-``rst_n`` is first sampled high in cycle r, ``ing_ready`` rises in cycle r+2 at
-the earliest. Your port logic must restart its framing at beat 0 and must not
-expect ``ing_ready`` earlier. The interface sets no minimum length for the low
-pulse. Until a run checks a shorter pulse, hold ``rst_n`` low for at least four
-cycles, which covers the reset pipeline to the partitions.
+``rst_n`` is first sampled high in cycle r, ``ing_ready`` rises in cycle r+2.
+Your port logic must restart its framing at beat 0. The length of the low
+pulse is given in the Tangram-XBAR interface, section Reset.
 
 Ready rules
 -----------

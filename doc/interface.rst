@@ -93,8 +93,8 @@ data unchanged until the beat transfers. The switch never waits for
 A cell is eight beats. Beats are framed by counting transfers from reset, so
 the first transfer after reset is beat 0. Beat 0 carries the fanout bitmap in
 bits 7:0, in which bit o selects egress port o. The rest of beat 0 and beats 1
-to 7 are payload and are delivered unchanged. A cell with one bit set is
-unicast and a cell with two or more bits set is multicast.
+to 7 are payload. Every beat leaves unchanged, the bitmap in bits 7:0 of beat
+0 included. A cell with one bit set is unicast and a cell with two or more bits set is multicast.
 
 .. list-table:: Handling of a cell by its bitmap
    :header-rows: 1
@@ -118,10 +118,12 @@ Order
 Cells of one class (unicast or multicast) from one ingress port to one egress
 port leave in the order in which their beat 0 arrived. The order between
 cells from different ingress ports is free. Each egress port keeps a unicast
-and a multicast queue. It takes a new cell only when one of its two egress row
-buffers can receive it, so it runs at most two cells ahead of its pins. When
+and a multicast queue. It takes a new cell when the read of the cell it took
+before has been granted and fewer than two of its cells still have beat 7 to
+issue, so an output stalled from idle takes two cells from its queues. When
 both queues hold a cell at that moment, it takes the queue that it did not
-take last. Beats of one cell leave on an egress port in order and
+take last. The time from a cell's beat 7 until each of its copies is in its
+queue is free: it depends on the other cells in the replication tree. Beats of one cell leave on an egress port in order and
 are never interleaved with beats of another cell.
 
 Throughput and latency
@@ -143,8 +145,10 @@ The base revision never drops a stored cell. When the buffer is full, or when
 a descriptor waits for room in a full pointer queue and the root of the
 replication tree has no room for more, the scheduler stops granting writes.
 The two row buffers of each ingress port then fill, and ``ing_ready`` falls at
-the next cell boundary. ``ing_ready`` can also fall at any beat while a
-configuration reply waits for egress port 0. A sender must hold its beat while
+the next cell boundary. ``ing_ready[p]`` falls only at a cell boundary: while
+both row buffers of port p wait for their writes, and on port 0 also while two
+requests wait for their replies to leave egress port 0. Outside reset it is 1
+otherwise. A sender must hold its beat while
 ``ing_ready`` is 0.
 
 ``egr_valid`` and ``egr_data`` are held while ``egr_ready`` is 0. Behind the
@@ -177,8 +181,10 @@ accepted when a queue reached its threshold are still delivered. A queue can
 therefore pass its threshold T, but ``QUEUE_DEPTH[q]`` never exceeds T + 10
 once T has held for two cycles and the queue has held T pointers or fewer at
 some cycle since. The bound is derived in the Tangram-XBAR plan, section
-Revisions. A threshold lowered below the depth of its queue applies to every
-new cell at once, and the bound holds again after the queue has drained to it.
+Revisions. A threshold written by a request applies to every cell whose beat 0
+transfers after the request's beat 7. A cell that began earlier can be judged
+by either value. After a threshold is lowered below the depth of its queue,
+the bound holds again once the queue has drained to it.
 
 Reset
 ~~~~~
@@ -198,7 +204,7 @@ the pin, and partition outputs are ignored until the partitions have left
 reset.
 
 When ``rst_n`` is sampled high again, first in cycle r, the framing of every
-port restarts at beat 0. ``ing_ready`` rises in cycle r+2 or later, so a
+port restarts at beat 0. ``ing_ready`` rises in cycle r+2, so a
 transfer that is offered in cycle r waits for it. After reset the buffer holds
 no cell, every counter reads 0 and ``FREE_COUNT`` reads 1,024 once the
 partitions have left reset, four cycles after r.
@@ -264,8 +270,13 @@ cell on egress port 0, in the order of the requests.
      - Register value after the request (0 for a reserved address)
 
 Beats 1 to 7 of a reply are 0. A reply is sent at a cell boundary of egress
-port 0. When a reply and a data cell are both ready to start there, the reply
-goes first. The switch answers at most two requests ahead of egress port 0, so
+port 0. Egress port 0 picks its next cell when it issues that cell's first
+beat, which it does once its pin register and store have room for the beat, up
+to seven beats before the pins. A reply that is ready then goes first. A data
+cell picked earlier, for example while the port is stalled, leaves before the
+reply. A reply is ready 8 cycles after its request's beat 7 has transferred (5
+cycles for addresses 0x08 to 0x0F), and on an idle egress port 0 its beat 0
+leaves 4 cycles later. The switch answers at most two requests ahead of egress port 0, so
 with egress port 0 stalled, ``ing_ready[0]`` falls after the second
 unanswered request.
 
@@ -630,7 +641,8 @@ Requests that meet
    * - Two descriptors wanting one copy slot
      - The older descriptor takes it, which keeps the order of each queue.
    * - A configuration reply against a data cell on egress port 0
-     - The reply goes first at the next cell boundary.
+     - The reply goes first at the port's next pick (see Configuration cells
+       and registers).
    * - A configuration write and a read of the same register
      - Requests are served one at a time, in order.
    * - An empty bitmap on port 0

@@ -457,11 +457,6 @@ payloads but not the exact depth at which a queue starts to drop.
 - The overshoot bound needs the queue to have held T or fewer since T was
   written, which no register shows at once. The bench takes it from the copies
   owed or from a `QUEUE_DEPTH` read.
-- "Every new cell" after a lowered threshold is taken as a cell whose last
-  beat arrives after the write's reply.
-- Which queue a stalled output's two row buffers take from, when both hold
-  copies, is not given. The directed tests stall an output behind one queue
-  at a time or fill its row buffers first.
 - The description's "seconds" key is not documented by the sign-off. It was
   raised to 15 on the assumption that it bounds one run, while `drop_wrap`
   was still in the top's description, and has been left at 15.
