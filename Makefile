@@ -220,7 +220,8 @@ DROP_THREADS ?= 4
 DROP_RTL := rtl/xbar_pkg.sv $(patsubst rtl/%,$(DROP)/src/rtl/%,$(filter-out rtl/xbar_pkg.sv,$(RTL_xbar_queue)))
 DROP_MAKE = $(MAKE) --no-print-directory -C $(DROP_WORK) -f $(CURDIR)/flow/drop/stages.mk \
               LEVEL=$(LEVEL) THREADS=$(DROP_THREADS) FLOW_HOME=$(FLOW_HOME) PYTHON_EXE=$(PYTHON_EXE)
-DROP_STAGES := floorplan place cts groute route eco eco_slew finish gds abstract check-frozen test-frozen-check check-targets
+DROP_STAGES := floorplan place cts groute route eco eco_slew finish gds abstract check-frozen test-frozen-check check-targets \
+               test-targets-check
 # The drop top reads the drop queue's views; DROP_TOP_PRE= skips that step
 DROP_TOP_PRE ?= drop-queue-views
 

@@ -27,6 +27,7 @@ run() {
 run function signoff run signoff/xbar_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/signoff_ci/function &
 run model make --no-print-directory -C model &
 run drc_summary bash tests/drc_summary/test.sh &
+run netlist_revision bash tests/revision/test.sh &
 run slice_flow bash -c '
   make --no-print-directory place LEVEL=xbar_slice THREADS=4 &&
   make --no-print-directory check-floorplan LEVEL=xbar_slice THREADS=4 &&

@@ -5,7 +5,17 @@ cd "$(dirname "$0")/.."
 export PLATFORM_DIR=${PLATFORM_DIR:-${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7}
 export FLAT_OUT=${FLAT_OUT:-build/flat_timing}
 threads=${THREADS:-4}
+root=${FLAT_ROOT:-build}
 mkdir -p "$FLAT_OUT"
+
+# The revision of the hierarchy, read from its queueing partition netlist;
+# with REVISION set, a netlist of the other revision stops the run
+if ! line=$(python3 scripts/netlist_revision.py "$root/xbar_queue/final.v" ${REVISION:+--expect "$REVISION"}); then
+  echo "flat_timing: $line"
+  echo "flat_timing: 0 passed, 4 failed"
+  exit 1
+fi
+echo "flat_timing: $line"
 
 passed=0
 failed=0

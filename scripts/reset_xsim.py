@@ -14,6 +14,9 @@ import time
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "models"))
 import asap7_models  # noqa: E402
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist_revision  # noqa: E402
+
 LINE = re.compile(r"^reset_xsim_tb: cycle (\d+) rst_n ([01xz]) ing_ready ([01xz]{8}) egr_valid ([01xz]{8}) egr_data_unknown (\d+)$")
 
 
@@ -72,6 +75,8 @@ def main():
     parser.add_argument("--slice", default="build/xbar_slice/final.v")
     parser.add_argument("--queue", default="build/xbar_queue/final.v")
     parser.add_argument("--work", default="build/netsim/reset_xsim")
+    parser.add_argument("--revision", choices=("base", "drop"),
+                        help="fail unless the queue netlist is of this revision")
     parser.add_argument("--reset-cycles", type=int, default=8)
     parser.add_argument("--settle", type=int, default=10, help="cycles after rst_n rises before the first check")
     parser.add_argument("--window", type=int, default=100, help="cycles checked after the first")
@@ -92,6 +97,10 @@ def main():
     first_check = rise + args.settle
     cycles = first_check + args.window
     say("netlists %s" % " ".join(netlists))
+    try:
+        say(netlist_revision.check(args.queue, args.revision))
+    except netlist_revision.RevisionError as error:
+        fail(str(error))
     say("rst_n low in cycles 0 to %d, checks in cycles %d to %d" % (rise - 1, first_check, cycles))
 
     # Derive four-state cell models

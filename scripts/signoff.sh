@@ -70,9 +70,9 @@ level_args() {
 for level in xbar_slice xbar_queue xbar_top; do
   run "targets_$level" make --no-print-directory check-targets LEVEL=$level $(level_args $level)
 done
-run flat_timing bash scripts/flat_timing.sh
+run flat_timing env REVISION=base bash scripts/flat_timing.sh
 run scan_shift_sim python3 scripts/scan_shift_sim.py
-run reset_xsim python3 scripts/reset_xsim.py
+run reset_xsim python3 scripts/reset_xsim.py --revision base
 
 # Each own check must fail on its broken inputs
 for level in xbar_slice xbar_top; do
@@ -86,9 +86,10 @@ wait
 run build_drop_xbar_top make --no-print-directory drop LEVEL=xbar_top DROP_THREADS="$drop_top_threads" DROP_TOP_PRE=
 run signoff_xbar_top_drop signoff run signoff/xbar_top.drop.toml -j "$threads" --out build/signoff/xbar_top_drop
 
-# Own checks of the drop revision: the drop counters' wrap, which the
-# sign-off's bench leaves out, targets, the frozen floorplan, and the bad
-# inputs that these checks must catch
+# Own checks of the drop revision: those of the base revision on its final
+# netlists and parasitics, each in a folder of its own, the drop counters'
+# wrap, which the sign-off's bench leaves out, the frozen floorplan, and the
+# bad inputs that these checks must catch
 drop_level_threads() {
   case $1 in
     xbar_top) echo "$drop_top_threads" ;;
@@ -96,10 +97,17 @@ drop_level_threads() {
   esac
 }
 drop_build=build/drop/work/build
+run flat_timing_drop env FLAT_ROOT=$drop_build FLAT_OUT=build/flat_timing_drop REVISION=drop \
+  bash scripts/flat_timing.sh
 run scan_shift_sim_drop python3 scripts/scan_shift_sim.py \
   --top $drop_build/xbar_top/final.v --queue $drop_build/xbar_queue/final.v \
   --top-chains $drop_build/xbar_top/scan_chains.txt --queue-chains $drop_build/xbar_queue/scan_chains.txt \
   --work build/netsim/scan_shift_drop
+run reset_xsim_drop python3 scripts/reset_xsim.py --top $drop_build/xbar_top/final.v \
+  --slice $drop_build/xbar_slice/final.v --queue $drop_build/xbar_queue/final.v --revision drop \
+  --work build/netsim/reset_xsim_drop
+# Each revision's run pointed at the other's netlists must stop
+run revision_cases env BASE_ROOT=build DROP_ROOT=$drop_build bash tests/revision/test_runs.sh
 run drop_wrap make --no-print-directory drop-wrap
 run drop_wrap_cases make --no-print-directory test-drop-wrap-check
 for level in xbar_queue xbar_top; do
@@ -108,6 +116,8 @@ for level in xbar_queue xbar_top; do
       DROP_THREADS="$(drop_level_threads $level)" DROP_TOP_PRE=
   done
 done
+run test-targets-check_drop_xbar_top make --no-print-directory drop-test-targets-check LEVEL=xbar_top \
+  DROP_THREADS="$drop_top_threads" DROP_TOP_PRE=
 wait
 
 # Hand-off packages of both revisions, and the broken packages that their

@@ -26,7 +26,7 @@ FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl)) $(sort $(wildcard flow/$(LEVEL)/*
 export LEVEL THREADS FLOW_HOME PLATFORM_DIR SDC
 
 .PHONY: synth export floorplan place cts groute route eco eco_slew finish gds abstract partition-level \
-        check-frozen test-frozen-check check-targets
+        check-frozen test-frozen-check check-targets test-targets-check
 
 # Views of the partitions: the base slice's and the drop queue's
 ABSTRACTS := $(foreach level,$(PARTITIONS),build/$(level)/abstract/$(level).lef \
@@ -155,6 +155,10 @@ test-frozen-check: $(FROZEN_STAGE)
 	@env BASE=$(BASE)/2_floorplan.odb DB=$(FROZEN_DB) bash scripts/expect_failures.sh \
 	  scripts/check_frozen_floorplan.tcl $(sort $(wildcard tests/cases/frozen_$(LEVEL)_*.tcl))
 
-# Targets of the routed level
+# Targets of the routed level, and the broken copies that the check must catch
 check-targets: gds
 	env REVISION=drop $(OPENROAD) scripts/check_targets.tcl
+
+test-targets-check: gds
+	@env REVISION=drop bash scripts/expect_failures.sh scripts/check_targets.tcl \
+	  $(sort $(wildcard tests/cases/targets_$(LEVEL)_*.tcl))

@@ -224,7 +224,7 @@ commits 4a9f520 and d38d2de passed again (6 passed, 0 failed).
 | `designs/`, `design.json` | Design descriptions of the partitions and the top |
 | `doc/` | Plan (the specification), interface, integration notes, review table |
 | `runs/` | Run table and records |
-| `tests/cases/`, `tests/netsim/`, `tests/drop_wrap/` | Broken layouts, netlists and runs that the own checks must catch |
+| `tests/cases/`, `tests/netsim/`, `tests/drop_wrap/`, `tests/revision/` | Broken layouts, netlists and runs that the own checks must catch |
 | `eco/drop/` | The drop revision's RTL patch, its apply script and notes |
 
 ## Tools
@@ -272,5 +272,6 @@ The landing checks run with
 They run the testbench, coverage and mutant checks, the cycle-level model,
 the slice flow through placement with the floorplan check and its broken
 cases, the early sign-off checks on every level, the route report summary
-(`scripts/drc_summary.py`) on a good report and three bad ones, and print
-`ci: N passed, N failed`.
+(`scripts/drc_summary.py`) on a good report and three bad ones, the
+revision reader (`scripts/netlist_revision.py`) on short base and drop
+netlists and four bad inputs, and print `ci: N passed, N failed`.
