@@ -10,16 +10,8 @@ work=${WORK:-build/netsim/bad_inputs}
 mkdir -p "$work"
 caught=0
 
-# Count a case as caught only if its check failed and printed the expected line
-expect() {
-  local name=$1 status=$2 pattern=$3
-  if [ "$status" -ne 0 ] && grep -Eq "$pattern" "$work/$name.log"; then
-    echo "netsim bad inputs: $name caught"
-    caught=$((caught + 1))
-  else
-    echo "netsim bad inputs: $name NOT caught (exit $status), see $work/$name.log"
-  fi
-}
+label="netsim bad inputs"
+source tests/expect_case.sh
 
 # Swap two scan inputs in chain 5 of the queueing partition, top bit 37
 echo "netsim bad inputs: scan_swap started"

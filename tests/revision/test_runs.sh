@@ -11,15 +11,8 @@ rm -rf "$work"
 mkdir -p "$work"
 caught=0
 
-expect() {
-  local name=$1 status=$2 pattern=$3
-  if [ "$status" -ne 0 ] && grep -Eq "$pattern" "$work/$name.log"; then
-    echo "revision cases: $name caught"
-    caught=$((caught + 1))
-  else
-    echo "revision cases: $name NOT caught (exit $status), see $work/$name.log"
-  fi
-}
+label="revision cases"
+source tests/expect_case.sh
 
 # The base build asked for as the drop revision, and the drop build as the base
 for case in "$base drop base" "$drop base drop"; do
