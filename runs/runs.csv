@@ -191,3 +191,12 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 30,b08f657,xbar_top,partial sign-off,14.3,,4.0,,,,,"timing and ir: electrical open (2 pins, 0.327 and 0.323 ns against 0.32), IR 1.452/1.396%, clocks pass; targets 9 of 9, skew 12.3 ps"
 30,c7473d5,xbar_top drop,global route,22.5,,8.9,0,,,,"no overflow; 748 s"
 30,c7473d5,xbar_top drop,detailed route,,,,,0,,,"drop top at 4 threads; 2804 s; post-route repair stopped by hand"
+31,3c7a32f,xbar_slice,detailed route,-7.9,,5.3,,0,,,"replaced machine, 7 threads beside the queue and the drop queue; 3553 s"
+31,3c7a32f,xbar_slice,post-route repair,15.1,,7.0,,0,,,"14 cells, 28 nets routed again, kept; slew stage not needed; 1183 s"
+31,3c7a32f,xbar_slice,sign-off,8.68,,3.36,,0,4095.3,,"SIGNOFF PASS, 28 checks; IR 0.65% VDD, 0.73% VSS (east column's sources); power 39.0 mW"
+31,3c7a32f,xbar_queue,post-route repair,14.6,,0.1,,0,,,"routed +14.6/-1.1; one flop swapped to RVT, as run 28; route 3119 s"
+31,3c7a32f,xbar_queue,sign-off,15.39,,0.065,,0,4268.0,,"SIGNOFF PASS, 28 checks; same figures as run 28; IR 0.95% VDD, 0.94% VSS with the feed points of commit 992f722"
+31,3c7a32f,xbar_queue drop,post-route repair,22.1,,3.1,,0,,,"route 4364 s at 4 threads; no flop to swap; buffer repair dropped as no better; 2137 s"
+31,3c7a32f,xbar_top,global route,16.8,,7.1,0,,,,"tree +26.3/+7.6, 77.5%; no overflow; 989 s"
+31,3c7a32f,xbar_top,detailed route,,,,,0,,,"3252 s at 8 threads"
+31,3c7a32f,xbar_top drop,global route,16.7,,7.8,0,,,,"tree +21.3/+0.4; no overflow; 905 s at 8 threads"

@@ -29,56 +29,47 @@ again in egress port 0, for run 20's worst path) and after run 22, where
 every signal between the top's two logic columns became registered at both
 ends (see the plan, section RTL freeze).
 
-Run 30 (see `runs/r30_top_ir_clock.rst`) kept run 28's partitions and drop
-queue, which sign off, and built both tops again from a new floorplan at
-commit a77e927. The design is not signed off: see the top rows below and
-the open items, and `make signoff` has not ended on any commit.
+Run 31 (see `runs/r31_rebuild_drop_checks.rst`) rebuilt every level on a
+replaced machine from committed files, with the flow of commit 3c7a32f,
+which the later commits leave unchanged. The design is not signed off: see
+the top rows below and the open items, and `make signoff` has not ended on
+any commit.
 
-- Base top (commit a77e927): tree +21.5 ps, global route +23.4 ps / hold
-  +8.7 ps with no overflow, detailed route with no violation, post-route
-  repair +12.0 ps / hold +6.1 ps with 3 pins left over the slew limit.
-  Sign-off: SIGNOFF FAIL with 27 checks passing. DRC fails on one marker
-  (the 1.2 um VDD strap over the queue's middle is wider than the deck's
-  0.64 um), and the electrical check on those 3 slew pins. Static drop,
-  clocks, setup (+12.58 ps), hold (+6.12 ps), routing, LVS, bench,
-  coverage, mutants, gate-level, levels and goals pass.
-- The top's static drop now passes (1.447% VDD, 1.396% VSS, against 1.5%):
-  a VDD strap on the queue's middle between two VSS straps, where the
-  sign-off draws the queue's whole current in. The top's clock now meets
-  the partitions' within 13.9 ps at SS (target 30): the trunk balances
-  against the insertion delay that each partition's view states. Clock
-  nets wider than 40 um get copies of their driver.
-- The fixes for run 30's two misses are committed (c7473d5): two 0.544 um
-  VDD straps instead of the 1.2 um one, and a slew stage after the
-  post-route repair that buffers each pin still over the limit. The base
-  top was built again with them (commit b08f657 at its post-route repair):
-  routed with no violation, the slew stage took 31 pins to 2, and a partial
-  sign-off (`--only timing,ir`) passes slack (setup +14.32 ps, hold +3.97
-  ps), clocks and IR (1.452% and 1.396%), with the electrical check open on
-  those 2 pins (0.327 and 0.323 ns against 0.32 at SS). Every target item
-  passes (clock skew 12.3 ps at SS). DRC, LVS and the rest were not run on
-  it. The drop top at c7473d5 is routed with no violation; its post-route
-  repair was stopped by hand and has not run.
-- Drop top (commit a77e927): global route +22.4 ps / hold +8.4 ps with no
-  overflow, routed in 3,794 s; its post-route repair was killed by the
-  out-of-memory killer beside other runs, so it has no sign-off in run 30.
-  Run 29's drop top (commit 01a72d3) failed IR and clocks, as the table says.
-
-- The slice signs off: SIGNOFF PASS with 29 checks (run 28), setup
-  +8.57 ps, hold +2.88 ps, power 39.0 mW, IR 0.73% with the east column's
-  sources and 0.65% with the west's.
-- The queueing partition signs off: SIGNOFF PASS with 29 checks (run 28,
-  the same block as runs 26 and 27), setup +15.39 ps, hold +0.065 ps at FF,
-  IR 0.95%. The post-route repair now tries threshold swaps before hold
-  buffers; the queue's repair took 237 s instead of about 1.6 hours, since
-  the buffer repair that runs 25 to 27 dropped no longer runs.
+- The slice signs off: SIGNOFF PASS with 28 checks (run 31), setup
+  +8.68 ps, hold +3.36 ps, power 39.0 mW, IR 0.73% with the east column's
+  sources. Its post-route repair was kept this time (+15.1 / +7.0 ps on the
+  flow's extraction, from -7.9 / +5.3 ps routed).
+- The queueing partition signs off: SIGNOFF PASS with 28 checks (run 31,
+  the same figures as runs 26 to 28), setup +15.39 ps, hold +0.065 ps at
+  FF, IR 0.95%, now with the feed points of the top's centre straps.
 - The drop revision's queueing partition signs off: SIGNOFF PASS with 29
-  checks (run 28, built on the base floorplan), setup +21.93 ps, hold
-  +2.25 ps, IR 0.95%, 51.4% routed; its frozen-floorplan and target checks
-  pass. The drop adds 3,321 cells at synthesis and 3,563 routed.
+  checks (run 31, built on the base floorplan), setup +21.93 ps, hold
+  +2.25 ps, IR 0.95% with the new feed points; its frozen-floorplan and
+  target checks pass (51.4% routed). The drop adds 3,321 cells at
+  synthesis and 3,563 routed (runs 28 and 31).
+- Base top (run 31): tree +26.3 / +7.6 ps, global route +16.8 / +7.1 ps
+  with no overflow, detailed route with no violation (3,252 s). Its
+  post-route repair, slew stage, sign-off and own checks did not run in
+  run 31: they were held back while the drop top ran, since two top
+  repairs do not fit in the machine's memory side by side.
+- Drop top (run 31, on the base top's floorplan): tree +21.3 / +0.4 ps,
+  global route +16.7 / +7.8 ps with no overflow, detailed route with no
+  violation (4,131 s). Its post-route repair (22 slew pins, 184 cells
+  changed, 353 nets to route again) was still running when run 31 ended.
+- The base top's last sign-off is run 30's, on a machine since replaced.
+  At commit a77e927: SIGNOFF FAIL with 27 checks passing; DRC failed on one
+  marker (a 1.2 um VDD strap wider than the deck's 0.64 um, since replaced
+  by two 0.544 um straps) and the electrical check on 3 slew pins; static
+  drop (1.447% VDD, 1.396% VSS), clocks, setup (+12.58 ps), hold (+6.12
+  ps), routing, LVS, bench, coverage, mutants, gate-level, levels and goals
+  passed. At commit b08f657, with the two straps and the slew stage, a
+  partial sign-off (`--only timing,ir`) passed slack (+14.32 / +3.97 ps),
+  clocks and IR (1.452% and 1.396%), with the electrical check open on 2
+  pins (0.327 and 0.323 ns against 0.32 at SS); every target item passed
+  (clock skew 12.3 ps at SS).
 - The drop revision's benches: with both patches, the sign-off's design,
   bench, coverage and mutant checks pass on the drop top (twelve runs,
-  mutants 30 of 30 and 20 of 20, run 24) and on the drop queue (run 28's
+  mutants 30 of 30 and 20 of 20, run 24) and on the drop queue (run 31's
   sign-off). The counters' wrap, which alone takes about 28 s, is too long
   for the sign-off's bench and runs under `make drop-wrap`.
 
@@ -92,7 +83,15 @@ views. `make drop-check-frozen` compares die, core, macros, pins and grid
 shapes with the base (its broken cases run under `make
 drop-test-frozen-check`), and `signoff/xbar_queue.drop.toml` and
 `signoff/xbar_top.drop.toml` sign the revision off with the same limits and
-a `[frozen]` table against the base. `make handoff` writes each
+a `[frozen]` table against the base. `make signoff` runs the project's
+own checks on both revisions, each revision's in folders of its own:
+flat timing in every mode and corner, the scan shift and four-state reset
+simulations and the target checks with their broken cases, and on the
+drop revision also the frozen-floorplan checks and the counters' wrap.
+Flat timing and the reset simulation report the revision that they read
+from the queueing partition's netlist (`scripts/netlist_revision.py`) and
+stop when it is not the one asked for; `tests/revision/test_runs.sh`
+points each at the other revision's build. `make handoff` writes each
 revision's hand-off package under `build/handoff/` (GDS, physical view with
 the M7 corridors open, Liberty for each corner, netlist with its
 partitions, parasitics for each level and corner, SDC for each mode, pin
@@ -100,16 +99,14 @@ order and a manifest) and checks it, and `make test-handoff-check` runs the
 check on four broken packages (first run on run 29's databases, 0
 failures in both packages).
 
-The partitions' layout and sign-off figures come from run 28 (partitions
-built at commit 37620af on this machine, signed off with the configuration
-of that commit). The post-route repair, the new slew stage and the
-finishing stage have changed since, so a partition built at a later commit
-runs again from its post-route repair. The testbench, top-level coverage and mutant figures come
+The partitions' layout and sign-off figures come from run 31 (built with
+the flow of commit 3c7a32f on this machine, signed off with the
+configuration of commit 236a655). The testbench, top-level coverage and mutant figures come
 from a clean-clone run of the landing checks at commit a1f15b4 (5 passed,
 0 failed), which includes the registered crossings; the landing checks at
 commits 4a9f520 and d38d2de passed again (6 passed, 0 failed).
 
-![Slice after routing](runs/xbar_slice_route_r28.png)
+![Slice after routing](runs/xbar_slice_route_r31.png)
 
 ![Queueing partition after routing](runs/xbar_queue_route_r28.png)
 
@@ -124,43 +121,54 @@ commits 4a9f520 and d38d2de passed again (6 passed, 0 failed).
 | Slice outline | 181.9 to 182.1 by 103.9 to 104.3 um | 182.034 x 104.22 um | 21 |
 | Queueing partition outline | 283.9 to 284.1 by 55.8 to 56.2 um | 284.04 x 56.16 um | 21 |
 | Top outline | 399.8 to 400.0 by 311.8 to 312.0 um | 400.0 x 312.0 um (sign-off goals pass) | 30 |
-| Slice sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +8.57 ps, hold +2.88 ps, IR 0.73% (east column's sources), 0 routing and DRC violations | 28 |
-| Slice power | | 39.0 mW | 28 |
-| Queueing partition sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +15.39 ps, hold +0.065 ps at FF, IR 0.95%, 0 routing and DRC violations (the same block as runs 26 and 27) | 28 |
-| Queueing partition power | | 49.1 mW | 28 |
-| Slice static drop, west column's sources | 1.0% | 0.65% | 28 |
+| Slice sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +8.68 ps, hold +3.36 ps, IR 0.73% (VSS, east column's sources), 0 routing and DRC violations | 31 |
+| Slice power | | 39.0 mW | 31 |
+| Queueing partition sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +15.39 ps, hold +0.065 ps at FF, IR 0.95%, 0 routing and DRC violations (the same figures as runs 26 to 28) | 31 |
+| Queueing partition power | | 49.1 mW | 31 |
+| Slice static drop, west column's sources | 1.0% | 0.65% (VSS), 0.61% (VDD) | 31 |
 | Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; DRC fails (one M7.W.2 marker, the 1.2 um VDD strap at x 200 um, widest M7 0.64 um) and the electrical check (3 pins over the slew limit: place8183/A 0.343 ns against 0.32, u_slice1/ing_lane[123] 89.0 ps and u_slice2/cmd_mask[26] 86.5 ps against 80); setup +12.58 ps, hold +6.12 ps, IR 1.447% (VDD) and 1.396% (VSS), clock slew 50.7 ps, port registers within 35.4 ps of their mean, 0 routing violations, LVS, bench, coverage, mutants, gate-level, levels and goals pass; power 228.3 mW (commit a77e927, recorded with `--record`). Fixes for both misses committed at c7473d5, not yet built | 30 |
-| Top global route | no overflow | none, +23.4 ps, hold +8.7 ps after repair; drop top +22.4 ps, hold +8.4 ps | 30 |
-| Top detailed route | no violation | 0 after the detailed route on both tops (1,804 s at 8 threads, drop top 3,792 s at 4) | 30 |
+| Top global route | no overflow | none, +16.8 ps, hold +7.1 ps after repair; drop top +16.7 ps, hold +7.8 ps | 31 |
+| Top detailed route | no violation | 0 on the base top (3,252 s at 8 threads, run 31); 0 on the drop top (4,131 s at 8 threads, run 31) | 31 |
 | Top clock tree | | top registers spread 42.4 ps after balancing at SS on placement estimates; 8 clock nets wider than 40 um split; sign-off: clock slew 50.7 ps at TT (limit 60), port registers within 35.4 ps of their mean at FF (limit 44.4) | 30 |
 | Top clock tree against the partitions' registers | within 30 ps | 12.3 ps at SS, 7.9 ps at FF on extracted wires (commit b08f657; 13.9 and 11.8 ps at a77e927; target check); drop top not measured in run 30 (run 29: 49.9 and 30.5 ps) | 30 |
-| Flat timing, whole hierarchy | no misses | func SS misses setup by 19.9 ps (TNS -71.5 ps) on four input port paths inside the top (egr_ready[3] to fifo_count[3]), which sign-off passes by +12.6 ps; func FF (hold +0.1 ps), shift SS and shift FF pass | 30 |
+| Flat timing, whole hierarchy, base revision | no misses | func SS misses setup by 19.9 ps (TNS -71.5 ps) on four input port paths inside the top (egr_ready[3] to fifo_count[3]), which sign-off passes by +12.6 ps; func FF (hold +0.1 ps), shift SS and shift FF pass | 30 |
 | Scan shift simulation, final netlists | every chain | 54 of 54 chains, base (run 30) and drop revision (run 29) | 29, 30 |
-| Four-state reset simulation, final netlists | no unknown control output | pass (base revision) | 30 |
+| Four-state reset simulation, final netlists, base revision | no unknown control output | pass | 30 |
+| Four-state reset simulation, final netlists, drop revision | no unknown control output | not run on the final netlists (the drop top has none yet); with the top's synthesized netlist and the drop queue's final one, a look that is not the check, it passes (ing_ready all 1 from cycle r+2) | 31 |
+| Flat timing, whole hierarchy, drop revision | no misses | not run (the drop top has no final netlist yet); `make signoff` runs it since commit 236a655 | 31 |
 | Slice cells (plan 19,000) | | 20,561 after placement (run 25), 23,014 routed (run 28) | 25, 28 |
 | Queueing partition cells (plan 22,000) | | 24,462 after placement, 27,358 routed (runs 25 and 28) | 25, 28 |
 | SLVT share | at most 35% | slice 1.2%, queue 0.7% of logic cells (target check, run 21); top 0.9% (run 30), drop top 1.0% (run 29) | 21, 29, 30 |
 | Slice utilization | 53% (routed) | 52.0% | 28 |
 | Queueing partition utilization | about 47 to 51% base (routed) | 48.3% | 28 |
 | Queueing partition utilization, drop revision | 55% | 51.4% routed (target check) | 28 |
-| Drop revision, queueing partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +21.93 ps, hold +2.25 ps, power 50.7 mW, frozen floorplan passes | 28 |
+| Drop revision, queueing partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +21.93 ps, hold +2.25 ps, power 50.7 mW, IR 0.95%, frozen floorplan passes | 31 |
 | Drop revision, added cells | | 3,321 at synthesis (24,777 to 28,098), 3,563 routed (27,358 to 30,921) | 28 |
-| Drop revision, top sign-off | SIGNOFF PASS | not signed off. Run 30's drop top (commit a77e927) routed with no violation but has no result: its post-route repair was killed by the out-of-memory killer. Run 29's (commit 01a72d3): the static IR check fails (1.57% VDD, 2.04% VSS at the queueing partition's node); the clock check fails too (clock slew 66.7 ps at TT against 60 on 18 pins, at g_egress[0]'s reply_held registers, and one port register 44.86 ps from the mean at FF against 44.44); frozen (ports, pins, pin order, outline), setup, hold, slew, routing, LVS, bench, coverage, mutant and gate-level checks pass; the run was stopped in its DRC at the session's end (about 110 minutes at 4 parallel checks), so it has no verdict and no recorded figures | 29 |
+| Drop revision, top sign-off | SIGNOFF PASS | not signed off. Run 31's drop top (commit 3c7a32f's flow) routed with no violation; its post-route stages had not ended when the run did. Run 30's drop top (commit a77e927) routed with no violation; its post-route repair was killed by the out-of-memory killer. Run 29's (commit 01a72d3): the static IR check failed (1.57% VDD, 2.04% VSS at the queueing partition's node) and the clock check too (clock slew 66.7 ps at TT against 60 on 18 pins at g_egress[0]'s reply_held registers, one port register 44.86 ps from the mean at FF against 44.44); frozen, setup, hold, slew, routing, LVS, bench, coverage, mutant and gate-level checks passed; it was stopped in its DRC, so it has no verdict | 29, 31 |
 | Top utilization | band 68 to 82% | 77.0% after placement, 77.7% routed | 30 |
 | Channels | at most 12 um | widest 12.000 um (target check) | 30 |
 | M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check, run 22); 0 routed M7 shapes in them (target check, run 30) | 22, 30 |
 | Scan chains | at most 600 flops, balanced | top 10 chains of 558 flops (run 22); slice 571 to 572, queue 398 to 399 (run 18/19) | 22, 19 |
-| Static IR drop | 1.0% each partition, 1.5% top | queue 0.95% (drop revision 0.95%), also with the feed points of commit 992f722 (0.948%, partial run of the check); slice 0.73% (east column), 0.65% (west column) (run 28); top 1.447% (VDD, a port buffer at the west edge) and 1.396% (VSS, the queue's node) (run 30) | 28, 30 |
+| Static IR drop | 1.0% each partition, 1.5% top | queue 0.95% (drop revision 0.95%) with the feed points of commit 992f722; slice 0.73% (east column), 0.65% (west column) (run 31); top 1.447% (VDD, a port buffer at the west edge) and 1.396% (VSS, the queue's node) (run 30) | 30, 31 |
 
 ## Open items
 
-- The base top at commit b08f657 has only a partial sign-off. Its
-  electrical check is open on 2 pins (gain11807/A 0.327 ns, place8183/A
-  0.323 ns, against 0.32 at SS): one buffer halfway along a 213 um channel
-  wire from a BUFx3 is not enough. Its DRC, which found run 30's strap
-  width marker, has not run on the two-strap grid.
-- The drop top at commit c7473d5 is routed (0 violations); its post-route
-  repair, slew stage, sign-off and own checks have not run.
+- The base top of run 31 is routed (0 violations); its post-route repair,
+  slew stage, sign-off and own checks have not run. On run 30's build
+  (commit b08f657, machine since replaced) only a partial sign-off ran:
+  its electrical check was open on 2 pins (gain11807/A 0.327 ns,
+  place8183/A 0.323 ns, against 0.32 at SS), since one buffer halfway
+  along a 213 um channel wire from a BUFx3 is not enough, and its DRC,
+  which found run 30's strap width marker, has not run on the two-strap
+  grid.
+- Flat timing and the four-state reset simulation have not run on the drop
+  revision's final netlists: `make signoff` runs them since commit
+  236a655, and the drop top of run 31 had no final netlist when the run
+  ended (it was in its post-route repair). Both runs report the revision that they read from
+  the queueing partition's netlist and stop when asked for the other
+  (shown on run 31's builds); the pending rows `flat_timing_drop` and
+  `reset_xsim_drop` say so. `tests/revision/test_runs.sh` has not run on
+  two final builds.
 - Flat timing, func SS: four input port paths inside the top miss setup by
   up to 19.9 ps (egr_ready[3] to g_egress[3]'s FIFO count, ing_valid[0] to
   ing_ready), which the sign-off passes by +12.6 ps. The budgets count from
@@ -170,31 +178,26 @@ commits 4a9f520 and d38d2de passed again (6 passed, 0 failed).
   balanced to the medians, passed func SS flat and missed hold at FF by 6.3
   ps instead. Which registers the budgets count from in a flat run is not
   settled.
-- The drop top has no sign-off of its current flow: run 30's was killed in
-  its post-route repair, and run 29's (commit 01a72d3) failed IR and clocks
-  and was stopped in its DRC. The clock slew there (66.7 ps at egress port
+- The drop top has no sign-off of its current flow: run 31's had not
+  ended its post-route stages, run 30's was killed in its post-route
+  repair, and run 29's (commit 01a72d3) failed IR and clocks and was
+  stopped in its DRC. The clock slew there (66.7 ps at egress port
   0's reply registers, one BUFx8 leaf of 25 registers over 90 um) is what
   the split of wide clock nets answers; it has not been seen on a drop top.
-- The queueing partition's and the drop queue's feed points changed with
-  the top's centre straps (commits a77e927 and 992f722). Their full
-  sign-off records are run 28's, with the earlier points; partial runs of
-  the drop check with the new points read 0.948% (queue) and 0.954% (drop
-  queue), against 1.0%.
 - `make handoff` ran for the first time on run 29's databases (both
   packages checked, 0 failures); its check's two LEF cases had put their
   obstruction into a pin and never applied their fault, now fixed, and
   `make test-handoff-check` catches all four. No release tag exists.
-- `make signoff` has not ended on any commit: the tops' routes and
-  repairs take about 1.5 hours each at 8 threads here, and the top's
-  sign-off about 1 to 1.5 hours, so the whole run does not fit in one
-  session after the partitions.
-- Both partitions sign off by thin hold margins: the slice by 2.88 ps,
+- `make signoff` has not ended on any commit: on run 31's machine the
+  partitions take about 1.5 to 2.5 hours, each top's route about an hour
+  and each repair about as long again, and two tops' repairs do not fit
+  in memory side by side, so the whole run does not fit in one session.
+- Both partitions sign off by thin hold margins: the slice by 3.36 ps,
   the queueing partition by 0.065 ps on an internal path
   (`u_count_engine1.op_index[1]` to `bypass_hit` at FF). The threshold
-  swaps look at the 50 worst hold endpoints only. On the slice and the
-  drop queue the post-route repair's hold buffers were dropped in run 28
-  because the worst hold stayed where it was to the tenth of a picosecond
-  while setup improved (slice +8.5 to +15.1 ps); the rule that drops a
+  swaps look at the 50 worst hold endpoints only. On the drop queue the
+  post-route repair's hold buffers were dropped again in run 31 because
+  the worst hold stayed where it was (+3.1 ps); the rule that drops a
   repair made for timing alone compares the worse of setup and hold only.
 - The top bench has at most twelve runs, so it does not run the
   partitions' directed run `+test=queue`; the partitions' sign-off benches
