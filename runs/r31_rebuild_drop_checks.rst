@@ -37,16 +37,18 @@ Partitions
      - +22.1 / +3.1 ps, 0 violations, 4,364 s at 4 threads
      - no flop to swap; the buffer repair (41 cells, 82 nets) was no
        better and was dropped (2,137 s), as in run 28
-     - see below
+     - SIGNOFF PASS, 29 checks: setup +21.93 ps, hold +2.25 ps, power
+       50.7 mW, IR 0.95% (both nets), frozen floorplan passes
 
-The queue came out with run 28's figures to the femtosecond. The slice
+The queue and the drop queue came out with run 28's slack figures. The slice
 differs from run 28's (routed +8.5 / +3.8 ps there), as it did between
 the machines of runs 26 and 27; its repair was kept this time because it
 raised hold as well as setup. Both partitions' sign-offs count 28 passing
-checks where run 28's counted 29: the record check reports itself as not
-applicable when it writes figures. The queue's sign-off is its first full
-one with the feed points of commit 992f722 (run 30 had only partial IR
-runs with them).
+checks where run 28's counted 29; this run lists the record check as not
+applicable ("13 figures were written to runs/signoff.csv, not compared").
+The queue's and the drop queue's sign-offs are their first full ones with
+the feed points of commit 992f722 (run 30 had only partial IR runs with
+them).
 
 Tops
 ----
@@ -77,8 +79,8 @@ The tree stage's trunk log of the base top::
    clock leaves: 9 driver copies on 8 nets wider than 40 um
 
 The base top's post-route repair was held back while the drop top ran its
-own, because the two repairs' detailed routes together (about 24 GB each
-at 8 threads) do not fit in this machine's 48 GB; run 30 lost a repair to
+own, because the two repairs' detailed routes together (a top's repair
+peaked near 24 GB at 8 threads in run 30) do not fit in this machine's 48 GB; run 30 lost a repair to
 the out-of-memory killer that way.
 
 The drop top's post-route repair read the routed block at +27.3 ps setup
@@ -89,8 +91,8 @@ limit, and changed 184 cells, so it routes 353 nets again::
    eco: 22 pins over the slew limit, 0 routing violations
    eco: 184 cells changed, 353 nets to route again, 0 keep-outs
 
-The repair was still running when the run ended, about 2.5 hours after the
-drop queue's views, so the drop top has no final netlist in this run.
+The repair was still running when the run ended, so the drop top has no
+final netlist in this run.
 
 The drop revision's own checks
 ------------------------------
@@ -118,10 +120,10 @@ the other. On this run's final netlists::
 Pointed at the other revision's build, flat timing stops before it reads
 a netlist::
 
-   $ FLAT_ROOT=build REVISION=drop bash scripts/flat_timing.sh
+   $ FLAT_ROOT=build FLAT_OUT=build/revision_demo/flat_drop REVISION=drop bash scripts/flat_timing.sh
    flat_timing: FAIL revision base (0 drop counter registers in build/xbar_queue/final.v), where the run asks for the drop revision
    flat_timing: 0 passed, 4 failed
-   $ FLAT_ROOT=build/drop/work/build REVISION=base bash scripts/flat_timing.sh
+   $ FLAT_ROOT=build/drop/work/build FLAT_OUT=build/revision_demo/flat_base REVISION=base bash scripts/flat_timing.sh
    flat_timing: FAIL revision drop (256 drop counter registers in build/drop/work/build/xbar_queue/final.v), where the run asks for the base revision
    flat_timing: 0 passed, 4 failed
 
@@ -157,13 +159,15 @@ catches its 5 broken cases. The slice's static drop with the west column's
 sources reads 0.61% (VDD) and 0.65% (VSS) (``--only power,ir``), as
 in run 28.
 
-Flat timing and the reset simulation on the drop revision's final
-netlists therefore did not run. The pending rows ``flat_timing_drop`` and
+Because the drop top has no final netlist yet, flat timing and the reset
+simulation on the drop revision's final netlists did not run. The pending
+rows ``flat_timing_drop`` and
 ``reset_xsim_drop`` say so.
 
 Landing checks
 --------------
 
-A clean clone of commit 236a655, run with ``.ci/run`` and an empty home
-beside this run's builds (at the lowest priority): ``ci: 7 passed, 0
-failed``, the revision reader's cases among them.
+Clean clones of commits 236a655 and 88c11c6, each run with ``.ci/run``
+and an empty home beside this run's builds (at the lowest priority):
+``ci: 7 passed, 0 failed`` both times, the revision reader's cases among
+them. The later commits change documents and runs/ only.

@@ -104,7 +104,9 @@ the flow of commit 3c7a32f on this machine, signed off with the
 configuration of commit 236a655). The testbench, top-level coverage and mutant figures come
 from a clean-clone run of the landing checks at commit a1f15b4 (5 passed,
 0 failed), which includes the registered crossings; the landing checks at
-commits 4a9f520 and d38d2de passed again (6 passed, 0 failed).
+commits 4a9f520 and d38d2de passed again (6 passed, 0 failed), and at
+236a655 and 88c11c6 with the revision reader's cases (7 passed, 0
+failed).
 
 ![Slice after routing](runs/xbar_slice_route_r31.png)
 
