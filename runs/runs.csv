@@ -200,3 +200,8 @@ run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,note
 31,3c7a32f,xbar_top,global route,16.8,,7.1,0,,,,"tree +26.3/+7.6, 77.5%; no overflow; 989 s"
 31,3c7a32f,xbar_top,detailed route,,,,,0,,,"3252 s at 8 threads"
 31,3c7a32f,xbar_top drop,global route,16.7,,7.8,0,,,,"tree +21.3/+0.4; no overflow; 905 s at 8 threads"
+32,1b72194,xbar_top drop,post-route repair,17.1,,5.8,,0,,,"flow of 3c7a32f; 144 slew and 37 hold buffers, 353 nets routed again, 0 slew pins left; slew stage not needed; 4650 s at 8 threads"
+32,1b72194,xbar_top,post-route repair,16.6,,1.5,,0,,,"flow of 3c7a32f; 123 slew buffers, 236 nets routed again, 6 slew pins left; 4659 s at 8 threads"
+32,1b72194,xbar_top,slew stage,16.5,,1.5,,0,,,"6 halfway buffers, 12 nets routed again, 0 slew pins left; 3472 s"
+32,1b72194,xbar_top drop,flat timing,-21.3,-154.7,5.8,,,,,"func SS fails on rst_n to egr_valid (sign-off +13.8 ps; reference register 590.3 ps flat, 555.2 ps in sign-off); func FF, shift SS and FF pass"
+32,1b72194,xbar_top,flat timing,-18.4,-101.1,-5.2,,,,,"func SS fails on rst_n to egr_valid (sign-off +13.1 ps); shift FF hold -5.2 ps scan_in[22] into u_slice2 (sign-off +3.0 ps); func FF hold +0.1 ps"

@@ -10,10 +10,10 @@ reference counts in two 64 x 64 register files. The top (`xbar_top`) holds the
 port interfaces, the data-bank scheduler, the egress arbiters and stores, and
 the configuration decoder.
 
-![Top after routing](runs/xbar_top_route_r30.png)
+![Top after routing](runs/xbar_top_route_r32.png)
 
 The base top on its 400 x 312 um outline after routing and its
-post-route repair (run 30): the four slices in two rows, the queueing partition between them, the port logic in
+post-route stages (run 32): the four slices in two rows, the queueing partition between them, the port logic in
 the west and east columns and the channels (M5 and M6 wires faint), and
 the eight M7 corridors reserved for the chip.
 
@@ -31,8 +31,11 @@ ends (see the plan, section RTL freeze).
 
 Run 31 (see `runs/r31_rebuild_drop_checks.rst`) rebuilt every level on a
 replaced machine from committed files, with the flow of commit 3c7a32f,
-which the later commits leave unchanged. The design is not signed off: see
-the top rows below and the open items, and `make signoff` has not ended on
+which the later commits leave unchanged. Run 32 (see
+`runs/r32_drop_top_final_checks.rst`) took both tops of run 31 through
+their post-route stages on the same machine and ran the own checks and the
+tops' sign-offs at commit 1b72194. The design is not signed off: see the
+top rows below and the open items, and `make signoff` has not ended on
 any commit.
 
 - The slice signs off: SIGNOFF PASS with 28 checks (run 31), setup
@@ -47,26 +50,38 @@ any commit.
   +2.25 ps, IR 0.95% with the new feed points; its frozen-floorplan and
   target checks pass (51.4% routed). The drop adds 3,321 cells at
   synthesis and 3,563 routed (runs 28 and 31).
-- Base top (run 31): tree +26.3 / +7.6 ps, global route +16.8 / +7.1 ps
-  with no overflow, detailed route with no violation (3,252 s). Its
-  post-route repair, slew stage, sign-off and own checks did not run in
-  run 31: they were held back while the drop top ran, since two top
-  repairs do not fit in the machine's memory side by side.
-- Drop top (run 31, on the base top's floorplan): tree +21.3 / +0.4 ps,
-  global route +16.7 / +7.8 ps with no overflow, detailed route with no
-  violation (4,131 s). Its post-route repair (22 slew pins, 184 cells
-  changed, 353 nets to route again) was still running when run 31 ended.
-- The base top's last sign-off is run 30's, on a machine since replaced.
-  At commit a77e927: SIGNOFF FAIL with 27 checks passing; DRC failed on one
-  marker (a 1.2 um VDD strap wider than the deck's 0.64 um, since replaced
-  by two 0.544 um straps) and the electrical check on 3 slew pins; static
-  drop (1.447% VDD, 1.396% VSS), clocks, setup (+12.58 ps), hold (+6.12
-  ps), routing, LVS, bench, coverage, mutants, gate-level, levels and goals
-  passed. At commit b08f657, with the two straps and the slew stage, a
-  partial sign-off (`--only timing,ir`) passed slack (+14.32 / +3.97 ps),
-  clocks and IR (1.452% and 1.396%), with the electrical check open on 2
-  pins (0.327 and 0.323 ns against 0.32 at SS); every target item passed
-  (clock skew 12.3 ps at SS).
+- Base top: tree +26.3 / +7.6 ps, global route +16.8 / +7.1 ps with no
+  overflow, detailed route with no violation (3,252 s, run 31). Its
+  post-route repair (123 slew buffers) and slew stage (6 buffers) left no
+  pin over the slew limit and no routing violation: +16.5 / +1.5 ps on
+  the flow's extraction (run 32).
+- Drop top, on the base top's floorplan: tree +21.3 / +0.4 ps, global
+  route +16.7 / +7.8 ps with no overflow, detailed route with no
+  violation (4,131 s, run 31). Its post-route repair (144 slew buffers,
+  37 hold buffers) left no pin over the slew limit: +17.1 / +5.8 ps, so
+  the slew stage was not needed (run 32).
+- Top sign-offs (run 32, commit 1b72194, with `--record`): neither has a
+  verdict. Each full run was still in its DRC, which takes hours on a top
+  at 4 threads on this machine, when the run ended. Every check that ended
+  passes once the pending rows that it no longer needs are gone:
+  - base top: setup +13.1 ps, hold +1.5 ps (FF), IR 1.33% (VDD) and
+    1.40% (VSS), clocks, electrical (no pin over the slew limit; run
+    again with `--only electrical` after its pending row was removed),
+    routing, LVS, grid, gate-level, bench and coverage;
+  - drop top: setup +13.8 ps, hold +3.3 ps, IR 1.39% (VDD) and 1.44%
+    (VSS), clocks (run 29's misses are gone; run again with `--only
+    clocks,ir` after their pending rows were removed), frozen (`--only
+    frozen`: the full run had started before the base top's final
+    database existed), electrical, routing, LVS, grid, gate-level, bench
+    and coverage.
+- Own checks on both revisions' final netlists and parasitics (run 32):
+  the four-state reset simulation passes on both, the scan shift
+  simulation passes 54 of 54 chains on both, the target checks pass every
+  item on both tops and catch their broken cases, and the drop top's
+  frozen-floorplan check passes and catches its broken cases. Flat timing
+  misses func SS setup on both revisions and shift FF hold on the base
+  (see the open items). Each revision's flat timing and reset simulation
+  stop when pointed at the other revision's build (4 of 4 cases).
 - The drop revision's benches: with both patches, the sign-off's design,
   bench, coverage and mutant checks pass on the drop top (twelve runs,
   mutants 30 of 30 and 20 of 20, run 24) and on the drop queue (run 31's
@@ -101,7 +116,10 @@ failures in both packages).
 
 The partitions' layout and sign-off figures come from run 31 (built with
 the flow of commit 3c7a32f on this machine, signed off with the
-configuration of commit 236a655). The testbench, top-level coverage and mutant figures come
+configuration of commit 236a655). The tops' layout, sign-off and own
+check figures come from run 32 (run 31's routed tops, their post-route
+stages with the same flow, sign-offs and own checks run at commit
+1b72194). The testbench, top-level coverage and mutant figures come
 from a clean-clone run of the landing checks at commit a1f15b4 (5 passed,
 0 failed), which includes the registered crossings; the landing checks at
 commits 4a9f520 and d38d2de passed again (6 passed, 0 failed), and at
@@ -128,64 +146,58 @@ failed).
 | Queueing partition sign-off, both modes | SIGNOFF PASS | SIGNOFF PASS, 28 checks: setup +15.39 ps, hold +0.065 ps at FF, IR 0.95%, 0 routing and DRC violations (the same figures as runs 26 to 28) | 31 |
 | Queueing partition power | | 49.1 mW | 31 |
 | Slice static drop, west column's sources | 1.0% | 0.65% (VSS), 0.61% (VDD) | 31 |
-| Top sign-off, both modes | SIGNOFF PASS | SIGNOFF FAIL, 27 checks pass; DRC fails (one M7.W.2 marker, the 1.2 um VDD strap at x 200 um, widest M7 0.64 um) and the electrical check (3 pins over the slew limit: place8183/A 0.343 ns against 0.32, u_slice1/ing_lane[123] 89.0 ps and u_slice2/cmd_mask[26] 86.5 ps against 80); setup +12.58 ps, hold +6.12 ps, IR 1.447% (VDD) and 1.396% (VSS), clock slew 50.7 ps, port registers within 35.4 ps of their mean, 0 routing violations, LVS, bench, coverage, mutants, gate-level, levels and goals pass; power 228.3 mW (commit a77e927, recorded with `--record`). Fixes for both misses committed at c7473d5, not yet built | 30 |
+| Top sign-off, both modes | SIGNOFF PASS | no verdict: the full run at commit 1b72194 was in its DRC when run 32 ended (mutants, levels and goals not run either). Every check that ended passes: setup +13.1 ps, hold +1.5 ps, IR 1.33% (VDD) and 1.40% (VSS), clocks, electrical (with the stale slew row removed, `--only electrical`), routing, LVS, grid, gate-level, bench, coverage. Run 30's DRC marker (M7.W.2 on the 1.2 um strap, since replaced by two 0.544 um straps) has not been checked again | 32 |
 | Top global route | no overflow | none, +16.8 ps, hold +7.1 ps after repair; drop top +16.7 ps, hold +7.8 ps | 31 |
 | Top detailed route | no violation | 0 on the base top (3,252 s at 8 threads, run 31); 0 on the drop top (4,131 s at 8 threads, run 31) | 31 |
-| Top clock tree | | top registers spread 42.4 ps after balancing at SS on placement estimates; 8 clock nets wider than 40 um split; sign-off: clock slew 50.7 ps at TT (limit 60), port registers within 35.4 ps of their mean at FF (limit 44.4) | 30 |
-| Top clock tree against the partitions' registers | within 30 ps | 12.3 ps at SS, 7.9 ps at FF on extracted wires (commit b08f657; 13.9 and 11.8 ps at a77e927; target check); drop top not measured in run 30 (run 29: 49.9 and 30.5 ps) | 30 |
-| Flat timing, whole hierarchy, base revision | no misses | func SS misses setup by 19.9 ps (TNS -71.5 ps) on four input port paths inside the top (egr_ready[3] to fifo_count[3]), which sign-off passes by +12.6 ps; func FF (hold +0.1 ps), shift SS and shift FF pass | 30 |
-| Scan shift simulation, final netlists | every chain | 54 of 54 chains, base (run 30) and drop revision (run 29) | 29, 30 |
-| Four-state reset simulation, final netlists, base revision | no unknown control output | pass | 30 |
-| Four-state reset simulation, final netlists, drop revision | no unknown control output | not run on the final netlists (the drop top has none yet); with the top's synthesized netlist and the drop queue's final one, a look that is not the check, it passes (ing_ready all 1 from cycle r+2) | 31 |
-| Flat timing, whole hierarchy, drop revision | no misses | not run (the drop top has no final netlist yet); `make signoff` runs it since commit 236a655 | 31 |
+| Top clock tree | | top registers spread 42.4 ps after balancing at SS on placement estimates; 8 clock nets wider than 40 um split; sign-off: clock slew 50.7 ps at TT (limit 60), port registers within 35.4 ps of their mean at FF (limit 44.4) (run 30); drop top 51.7 ps and 33.4 ps (run 32); base top's clock check passes (run 32) | 30, 32 |
+| Top clock tree against the partitions' registers | within 30 ps | base top 13.0 ps at SS, 9.6 ps at FF; drop top 11.0 and 11.3 ps (final extracted wires, target check) | 32 |
+| Flat timing, whole hierarchy, base revision | no misses | func SS misses setup by 18.4 ps (TNS -101.1 ps) on input port paths inside the top (rst_n to g_egress[7]'s egr_valid), which sign-off passes by +13.1 ps; shift FF misses hold by 5.2 ps (TNS -6.6 ps) from scan_in[22] into u_slice2, which sign-off passes by +3.0 ps; func FF (hold +0.1 ps) and shift SS pass | 32 |
+| Scan shift simulation, final netlists | every chain | 54 of 54 chains, base and drop revision | 32 |
+| Four-state reset simulation, final netlists, base revision | no unknown control output | pass (ing_ready all 1 from cycle r+2, egr_valid known) | 32 |
+| Four-state reset simulation, final netlists, drop revision | no unknown control output | pass (ing_ready all 1 from cycle r+2, egr_valid known) | 32 |
+| Flat timing, whole hierarchy, drop revision | no misses | func SS misses setup by 21.3 ps (TNS -154.7 ps) on input port paths inside the top (rst_n to g_egress[5]'s egr_valid), which sign-off passes by +13.8 ps; func FF (hold +5.8 ps), shift SS and shift FF pass | 32 |
+| Each revision's own checks refuse the other revision's build | both flat timing and both reset runs stop | 4 of 4 caught (`tests/revision/test_runs.sh`) | 32 |
 | Slice cells (plan 19,000) | | 20,561 after placement (run 25), 23,014 routed (run 28) | 25, 28 |
 | Queueing partition cells (plan 22,000) | | 24,462 after placement, 27,358 routed (runs 25 and 28) | 25, 28 |
-| SLVT share | at most 35% | slice 1.2%, queue 0.7% of logic cells (target check, run 21); top 0.9% (run 30), drop top 1.0% (run 29) | 21, 29, 30 |
+| SLVT share | at most 35% | slice 1.2%, queue 0.7% of logic cells (target check, run 21); top 0.8%, drop top 0.8% (run 32) | 21, 32 |
 | Slice utilization | 53% (routed) | 52.0% | 28 |
 | Queueing partition utilization | about 47 to 51% base (routed) | 48.3% | 28 |
 | Queueing partition utilization, drop revision | 55% | 51.4% routed (target check) | 28 |
 | Drop revision, queueing partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +21.93 ps, hold +2.25 ps, power 50.7 mW, IR 0.95%, frozen floorplan passes | 31 |
 | Drop revision, added cells | | 3,321 at synthesis (24,777 to 28,098), 3,563 routed (27,358 to 30,921) | 28 |
-| Drop revision, top sign-off | SIGNOFF PASS | not signed off. Run 31's drop top (commit 3c7a32f's flow) routed with no violation; its post-route stages had not ended when the run did. Run 30's drop top (commit a77e927) routed with no violation; its post-route repair was killed by the out-of-memory killer. Run 29's (commit 01a72d3): the static IR check failed (1.57% VDD, 2.04% VSS at the queueing partition's node) and the clock check too (clock slew 66.7 ps at TT against 60 on 18 pins at g_egress[0]'s reply_held registers, one port register 44.86 ps from the mean at FF against 44.44); frozen, setup, hold, slew, routing, LVS, bench, coverage, mutant and gate-level checks passed; it was stopped in its DRC, so it has no verdict | 29, 31 |
-| Top utilization | band 68 to 82% | 77.0% after placement, 77.7% routed | 30 |
-| Channels | at most 12 um | widest 12.000 um (target check) | 30 |
-| M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check, run 22); 0 routed M7 shapes in them (target check, run 30) | 22, 30 |
+| Drop revision, top sign-off | SIGNOFF PASS | no verdict: the full run at commit 1b72194 was in its DRC when run 32 ended (mutants, levels and goals not run either). Every check that ended passes: setup +13.8 ps, hold +3.3 ps, IR 1.39% (VDD) and 1.44% (VSS), clocks (clock slew 51.7 ps at TT, port registers within 33.4 ps of their mean at FF), frozen (`--only frozen`), electrical, routing, LVS, grid, gate-level, bench, coverage; the IR and clock rows of run 29 were removed and both checks run again with `--only clocks,ir` | 32 |
+| Top utilization | band 68 to 82% | 77.7% routed, both tops | 32 |
+| Channels | at most 12 um | widest 12.000 um (target check, both tops) | 32 |
+| M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check, run 22); 0 routed M7 shapes in them (target check, both tops, run 32) | 22, 32 |
 | Scan chains | at most 600 flops, balanced | top 10 chains of 558 flops (run 22); slice 571 to 572, queue 398 to 399 (run 18/19) | 22, 19 |
-| Static IR drop | 1.0% each partition, 1.5% top | queue 0.95% (drop revision 0.95%) with the feed points of commit 992f722; slice 0.73% (east column), 0.65% (west column) (run 31); top 1.447% (VDD, a port buffer at the west edge) and 1.396% (VSS, the queue's node) (run 30) | 30, 31 |
+| Static IR drop | 1.0% each partition, 1.5% top | queue 0.95% (drop revision 0.95%) with the feed points of commit 992f722; slice 0.73% (east column), 0.65% (west column) (run 31); base top 1.33% (VDD) and 1.40% (VSS), drop top 1.39% (VDD, a port buffer at the west edge) and 1.44% (VSS, the queue's node) (run 32) | 31, 32 |
 
 ## Open items
 
-- The base top of run 31 is routed (0 violations); its post-route repair,
-  slew stage, sign-off and own checks have not run. On run 30's build
-  (commit b08f657, machine since replaced) only a partial sign-off ran:
-  its electrical check was open on 2 pins (gain11807/A 0.327 ns,
-  place8183/A 0.323 ns, against 0.32 at SS), since one buffer halfway
-  along a 213 um channel wire from a BUFx3 is not enough, and its DRC,
-  which found run 30's strap width marker, has not run on the two-strap
-  grid.
-- Flat timing and the four-state reset simulation have not run on the drop
-  revision's final netlists: `make signoff` runs them since commit
-  236a655, and the drop top of run 31 had no final netlist when the run
-  ended (it was in its post-route repair). Both runs report the revision that they read from
-  the queueing partition's netlist and stop when asked for the other
-  (shown on run 31's builds); the pending rows `flat_timing_drop` and
-  `reset_xsim_drop` say so. `tests/revision/test_runs.sh` has not run on
-  two final builds.
-- Flat timing, func SS: four input port paths inside the top miss setup by
-  up to 19.9 ps (egr_ready[3] to g_egress[3]'s FIFO count, ing_valid[0] to
-  ing_ready), which the sign-off passes by +12.6 ps. The budgets count from
-  the register at the mean clock arrival; flat, that mean takes in the
-  partitions' registers, whose median lies 62 ps (slice) above the middle
-  of their clock tree paths, to which the top's trunk now balances. Run 29,
-  balanced to the medians, passed func SS flat and missed hold at FF by 6.3
-  ps instead. Which registers the budgets count from in a flat run is not
-  settled.
-- The drop top has no sign-off of its current flow: run 31's had not
-  ended its post-route stages, run 30's was killed in its post-route
-  repair, and run 29's (commit 01a72d3) failed IR and clocks and was
-  stopped in its DRC. The clock slew there (66.7 ps at egress port
-  0's reply registers, one BUFx8 leaf of 25 registers over 90 um) is what
-  the split of wide clock nets answers; it has not been seen on a drop top.
+- Neither top has a sign-off verdict on the current flow: both full runs
+  of run 32 were stopped in their DRC at the end of the run, with the
+  mutant, level and goal checks not yet run. The DRC has therefore not
+  run on the two-strap grid, and the pending row for run 30's strap width
+  marker stays.
+- Flat timing, func SS, both revisions: input port paths inside the top
+  miss setup, by up to 18.4 ps in the base revision and 21.3 ps in the
+  drop revision (rst_n to the egress ports' egr_valid registers, egr_ready
+  to the slot clock gates' enables), which the sign-offs pass by +13.1 and
+  +13.8 ps. The budgets count from the register at the mean clock
+  arrival: in the sign-offs a top register at 562.2 ps (base) and 555.2 ps
+  (drop) at SS, in the flat runs one at 593.7 and 590.3 ps, since the
+  flat mean takes in the partitions' registers; the slack differs by just
+  that. Run 29, with the top's trunk balanced to the partitions'
+  registers' medians, passed func SS flat and missed hold at FF by 6.3 ps
+  instead. Which registers the budgets count from in a flat run is not
+  settled (pending rows `flat_timing` and `flat_timing_drop`, run 32).
+- Flat timing, shift FF, base revision: hold misses by 5.2 ps from
+  scan_in[22] to a register inside u_slice2 (through its scan_in[6]) and
+  by 1.4 ps from scan_in[23], which the sign-off passes by +3.0 ps on the
+  slice's timing view. Run 30's base top passed shift FF flat, and the
+  drop top passes it (+5.8 ps). Why the view's hold arc asks less than
+  the flat path inside the slice was not read (pending row
+  `flat_timing`).
 - `make handoff` ran for the first time on run 29's databases (both
   packages checked, 0 failures); its check's two LEF cases had put their
   obstruction into a pin and never applied their fault, now fixed, and
