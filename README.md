@@ -204,8 +204,10 @@ failed).
   `make test-handoff-check` catches all four. No release tag exists.
 - `make signoff` has not ended on any commit: on run 31's machine the
   partitions take about 1.5 to 2.5 hours, each top's route about an hour
-  and each repair about as long again, and two tops' repairs do not fit
-  in memory side by side, so the whole run does not fit in one session.
+  and each repair about as long again (run 32 ran both tops' repairs side
+  by side, about 15 GB each in their detailed routes), and a top's DRC in
+  the sign-off alone runs for hours at 4 threads, so the whole run does
+  not fit in one session.
 - Both partitions sign off by thin hold margins: the slice by 3.36 ps,
   the queueing partition by 0.065 ps on an internal path
   (`u_count_engine1.op_index[1]` to `bypass_hit` at FF). The threshold
@@ -213,6 +215,9 @@ failed).
   post-route repair's hold buffers were dropped again in run 31 because
   the worst hold stayed where it was (+3.1 ps); the rule that drops a
   repair made for timing alone compares the worse of setup and hold only.
+  The base top's sign-off reads hold +1.5 ps (egr_data[411] to
+  g_egress[7]'s FIFO, run 32); its post-route repair found no flop to
+  swap.
 - The top bench has at most twelve runs, so it does not run the
   partitions' directed run `+test=queue`; the partitions' sign-off benches
   run it.
