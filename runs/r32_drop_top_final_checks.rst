@@ -152,9 +152,10 @@ Both tops' full sign-offs ran at commit 1b72194 with ``--record``, at 4
 threads each and side by side: the drop top's from 04:19, while the base
 top was still in its slew stage, and the base top's from 05:16. Neither
 ended in the run: each was in its DRC (256 windows of the top, about five
-minutes a window on this machine) when the run ended, with the mutant,
-level and goal checks still to run. So neither has a verdict and no
-figures were recorded. What each check that ended said:
+minutes a window at 4 threads on this machine) when the run ended, with
+the mutant, level and goal checks still to run. So neither has a verdict
+and no figures were recorded. The drop top's mutant, level and goal
+checks ran in ``--only`` runs of their own. What each check that ended said:
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +197,15 @@ figures were recorded. What each check that ended said:
        sdc, coverage, bench, macros, routing, gatesim
      - pass
      - pass
-   * - drc, mutants, levels, goals, record
+   * - mutants, levels, goals
+     - not ended
+     - not ended in the full run; ``--only mutants,levels,goals``: mutants
+       30 of 30 and 20 of 20 caught, levels pass (the slice's and the drop
+       queue's sign-offs say PASS); goals errored there, since its figures
+       come from the bench, size and placement checks, which that run
+       left out; ``--only bench,size,placement,goals`` passes goals 8 of
+       8 (port rate 99.9%, idle latency 20 cycles, die 400 x 312 um)
+   * - drc, record
      - not ended
      - not ended
 

@@ -73,7 +73,8 @@ any commit.
     clocks,ir` after their pending rows were removed), frozen (`--only
     frozen`: the full run had started before the base top's final
     database existed), electrical, routing, LVS, grid, gate-level, bench
-    and coverage.
+    and coverage; mutants (30 of 30, 20 of 20), levels and goals in
+    `--only` runs of their own.
 - Own checks on both revisions' final netlists and parasitics (run 32):
   the four-state reset simulation passes on both, the scan shift
   simulation passes 54 of 54 chains on both, the target checks pass every
@@ -165,7 +166,7 @@ failed).
 | Queueing partition utilization, drop revision | 55% | 51.4% routed (target check) | 28 |
 | Drop revision, queueing partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks: setup +21.93 ps, hold +2.25 ps, power 50.7 mW, IR 0.95%, frozen floorplan passes | 31 |
 | Drop revision, added cells | | 3,321 at synthesis (24,777 to 28,098), 3,563 routed (27,358 to 30,921) | 28 |
-| Drop revision, top sign-off | SIGNOFF PASS | no verdict: the full run at commit 1b72194 was in its DRC when run 32 ended (mutants, levels and goals not run either). Every check that ended passes: setup +13.8 ps, hold +3.3 ps, IR 1.39% (VDD) and 1.44% (VSS), clocks (clock slew 51.7 ps at TT, port registers within 33.4 ps of their mean at FF), frozen (`--only frozen`), electrical, routing, LVS, grid, gate-level, bench, coverage; the IR and clock rows of run 29 were removed and both checks run again with `--only clocks,ir` | 32 |
+| Drop revision, top sign-off | SIGNOFF PASS | no verdict: the full run at commit 1b72194 was in its DRC when run 32 ended. Every check that ended passes, mutants (30 of 30, 20 of 20), levels and goals in `--only` runs of their own: setup +13.8 ps, hold +3.3 ps, IR 1.39% (VDD) and 1.44% (VSS), clocks (clock slew 51.7 ps at TT, port registers within 33.4 ps of their mean at FF), frozen (`--only frozen`), electrical, routing, LVS, grid, gate-level, bench, coverage; the IR and clock rows of run 29 were removed and both checks run again with `--only clocks,ir` | 32 |
 | Top utilization | band 68 to 82% | 77.7% routed, both tops | 32 |
 | Channels | at most 12 um | widest 12.000 um (target check, both tops) | 32 |
 | M7 corridors | a third of the tracks, kept free | 8 corridors of 17 um every 48 um from x 23.5 um (34.0%), symmetric about x = 200 um (floorplan check, run 22); 0 routed M7 shapes in them (target check, both tops, run 32) | 22, 32 |
@@ -176,7 +177,8 @@ failed).
 
 - Neither top has a sign-off verdict on the current flow: both full runs
   of run 32 were stopped in their DRC at the end of the run, with the
-  mutant, level and goal checks not yet run. The DRC has therefore not
+  mutant, level and goal checks not yet run (the drop top's ran in
+  `--only` runs and pass). The DRC has therefore not
   run on the two-strap grid, and the pending row for run 30's strap width
   marker stays.
 - Flat timing, func SS, both revisions: input port paths inside the top
