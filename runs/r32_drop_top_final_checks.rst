@@ -214,3 +214,11 @@ and ``xbar_top-drop:clocks:*`` were removed, since their checks pass.
 ``xbar_top:drc:rule/M7.W.2`` stays: the DRC has not ended on the
 two-strap grid. ``reset_xsim_drop`` was removed (the simulation passes),
 and ``flat_timing`` and ``flat_timing_drop`` now hold this run's misses.
+
+Landing checks
+--------------
+
+Clean clones of commits aef6473 and f533473, each run with ``.ci/run``
+and an empty home beside this run's builds (at the lowest priority):
+``ci: 7 passed, 0 failed`` both times. The later commit changes the
+README and this record only.

@@ -125,7 +125,7 @@ from a clean-clone run of the landing checks at commit a1f15b4 (5 passed,
 0 failed), which includes the registered crossings; the landing checks at
 commits 4a9f520 and d38d2de passed again (6 passed, 0 failed), and at
 236a655 and 88c11c6 with the revision reader's cases (7 passed, 0
-failed).
+failed), and at aef6473 and f533473 (run 32; 7 passed, 0 failed).
 
 ![Slice after routing](runs/xbar_slice_route_r31.png)
 
